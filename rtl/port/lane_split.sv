@@ -9,7 +9,22 @@ module lane_split
   output logic                 split_valid
 );
 
-  assign split = '0;
-  assign split_valid = 1'b0;
+  localparam int PHYSICAL_LANES = LANES / 2;
+
+  // LANE MAP
+  logic [WORD_BITS-1:0] lane_groups;
+
+  for (genvar p = 0; p < PHYSICAL_LANES; p++) begin : g_physical
+    for (genvar j = 0; j < GROUP_BITS; j++) begin : g_bit
+      assign lane_groups[10*p + j] = rx_word[10*p + 2*j];
+      assign lane_groups[10*p + 5 + j] = rx_word[10*p + 2*j + 1];
+    end
+  end
+
+  // STAGE S
+  always_ff @(posedge dp_clk) begin
+    split <= lane_groups;
+    split_valid <= rx_valid;
+  end
 
 endmodule
