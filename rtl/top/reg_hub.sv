@@ -237,7 +237,7 @@ module reg_hub
   always_comb begin
     request_port = '0;
     for (int n = 0; n < PORTS; n++) begin
-      request_port[n] = (cmd_addr[15:12] == 4'(n + 1));
+      request_port[n] = (core_addr[15:12] == 4'(n + 1));
     end
   end
 
@@ -264,12 +264,14 @@ module reg_hub
             core_state    <= CORE_WAIT;
             core_active   <= 1'b1;
             hub_busy      <= 1'b1;
-            clock_request <= request_port;
             wait_count    <= '0;
           end
         end
         CORE_WAIT: begin
-          if (wait_count == 5'd3) begin
+          if (wait_count == 5'd0) begin
+            clock_request <= request_port;
+            wait_count    <= wait_count + 5'd1;
+          end else if (wait_count == 5'd4) begin
             core_state <= CORE_ACCESS;
             send_q     <= 1'b1;
             wait_count <= '0;
