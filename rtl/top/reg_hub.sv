@@ -184,6 +184,7 @@ module reg_hub
             end
           end
         end
+        // A new request also waits for core_active to fall, so a core access left running by an APB reset is never answered twice.
         APB_ISSUE: begin
           if (!ready_sync) begin
             apb_state   <= APB_RESPOND;
