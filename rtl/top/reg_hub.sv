@@ -58,7 +58,7 @@ module reg_hub
 
   typedef enum logic [1:0] {
     APB_IDLE    = 2'd0,
-    APB_ISSUE   = 2'd1,
+    APB_REQUEST = 2'd1,
     APB_WAIT    = 2'd2,
     APB_RESPOND = 2'd3
   } apb_state_t;
@@ -180,12 +180,12 @@ module reg_hub
               apb_pready  <= 1'b1;
               apb_pslverr <= 1'b1;
             end else begin
-              apb_state <= APB_ISSUE;
+              apb_state <= APB_REQUEST;
             end
           end
         end
         // A new request also waits for core_active to fall, so a core access left running by an APB reset is never answered twice.
-        APB_ISSUE: begin
+        APB_REQUEST: begin
           if (!ready_sync) begin
             apb_state   <= APB_RESPOND;
             apb_pready  <= 1'b1;
@@ -218,7 +218,7 @@ module reg_hub
 
   // The command is loaded with the request and has no reset, so it stays stable for the core side through an APB reset.
   always_ff @(posedge apb_clk) begin
-    if (apb_state == APB_ISSUE && ready_sync && !ack_sync && !active_sync) begin
+    if (apb_state == APB_REQUEST && ready_sync && !ack_sync && !active_sync) begin
       cmd_addr  <= apb_paddr[15:2];
       cmd_wdata <= apb_pwdata;
       cmd_write <= apb_pwrite;
