@@ -1,0 +1,757 @@
+=========================
+Arda-MLSE specification
+=========================
+
+Design
+======
+
+Arda-MLSE is the multilane skew emulator of the line-card tester. It sits
+between the instrument's OTU4 generators and the device under test, with the
+SerDes outside the block. Each of its eight ports receives one OTU4 as ten
+10-bit lanes (OTL4.10), separates the twenty logical lanes, finds the frame on
+each, delays each lane by 0 to 4,800 bit times in one-bit steps, permutes the
+lanes, corrupts or rewrites chosen marker bytes and sends the result out on
+ten transmit lanes.
+
+The block is one top level with eight copies of one hardened partition.
+
+========== =============== =================== =======================================
+level      module          instances           contents
+========== =============== =================== =======================================
+top        ``arda_mlse``   1                   clock root, register hub, 8 bank groups
+                                               of 4 banks (32 banks in all)
+partition  ``arda_port``   ``u_port0`` to      receive FIFO, lane split, 20 aligners,
+                           ``u_port7``         gather, scatter, crossbar, marker
+                                               rewriter, transmit FIFO, port registers
+========== =============== =================== =======================================
+
+We plan 28,000 cells for each partition with 16 event entries and 15,000 for
+the top's own logic, about 239,000 placed cells with the hold cells. The event
+table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first synthesis, and
+throughput does not depend on it.
+
+The modes are functional (``func``) and full-scan shift (``shift``). Timing is
+closed at the kit's SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+The pins, registers and bus protocols are defined in the interface
+specification.
+
+Data path
+=========
+
+Bit order
+---------
+
+All ordering follows from one rule. In ``rx_data[10p+9:10p]`` (physical lane
+p, 0 to 9) bit 10p+0 is the first in time and bit 10p+9 the last. The same
+holds for ``tx_data``.
+
+* Logical lane 2p takes bits 10p+0, +2, +4, +6, +8 in that time order, and
+  lane 2p+1 takes bits 10p+1, +3, +5, +7, +9.
+* Inside a partition a lane moves as a group of 5 bits per cycle, bit 0 first
+  in time. A 20-lane bus is 100 bits wide with lane i at ``[5i+4:5i]``.
+* A 100-bit word of a lane holds 20 consecutive groups, with word bit 5c+j
+  equal to bit j of group c, so word bit 0 is the earliest.
+* Marker bytes are sent most significant bit first. FAS is F6 F6 F6 28 28
+  (40 bits), byte 6 is LLM (0 to 239) and byte 7 is MFAS. Consecutive frames
+  of a lane carry LLM + 20 mod 240 and MFAS + 20 mod 256.
+
+On transmit, output lanes 2p and 2p+1 are interleaved back the same way
+(``tx_data[10p+2j]`` is bit j of output lane 2p). Lane numbers are positions
+in the port, not the logical lane identity carried in LLM.
+
+Receive
+-------
+
+``rx_data`` is captured on the falling edge of the gated ``rx_clk`` and
+written into an 8-entry mesochronous FIFO on the next rising edge. The writer
+writes every cycle and never looks at the read side. Its Gray pointer register
+always holds the binary write pointer in Gray code, so it names the next entry
+to be written.
+
+On the core side the Gray pointer and the writer's active flag each pass two
+synchronizer flops. The reader starts under one rule, the same in both FIFOs:
+
+* It is idle after its own reset, during a datapath clear and while the
+  synchronized active flag is low. The transmit reader is also idle while
+  the synchronized port enable (``tx_en``) is low.
+* When idle with the active flag high, it counts the cycles in which the
+  synchronized pointer differs from its value one cycle earlier.
+* In the cycle in which it sees the fourth move, it loads its read pointer
+  with the synchronized write pointer of that cycle less 3 and starts.
+* From then on it reads the entry at its read pointer into its output
+  register every cycle and advances the pointer by one. Because the
+  synchronized pointer also advances by one a cycle, the read pointer trails
+  it by 4 in every running cycle.
+
+Waiting for four moves guarantees that the writer is really clocked and
+running before the pointer is trusted. A disabled port's receive gate is shut,
+so its pointer stands still and no start can happen against it. An idle
+reader gives zero data with the valid flag low. When the writer's active flag
+falls under a running reader, the reader stops and sends the aligners of its
+port back to search.
+
+Split and alignment
+-------------------
+
+The lane split register (stage S) holds the twenty 5-bit groups. Each lane
+has its own aligner, which works on the S groups.
+
+* In search it compares the 40 FAS bits at each of the five bit offsets of
+  every group. A match sets the frame position so that the first FAS bit is
+  position 0, and the aligner enters confirm.
+* In confirm it checks the next expected FAS, 130,560 bits later. A match
+  enters in-frame, and a miss returns to search.
+* In frame it checks every expected FAS. Five misses in a row return it to
+  search and set the sticky loss flag.
+* LLM (frame bits 40 to 47) and MFAS (48 to 55) are captured at every expected
+  frame outside search. When two captures in one lock do not step by 20, or
+  LLM exceeds 239, the sticky marker-error flag is set. The frame state does
+  not change.
+
+The delay, crossbar and transmit paths pass data whether or not a lane is in
+frame. Only the rewriter needs the frame position.
+
+Delay memory
+------------
+
+Each port owns four banks of 256 x 128 bits. A bank word holds 100 consecutive
+lane bits and 10 parity bits (even parity over each 10-bit group). Bits 110 to
+127 are written as zero and never read.
+
+* Lane i lives in bank i/5, rows (i mod 5) x 51 to (i mod 5) x 51 + 50, as a
+  ring of 51 words. Row 255 is not used.
+* One slot counter, 0 to 19, advances every cycle and drives both schedules.
+  In slot s the write scheduler writes lane s and the read scheduler reads
+  lane (s + 10) mod 20.
+* The gather buffer of lane i takes the S group of slot s at position
+  (s - i) mod 20, so the word of lane i is complete in slot i.
+* Each lane counts the words written since the last clear (its fill count,
+  saturating at 63) and keeps a ring index, the word count mod 51. Both
+  advance when the word is loaded into the write register W1.
+
+The delay d of lane i is split into d = 100Q + R. In the lane's read slot, with
+k the newest word written, the scheduler reads word k - Q. The word is joined
+to the tail of the previous raw word of the lane by one shared funnel, so that
+the output word takes its first R bits from the tail. The tails are held in
+flops, one word per lane, and are never read again from the banks.
+
+The bank model in the kit ORs a write into the old word and starts unknown,
+so it cannot hold a ring. We use our own model of ``fakeram_256x128`` with the
+same pins, a write that replaces the word, read data one cycle after the
+address, a read-before-write order and unknown data while ``ce_in`` is low.
+
+Fill rule
+---------
+
+Until the ring holds the word that a read needs, the read is empty.
+
+* A read of lane i is empty when its fill count is below Q + 1.
+* An empty read issues no bank access, gives out a zero word with no frame
+  tag, skips the parity check and clears the tail.
+* After a clear, the first word of every lane is written whatever it holds.
+
+Seen from the outputs, each lane is a delay line that starts filled with
+zeros at the last clear.
+
+Delay changes
+-------------
+
+``DELAY[i]`` is sampled once a round for lane i, five cycles ahead of its read
+slot, and Q and R change together at that read.
+
+* If Q changes, the read of word k - Q with the new Q still takes place and
+  loads the tail, but the output word is empty. A change of Q therefore costs
+  one 100-bit word of zeros, after which the lane runs at the new delay.
+* If only R changes, the new R applies at that read. The output repeats
+  (larger R) or drops (smaller R) d_new - d_old bits at the word boundary,
+  and nothing else changes.
+
+Crossbar and rewriter
+---------------------
+
+The crossbar register (stage X) gives output lane j the data group, empty
+flag, FAS tag, tag offset and the aligner's LLM and MFAS of input lane
+``XBAR_SEL[j]``. A value of 20 or more gives a zero lane with no tag. A change
+of ``XBAR_SEL`` takes effect between two groups.
+
+The scatter output marks the group that holds the first bit of FAS byte 1,
+with the bit's offset in the group. A tag is given only on a non-empty word
+of a lane that is in frame.
+
+The rewriter holds ``EVENT_ENTRIES`` entries. Each names an output lane
+position, a key (LLM or MFAS value), a byte (FAS byte 1 to 5, LLM or MFAS),
+an operation (replace or XOR) and a value.
+
+* An entry matches a tag on output lane j when it is enabled, its lane is j
+  and its key equals the LLM or MFAS carried with the tag. The carried values
+  are those received, so a rewrite of the MFAS byte does not change which
+  entries match.
+* Entries are sampled at the tag and act on the whole frame head after it.
+* Byte b covers frame bits 8b to 8b + 7 after the FAS start (FAS bytes are
+  b = 0 to 4, LLM b = 5, MFAS b = 6).
+* Several matching entries on one byte apply in ascending entry order. A
+  replace sets the byte to its value and an XOR flips it by its value, so the
+  result is the last replace's value (or the received byte) XORed with every
+  later XOR value.
+
+The rewriter has two stages (M1 match, M2 apply) and a fixed data latency of
+two cycles.
+
+Transmit
+--------
+
+The transmit FIFO interleaves the rewriter's output onto the ten physical
+lanes, writes one entry every core cycle and is read on the gated ``tx_clk``
+under the start rule above. Its output register is the block's ``tx_data``.
+It is loaded with zero whenever the reader is not running or the port is
+disabled, so a disabled port sends zeros.
+
+Sizes and margins
+=================
+
+All figures in this section are derived from the rules above. None of them
+was measured.
+
+Rates and frame
+---------------
+
+============================================ ==================================
+quantity                                     value
+============================================ ==================================
+core period                                  0.894 ns (1.1181 GHz)
+bits a port moves each cycle, each way       100
+throughput, 8 ports x 100 bits x 1.1181 GHz  894 Gb/s
+logical lane rate                            5.59 Gb/s, 178.9 ps a bit
+lane bits per core cycle                     5
+frame period on a lane                       130,560 bits = 26,112 cycles
+                                             (23.35 us)
+longest delay                                4,800 bits = 48 words = 960
+                                             cycles (858.6 ns)
+lock time from the start of data, at most    two frame periods, 52,224 cycles
+                                             (46.7 us)
+============================================ ==================================
+
+A lane carries FAS once in 26,112 core cycles, so a testbench gives each
+logical lane its own stream and places its first FAS early in the run.
+
+Slot schedule and ring
+----------------------
+
+Take word w of lane i and let c be the cycle in slot i in which the word is
+complete and selected by the write mux. Edge c + 1 ends that cycle. The
+table lists the events of this word.
+
+========================================================= ================
+event                                                     edge or cycle
+========================================================= ================
+groups of word w at S                                     cycles c - 20 to
+                                                          c - 1
+W1 loaded, fill count and ring index advance              edge c + 1
+partition write register (bank edge 0)                    edge c + 2
+top request register R1 (bank edge 1)                     edge c + 3
+bank writes the word (bank edge 2)                        edge c + 4
+read slot of lane i, newest word k = w                    cycle c + 10
+partition read address register (bank edge 0)             edge c + 11
+R1                                                        edge c + 12
+bank reads (bank edge 2)                                  edge c + 13
+R3, R4, partition read register                           edges c + 14 to
+                                                          c + 16
+funnel register                                           edge c + 17
+lane output register loaded                               edge c + 18
+groups of the read word leave the scatter (stage O)       cycles c + 18 to
+                                                          c + 37
+========================================================= ================
+
+At d = 0 a group at S in cycle n is at O in cycle n + 38, so the read side
+trails the aligner by 190 lane bits, and by 190 + d bits at delay d.
+
+The read of word k - Q reaches the bank at edge c + 13. That word was written
+at edge c - 20Q + 4, and its row is written next by word k - Q + 51 at edge
+c + 20(51 - Q) + 4.
+
+========= ==== ============ =============== ======== =============== ==========
+delay     Q    word read    its write       read     next write of   overwrite
+                                            after    that row        after read
+                                            write
+========= ==== ============ =============== ======== =============== ==========
+0         0    k            edge c + 4      9        edge c + 1024   1011
+4,800     48   k - 48       edge c - 956    969      edge c + 64     51
+========= ==== ============ =============== ======== =============== ==========
+
+Margins are in core cycles. In general a read follows its write by 9 + 20Q
+cycles and precedes the next write of its row by 20(51 - Q) - 9 cycles, so
+both margins are positive for every Q from 0 to 48, and a word is never read
+before its write nor overwritten before its read. The testbench asserts both.
+
+The schedule alone needs a ring of 49 words (48 back plus the newest), which
+would leave 11 cycles at d = 4,800. The tail is held in flops and needs no
+row. We use 51 words because five rings of 51 fill 255 of the 256 rows, and
+the two spare words add 40 cycles of margin.
+
+The read of a word enters the bank one cycle earlier in its pipeline than the
+write, because the write passes W1 and the partition write register while the
+read address comes from one register. At a given bank edge the write is
+therefore for lane s and the read for lane (s + 11) mod 20. Lane s sits in
+bank s/5 and lane s + 11 two or three banks further on (mod 4), so a write and
+a read never meet in one bank in operation.
+
+Bank bus
+--------
+
+The partition registers the address at bank edge 0 and registers the read
+data at edge 5, one cycle inside the six allowed. Each port's buses carry 242
+wires.
+
+========================= =========
+signal                    wires
+========================= =========
+write enable, address     1 + 10
+write data and parity     110
+read enable, address      1 + 10
+read data and parity      110
+total for a port          242
+total for 8 ports         1,936
+========================= =========
+
+Aligner lead
+------------
+
+The rewriter keys on the LLM and MFAS that the aligner captured, and they must
+belong to the frame whose FAS reaches the rewriter.
+
+* The marker bytes end at frame bit 55, 56 bits after the FAS start.
+* At d = 0 the FAS start reaches O 190 bits (38 cycles) after it passed S.
+  We need at least 175 bits, so the lead holds with 15 bits to spare.
+* The group holding bit 55 is at S at most 11 cycles after the group of the
+  FAS start, so the aligner's capture pipeline has about 26 cycles before its
+  values are sampled with the tag.
+* At the longest delay the lead is 190 + 4,800 = 4,990 bits, far short of
+  the next frame, so the captured values are still those of the tagged frame.
+
+Latency
+-------
+
+The latency from the receive pins to the transmit pins is fixed up to the
+phase of the two mesochronous FIFOs. We count it from the ``rx_clk`` edge
+after which the SerDes drives a word to the ``tx_clk`` edge after which the
+block drives the same word, at d = 0.
+
+Let δrx be the time from the ``rx_clk`` edge that advances the receive write
+pointer to the first core edge that samples the new pointer, and δtx the time
+from the core edge that advances the transmit write pointer to the first
+``tx_clk`` edge that samples it. Each lies in (0, 1] core cycle and is set by
+the phase of its clock against ``core_clk`` at the FIFO, clock insertion
+included.
+
+======================================================= ===================
+step                                                    time in core cycles
+======================================================= ===================
+SerDes drives the word at the receive pins              0
+capture on the falling ``rx_clk`` edge                  0.5
+FIFO entry written, Gray pointer advances               1
+first synchronizer flop                                 1 + δrx
+second synchronizer flop                                2 + δrx
+read pointer reaches the entry (trails by 4)            5 + δrx
+stage A (FIFO read register)                            6 + δrx
+stage S (lane split)                                    7 + δrx
+stage O (scatter output), 38 cycles after S             45 + δrx
+stage X (crossbar)                                      46 + δrx
+stage M1                                                47 + δrx
+stage M2                                                48 + δrx
+transmit FIFO entry written, Gray pointer advances      49 + δrx
+first transmit synchronizer flop                        49 + δrx + δtx
+second transmit synchronizer flop                       50 + δrx + δtx
+read pointer reaches the entry                          53 + δrx + δtx
+transmit output register drives the pins                54 + δrx + δtx
+======================================================= ===================
+
+The latency L at d = 0 is therefore 54 + δrx + δtx core cycles.
+
+====================== ============================
+unit                   window at d = 0
+====================== ============================
+core cycles            54 < L <= 56
+lane bit times         270 < L <= 280
+nanoseconds            48.3 < L <= 50.1
+====================== ============================
+
+At delay d the window moves by d lane bit times. Only δrx and δtx depend on
+the clocks' phases, and the other 54 cycles are fixed counts. The window is
+fixed from one start of the readers to the next. Where a core edge falls
+within a few picoseconds of an ``rx_clk`` or ``tx_clk`` edge, the synchronizer
+can resolve either way, so at that phase a restart can move the latency by one
+cycle within the window. The SerDes on the transmit side samples the word one
+``tx_clk`` period after the edge that launches it.
+
+In each FIFO an entry is read 5 + δ cycles after it is written, so the read
+comes at least 5 cycles after the write and at least 2 cycles before the entry
+is written again 8 cycles later.
+
+Clocks
+======
+
+============== ========= ============================== ==============================
+clock          period    source                         what it clocks
+============== ========= ============================== ==============================
+``core_clk``   0.894 ns  instrument synthesizer, west   root region, then 17 regional
+                         edge                           gates and one free branch
+``rx_clk``\ n  0.894 ns  port n SerDes receiver, outer  receive capture and FIFO write
+                         edge                           side of partition n
+``tx_clk``\ n  0.894 ns  port n SerDes transmitter,     transmit FIFO read side and
+                         outer edge                     output register of partition n
+``apb_clk``    10 ns     board controller, west edge    APB side of the register hub
+``scan_clk``   10 ns     test pin, west edge            every register in shift mode
+============== ========= ============================== ==============================
+
+All clocks are asynchronous to each other. The receive and transmit clocks
+share the core reference, so their FIFOs never fill, but their phase is
+unknown at reset.
+
+Core clock trunk
+----------------
+
+The root region is a fence beside the ``core_clk`` pin at the west end of the
+band. It contains the test clock mux (``test_mode`` selects ``scan_clk``), the
+free branch, the 17 regional gates and their enable registers.
+
+* ``u_g_port0`` to ``u_g_port7`` feed each partition's ``core_clk`` pin.
+* ``u_g_bank0`` to ``u_g_bank7`` feed each port's bank group.
+* ``u_g_top`` feeds the register hub's spine and global registers.
+* The free branch clocks the enable registers, the reset synchronizers, the
+  port sequencers and the hub's crossing.
+
+Each gate's enable comes straight from its own register, which holds the
+final value (sequencer state, the hub's clock request or the reset hold)
+because there is no time for logic between register and gate. The 17
+registers and gates are LVT and are placed side by side in the root region.
+The gates' test enable is ``scan_en``, so shift mode always passes the clock.
+
+From the root, the trunk runs east along the spine in the middle of the band
+on M7 with a double-width rule and LVT repeaters, and branches north and
+south to each partition pin and into each bank group. The trunks are matched
+in length, so the west partitions are padded to the east ones. The trunks of
+``u_g_port``\ p and ``u_g_bank``\ p run side by side with the same stages,
+because about 2,600 registered paths cross each partition boundary between
+these two branches and their hold slack at FF is only 1 to 13 ps before skew.
+The longest trunk, to ``u_port3`` and ``u_port7``, is about 670 um. With about
+90 ps in the mux, gate and root buffers it must carry the clock at about
+0.35 ps/um (estimate).
+
+Clock budgets
+-------------
+
+These are the budgets for each region at SS with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - nominal
+     - derated
+     - skew
+   * - root to partition pin
+     - 320 ps
+     - 336 ps
+     -
+   * - inside a partition
+     - 230 ps
+     - 242 ps
+     -
+   * - partition leaves, total
+     - 550 ps
+     - 578 ps
+     - 100 ps across the block
+   * - bank groups (SRAM clock pins, R1, R3, R4)
+     - 550 ps
+     - 578 ps
+     - about 20 ps to the matching partition's boundary registers
+   * - top logic and free branch
+     - 550 ps
+     - 578 ps
+     - balanced to the partition leaves
+   * - ``rx_clk`` and ``tx_clk`` trees
+     - 350 ps at most
+     -
+     - 80 ps
+
+The derated insertion of 578 ps leaves 12 ps against the limit of 590 ps.
+Every figure on a path into or out of a bank rests on the bank's typical-only
+timing view and is an estimate.
+
+The gate enable path is the tightest one-cycle path of the trunk. Its
+register is a leaf of the free branch and launches after the full trunk delay,
+while the gate captures near the root.
+
+=========================================== =========
+term                                        value
+=========================================== =========
+period                                      894 ps
+capture clock at the gate, early derated    +48 ps
+launch clock at the register, late derated  -578 ps
+setup uncertainty                           -27 ps
+gate enable setup, LVT, kit SS view         -50 ps
+left for clock-to-output and wire           287 ps
+=========================================== =========
+
+One LVT register and a short wire fit easily. Three RVT OR3 gates after an RVT
+register need about 323 ps with the derate and do not fit.
+
+Partition clocks
+----------------
+
+The partition's ``core_clk`` pin is already gated at the top and is the
+partition's free domain (port registers and boundary registers). The
+datapath sits behind the partition's own gate.
+
+* The datapath clock is gated by the registered port enable, or while core
+  reset is active and for 16 cycles after it ends.
+* A datapath clear is asserted while core reset is active and for the first 4
+  datapath cycles after the registered port enable rises. It sends the
+  aligners to search, clears the slot counter, the gather and scatter state
+  and the fill counts, and restarts the core sides of both FIFOs.
+* The receive root is a scan mux of ``rx_clk`` and ``scan_clk``, followed by a
+  gate. On the free side of the gate, ``rx_rst_n`` and the port enable are
+  each synchronized by two flops.
+* The receive gate is open while the synchronized port enable is high, for the
+  first 8 cycles of a receive reset, and for 16 cycles after the reset ends.
+  A receive reset held longer than 8 cycles on a disabled port leaves the gate
+  shut.
+* The transmit clock has the same structure. Its gate stays open for one more
+  cycle after the synchronized enable falls, so the transmit reader and output
+  register see the enable low.
+
+Enable and disable
+------------------
+
+A small sequencer for each port in the root region orders the gates and the
+partition's ``port_enable``, with K = 16 cycles.
+
+* Enable: the port and bank gates open at t and ``port_enable`` rises at
+  t + 16. The partition's datapath gate then opens, the datapath clear runs
+  for 4 cycles, and the receive and transmit gates open once the enable has
+  crossed into their domains.
+* Disable: ``port_enable`` falls at t and the port and bank gates close at
+  t + 16, after the partition has stopped its bank requests and closed its
+  receive and transmit gates.
+* A change of ``PORT_ENABLE`` during a sequence is acted on when the sequence
+  ends.
+
+K must cover the longest chain of registers behind one gate that has to see a
+change before the gate closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - cycles
+   * - disable, bank path: partition enable register, bank request registers
+       cleared, R1, bank sees no access
+     - 4
+   * - disable, receive and transmit: partition enable register, two
+       synchronizer flops and phase, gate enable register, extra transmit cycle
+     - 6
+   * - disable, status: the same, then two flops back into ``PORT_STATUS``
+     - 9
+   * - core reset released on a disabled port: last reset pipeline stage,
+       partition input register, hold counter, datapath gate enable, first
+       cleared edge
+     - 7
+
+K = 16 leaves at least 7 cycles of margin and fits a 4-bit counter.
+
+Resets
+======
+
+Each clock domain has one active-low reset: ``core_rst_n``, ``rx_rst_n0`` to
+``rx_rst_n7``, ``tx_rst_n0`` to ``tx_rst_n7`` and ``apb_presetn``. Each is
+synchronized by two flops in its own domain and then acts synchronously,
+because no scan flop of the kit has an asynchronous reset. ``core_rst_n`` is
+synchronized once in the root region and reaches the hub, the bank groups and
+every partition through the same three-stage pipeline. The receive and
+transmit resets enter their partition raw and are synchronized there on the
+free side of their gates.
+
+Minimum lengths
+---------------
+
+====================== ================ ==================================================
+reset                  minimum          what it must cover
+====================== ================ ==================================================
+``core_rst_n``         64 ``core_clk``  6 cycles to reach every core register (2
+                       cycles           synchronizer flops, 3 pipeline stages, the
+                                        partition input register), about 34 cycles for
+                                        the APB side to see the core side not ready (3
+                                        ``apb_clk`` cycles), 11 cycles for it to end an
+                                        access in flight and lower its request, and 3
+                                        cycles for the core side to see the request low.
+                                        Total 54.
+``rx_rst_n``\ n        16 ``rx_clk``    2 for the synchronizer, 2 for the gate enable
+                       cycles           register and the gate, 8 clocked cycles in reset,
+                                        and 4 in which the core side sees the writer
+                                        inactive (2 flops, phase, reader state). Total 16.
+``tx_rst_n``\ n        16 ``tx_clk``    The same as the receive reset, with the transmit
+                       cycles           reader in place of the writer.
+``apb_presetn``        4 ``apb_clk``    2 for the synchronizer, 1 to clear the APB side
+                       cycles           state and 1 for ``PREADY`` and ``PSLVERR`` to
+                                        settle low.
+====================== ================ ==================================================
+
+Core reset alone
+----------------
+
+* Every core register returns to its reset value, including ``PORT_ENABLE``.
+  Every port is therefore disabled after a core reset and must be enabled
+  again by software. ``port_enable`` falls at once, without the disable
+  sequence.
+* All 17 gates and every partition's datapath gate are held open during the
+  reset and for 16 cycles after it, so a disabled port still resets and
+  leaves reset.
+* The datapath clear runs in every partition. The aligners return to search,
+  the fill counts clear and both FIFOs restart. The transmit writer reports
+  inactive, so a transmit reader that is still clocked stops.
+* The receive and transmit domains are not reset. Their gates close once the
+  low port enable reaches them, and ``tx_data`` goes to zero.
+* Bank contents are kept. The fill counts make them unreadable.
+* APB accesses during the reset, and until the APB side sees the core side
+  ready again, end with ``PSLVERR`` and have no effect.
+
+Receive reset alone
+-------------------
+
+* The receive domain of that port clears its write pointer and its active
+  flag, and its gate opens for the first 8 cycles of the reset.
+* The core-side reader sees the writer inactive, stops and sends the port's
+  aligners to search. Zero groups enter the lanes, so after the pipeline and
+  the delay the port sends zeros on every lane.
+* After the reset ends, the gate stays open for 16 cycles (longer if the port
+  is enabled), the writer runs and the reader starts under the start rule.
+  Data then returns with a latency inside the window.
+* Core registers, other ports and the bank contents are not affected.
+  ``PORT_STATUS`` shows the receive domain in reset.
+
+Transmit reset alone
+--------------------
+
+* The transmit reader stops and the output register drives zero. The gate
+  opens for the first 8 cycles of the reset.
+* The core side keeps running and keeps writing the transmit FIFO.
+* After the reset ends, the reader starts under the start rule and data
+  returns with a latency inside the window.
+* ``PORT_STATUS`` shows the transmit domain in reset.
+
+APB reset alone
+---------------
+
+* The APB side of the hub returns to idle and lowers its request. An access
+  that the core side has already taken is completed there, and its result is
+  dropped.
+* The next access waits until the APB side sees the previous acknowledge low.
+* No core register changes.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is about 150 x 75 um (2:1) at 52% starting utilization, routed
+on M1 to M6 with power pins on M6. Data flows through it in a U: receive from
+the outer long edge to the inner long edge in the west half, and transmit back
+from the inner edge to the outer edge in the east half. The gather buffers,
+write mux and crossbar carry 100 to 200 bits between twenty lanes, so the
+placement keeps them in bands along that flow.
+
+========================= ================================================
+edge                      pins
+========================= ================================================
+outer, west half          ``rx_clk``, ``rx_rst_n``, ``rx_data``
+outer, east half          ``tx_clk``, ``tx_rst_n``, ``tx_data``
+inner, west half          bank write bus
+inner, east half          bank read bus
+inner, middle             ``core_clk``, ``core_rst_n``, ``port_enable``,
+                          register bus, test
+========================= ================================================
+
+North copies are placed R0 with the inner edge down. South copies are mirrored
+about X so that their inner edge faces up.
+
+The flops dominate the area. The floorplan rests on about 10,600 flops a
+partition.
+
+=============================================== =========
+group                                           flops
+=============================================== =========
+gather buffers, 20 x 100                        2,000
+scatter tails, 20 x 100                         2,000
+scatter output words, 20 x 100                  2,000
+FIFO entries, 2 x 8 x 100                       1,600
+aligners, 20 x about 85                         1,700
+boundary, pipeline and table registers          1,300
+total                                           10,600
+=============================================== =========
+
+As scan flops of 1.35 x 0.27 um (0.36 um2) they take about 3,860 um2. At 52%
+of 150 x 75 um the cells may occupy 5,850 um2, which leaves about 0.11 um2
+for each of the other 17,400 cells.
+
+A count from the unit rules in this document gives more. The crossbar
+register with the carried LLM and MFAS holds about 520 flops, the port
+registers about 860, the per-lane delay state (Q, R, ring index, fill count)
+about 500, the boundary registers about 520 and the other pipeline stages
+about 700, and each aligner needs its previous or expected LLM and MFAS for
+the +20 check. That gives about 12,700 flops. With the same mix of other
+cells the partition would grow to about 157 x 78 um and the die to about
+680 x 382 um (estimate). The first synthesis counts the flops, and the
+floorplan follows its count.
+
+Top
+---
+
+The die is about 660 x 375 um.
+
+* Four partitions stand on the north edge and four on the south edge, from
+  x = 8 um, with channels of at most 12 um between partitions and between a
+  partition and the band. ``u_port0`` to ``u_port3`` are north and
+  ``u_port4`` to ``u_port7`` south, each row from west to east.
+* The SRAM band fills the middle and is about 190 um high. It holds the north
+  ports' bank row (84 um), a spine of about 20 um for the trunk and the
+  register bus, and the south ports' bank row.
+* The west end of the spine holds the root region, the register hub and the
+  reset synchronizers, beside the ``core_clk``, ``scan_clk`` and APB pins at
+  mid-height of the west edge.
+* Each bank group lies under its partition, one bank pair under the write-bus
+  half and one under the read-bus half. A pair is a bank mirrored about Y, a
+  pin channel of about 14 um and a bank unmirrored, so that both pin edges
+  face the channel. North banks have their clock and address pins at the top,
+  and south banks are mirrored about X to put them at the bottom. R3 and the
+  tie cells sit in the pin channel, and R1 and R4 at the band edge under the
+  matching partition pins.
+* The top routes signals on M1 to M7 and keeps M8 and M9 for supply.
+
+Hold into the banks is about 50 ps at every corner. We meet it with the wire
+from R1 and delay cells on the R1 outputs, because a later bank clock would
+take the same margin from the partition to R1 paths. About 2,600 hold cells
+are reserved in the top's cell estimate for these and the boundary paths.
+
+Power grid
+----------
+
+Each partition has M1 rails and M5 and M6 straps. The top has an M7 to M9 mesh
+over everything and M5 straps over the banks down to their M4 rails, and is
+fed from a bump array on M9. The static IR-drop limit of 3% per rail is split
+into 1.0% inside a partition and 2.0% at the top, because the drops of the two
+levels add. Each active bank is taken at 5 mW.
+
+With all ports disabled the partition and bank gates are closed and the
+receive and transmit trees are gated in each partition. What remains is the
+free branch, the hub and leakage, which is how the idle power stays within
+15% of full load.
+
+Test
+----
+
+Scan chain 2p + c passes a segment of the top's flops near bank group p and
+then chain c of partition p, 16 chains in all. Each partition chain holds
+about 5,300 flops. A chain that changes clock domain gets a lockup latch at
+the change.
