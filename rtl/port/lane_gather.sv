@@ -26,12 +26,118 @@ module lane_gather
   output logic [BANK_BITS-1:0] bank_wr_data
 );
 
-  assign inject_done = 1'b0;
-  assign slot = '0;
-  assign round_words = '0;
-  assign round_ring = '0;
-  assign bank_wr_en = 1'b0;
-  assign bank_wr_addr = '0;
-  assign bank_wr_data = '0;
+  localparam int GROUPS = WORD_BITS / GROUP_BITS;
+  localparam logic [5:0] FILL_LIMIT = 6'd63;
+
+  // SLOT COUNTER
+  logic [LANES-1:0] slot_onehot;
+  logic             round_end;
+
+  assign round_end = slot == 5'(SLOTS - 1);
+
+  always_ff @(posedge dp_clk) begin
+    if (dp_clear) begin
+      slot <= '0;
+      slot_onehot <= LANES'(1);
+      round_words <= '0;
+      round_ring <= '0;
+    end else begin
+      slot <= round_end ? '0 : slot + 5'd1;
+      slot_onehot <= {slot_onehot[LANES-2:0], slot_onehot[LANES-1]};
+      if (round_end) begin
+        round_words <= (round_words == FILL_LIMIT) ? FILL_LIMIT : round_words + 6'd1;
+        round_ring <= (round_ring == 6'(RING_WORDS - 1)) ? '0 : round_ring + 6'd1;
+      end
+    end
+  end
+
+  // GATHER BUFFERS
+  // Group c of lane i is written in slot (i + c) mod 20, so lane i is complete in slot i.
+  // The clear writes zeros into every group, so the first word after a clear carries no stale bits.
+  logic [LANES-1:0]     group_enable;
+  logic [WORD_BITS-1:0] split_clean;
+  logic [WORD_BITS-1:0] buffer [LANES];
+
+  assign group_enable = slot_onehot | {LANES{dp_clear}};
+  assign split_clean = split & {WORD_BITS{~dp_clear}};
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    for (genvar c = 0; c < GROUPS; c++) begin : g_group
+      always_ff @(posedge dp_clk) begin
+        if (group_enable[(i + c) % LANES]) begin
+          buffer[i][GROUP_BITS*c +: GROUP_BITS] <= split_clean[GROUP_BITS*i +: GROUP_BITS];
+        end
+      end
+    end
+  end
+
+  // WRITE MUX
+  logic [WORD_BITS-1:0] write_word;
+
+  always_comb begin
+    write_word = '0;
+    for (int i = 0; i < LANES; i++) begin
+      write_word = write_word | (buffer[i] & {WORD_BITS{slot_onehot[i]}});
+    end
+  end
+
+  // BANK AND ROW OF THE SLOT LANE
+  logic [1:0] slot_bank;
+  logic [2:0] slot_member;
+  logic [7:0] slot_row;
+
+  always_comb begin
+    if (slot >= 5'd15) begin
+      slot_bank = 2'd3;
+    end else if (slot >= 5'd10) begin
+      slot_bank = 2'd2;
+    end else if (slot >= 5'd5) begin
+      slot_bank = 2'd1;
+    end else begin
+      slot_bank = 2'd0;
+    end
+  end
+
+  assign slot_member = 3'(slot - 5'd5 * 5'(slot_bank));
+  assign slot_row = 8'(slot_member) * 8'(RING_WORDS) + 8'(round_ring);
+
+  // STAGE W1
+  logic                 w1_valid;
+  logic [4:0]           w1_lane;
+  logic [1:0]           w1_bank;
+  logic [7:0]           w1_row;
+  logic [WORD_BITS-1:0] w1_data;
+
+  always_ff @(posedge dp_clk) begin
+    w1_valid <= ~dp_clear;
+    w1_lane <= slot;
+    w1_bank <= slot_bank;
+    w1_row <= slot_row;
+    w1_data <= write_word;
+  end
+
+  // PARITY AND INJECTION
+  logic [PARITY_BITS-1:0] parity;
+  logic                   inject_hit;
+
+  always_comb begin
+    for (int g = 0; g < PARITY_BITS; g++) begin
+      parity[g] = ^w1_data[10*g +: 10];
+    end
+  end
+
+  assign inject_hit = w1_valid && inject_arm && (w1_lane == inject_lane);
+
+  // STAGE W2
+  always_ff @(posedge dp_clk) begin
+    bank_wr_addr <= {w1_bank, w1_row};
+    bank_wr_data <= {parity[PARITY_BITS-1:1], parity[0] ^ inject_hit, w1_data};
+  end
+
+  // Both flops run on the free clock, so they fall with port_enable_q even when dp_clk has stopped.
+  always_ff @(posedge core_clk) begin
+    bank_wr_en <= port_enable_q && w1_valid;
+    inject_done <= port_enable_q && inject_hit;
+  end
 
 endmodule
