@@ -1,0 +1,154 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed twice before design work, each time by working concrete
+cases through it. Every finding below held, and the design was changed as its
+row says. Rows 1 to 9 come from the first review and rows 10 to 14 from the
+second. Bench runs are named by their ``+test=`` argument, and area, timing
+and clock rows by the run record that will carry their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The kit's view of ``fakeram_256x128`` ORs a write into the old word and
+       starts unknown. When lane 0 row 0 takes its second word, about 1,040
+       cycles in, the read returns both words ORed with bad parity, so no run
+       longer than one ring can pass.
+     - high
+     - Our own bank model with the same pins, a write that replaces the word,
+       read data one cycle later and unknown data while ``ce_in`` is low,
+       used for RTL and netlist runs.
+     - ``test=review`` (a row written twice reads back the second word),
+       ``test=workload`` (runs many rings long)
+   * - 2
+     - On disable the top gate stops before the partition sees
+       ``port_enable`` low, so its rx and tx gates stay open with every port
+       disabled. A core reset released on a disabled port leaves the partition
+       in reset until its next access, which is lost and hangs APB.
+     - high
+     - Port sequencer with K = 16 cycles in both directions. Gates held open
+       during core reset and 16 cycles after. Core reset synchronized once and
+       pipelined with a fixed depth. Clock request 4 cycles ahead of each
+       access.
+     - ``test=enable_seq`` (rx and tx gate enables fall after disable),
+       ``test=resets`` (access in the first allowed cycle after a core reset
+       with ports disabled, APB watchdog), ``test=idle``
+   * - 3
+     - Programming a disabled port clocks the tx FIFO writer while its reader
+       is shut, so after enable the FIFO sits at the full point and drops
+       words. A reset of one side alone makes its Gray pointer jump. Each
+       lost word slips all 20 lanes by 5 bits.
+     - high
+     - Writers write every cycle. Readers start under one rule after their
+       reset, after enable and after a writer restart. The datapath has its
+       own gate on ``port_enable``, so register accesses clock only the port
+       registers. Enable sends the aligners to search.
+     - ``test=resets`` (each reset alone in mid-traffic), ``test=reset_min``
+       (minimum lengths, in each cycle of a crossing), ``test=enable_seq``
+       (configure while disabled, then enable), ``test=review`` (latency
+       inside the specified window)
+   * - 4
+     - At d = 4,800 right after reset, the first reads ask for words not yet
+       written for 960 cycles. After a re-enable the rows hold old traffic
+       with good parity, which reaches the device under test.
+     - medium
+     - Fill count per lane. Reads before the needed word is written are
+       empty, send zeros, skip the parity check and carry no frame tag.
+     - ``test=delay`` (d = 0 and 4,800 after reset and after re-enable)
+   * - 5
+     - An event keyed on MFAS cannot act on FAS byte 1 of its frame, because
+       MFAS passes 48 bits later and the crossbar carries no MFAS.
+     - medium
+     - The crossbar carries the aligner's LLM and MFAS with each lane. The
+       read side trails the aligner by 190 + d bits, against the 56 bits to
+       the end of MFAS.
+     - ``test=xbar_events`` (events keyed on LLM and on MFAS, on every byte,
+       after an ``XBAR_SEL`` change)
+   * - 6
+     - About 10,550 flops a partition at 140 x 70 um and 52% leave 0.072 um2
+       for each other cell, less than a BUFx2.
+     - high
+     - Partition about 150 x 75 um, die about 660 x 375 um, two chains of
+       about 5,300 flops. The first synthesis sizes the partition.
+     - first synthesis and floorplan run record (cells, flops, area,
+       utilization)
+   * - 7
+     - 330 + 240 ps of insertion becomes 598 ps with the 5% late derate, over
+       590 ps. The trunk to ``u_port3`` would have to run at 0.35 ps/um.
+     - high
+     - 320 + 230 ps nominal (578 ps derated). Trunks on M7 with a double-width
+       rule and LVT repeaters. Insertion reported with the derate.
+     - clock tree run record of each level, with the per-region insertion and
+       skew report at SS
+   * - 8
+     - About 2,600 registered paths cross each partition boundary between
+       ``u_g_port``\ p and ``u_g_bank``\ p, which split at the root. Their
+       hold slack at FF is 1 to 13 ps before skew, so 40 ps of skew costs a
+       delay cell a path. A later bank clock for the 50 ps bank hold would
+       take the same margin.
+     - high
+     - The two trunks run side by side with the same stages (about 20 ps
+       between the ends of a path). Bank hold by delay cells on the R1
+       outputs. About 2,600 hold cells reserved in the top's estimate.
+     - clock tree and hold repair run record (flat hold at FF and SS, hold
+       cell count)
+   * - 9
+     - A gate enable through three RVT OR3 gates needs about 323 ps against
+       about 250 ps left after the gate's enable setup.
+     - medium
+     - Each enable register holds the final OR and drives its gate directly.
+       The 17 registers and gates are LVT, side by side in the root region.
+     - first clock tree run record (setup of the 17 clock-gating checks at
+       SS)
+   * - 10
+     - On port enable the rx reader starts at W - 3 against a write pointer
+       that rests at W behind a shut gate. It reaches W before the writer
+       resumes, so read and write nearly coincide until the next restart, and
+       one phase passes while another gives corrupt or old data.
+     - high
+     - The reader starts only after the writer reports active and the
+       synchronized pointer has moved four times, in both FIFOs. The tx
+       reader also idles while the port enable is low in its domain.
+     - ``test=enable_seq`` (enable and re-enable at several rx and tx
+       phases), ``test=review`` (latency inside the window after each start)
+   * - 11
+     - A delay change during traffic joins the wrong word's tail to the new
+       word. A change of Q with a new R above 0 repeats 99 bits of an old
+       word.
+     - medium
+     - Q and R are latched together at the lane's read. A change of Q sends
+       one empty word while the tail loads. A change of R alone drops or
+       repeats the difference.
+     - ``test=delay`` (changes of Q, of R alone and of both during traffic)
+   * - 12
+     - The time order of the ten bits of a physical lane was not defined.
+     - medium
+     - Bit 10p+0 is first in time on receive and transmit, and the split, FAS
+       search, delay and interleave follow from it. The SerDes integration
+       must deliver that order.
+     - ``test=align`` (lanes lock on streams in the specified order),
+       ``test=workload``
+   * - 13
+     - Event entries had no rule for overlaps or for which lane number they
+       use.
+     - low
+     - The entry's lane is the output position after the crossbar. Entries on
+       one byte apply in ascending entry order.
+     - ``test=xbar_events`` (overlapping replace and XOR entries on one byte,
+       through a permuted crossbar)
+   * - 14
+     - Holding a disabled port's rx or tx reset kept its clock tree running,
+       because each gate stayed open for the whole reset. That breaks the idle
+       limit.
+     - high
+     - The rx and tx gates are held open only for the first 8 cycles of a
+       reset and 16 cycles after it ends.
+     - ``test=idle`` (with rx and tx resets held active), ``test=reset_min``
