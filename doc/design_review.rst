@@ -23,7 +23,7 @@ and clock rows by the run record that will carry their figures.
        cycles in, the read returns both words ORed with bad parity, so no run
        longer than one ring can pass.
      - high
-     - Our own bank model with the same pins, a write that replaces the word,
+     - A project model of the bank with the same pins, a write that replaces the word,
        read data one cycle later and unknown data while ``ce_in`` is low,
        used for RTL and netlist runs.
      - ``test=review`` (a row written twice reads back the second word),
@@ -70,7 +70,7 @@ and clock rows by the run record that will carry their figures.
      - The crossbar carries the aligner's LLM and MFAS with each lane. The
        read side trails the aligner by 190 + d bits, against the 56 bits to
        the end of MFAS.
-     - ``test=xbar_events`` (events keyed on LLM and on MFAS, on every byte,
+     - ``test=xbar_events`` (events keyed on LLM and on MFAS, on each byte,
        after an ``XBAR_SEL`` change)
    * - 6
      - About 10,550 flops a partition at 140 x 70 um and 52% leave 0.072 um2

@@ -473,7 +473,7 @@ port that gives no acknowledge within 31 core cycles   cycle 9, with
                                                        ``PSLVERR``
 ====================================================== ==========================
 
-A testbench watchdog of 16 ``apb_clk`` cycles covers every case. The last row
+A testbench watchdog of 16 ``apb_clk`` cycles covers all cases. The last row
 is a guard that does not occur in operation, because a port always
 acknowledges two cycles after its request.
 
@@ -489,7 +489,7 @@ high.
   the previous acknowledge low. An access that finds the core side not ready
   ends with ``PSLVERR`` and sends no request.
 * The core side reports ready only once it has left reset and seen the request
-  low, so a request left over from before a core reset is never taken.
+  low, so a request left over from before a core reset is not taken.
 * If the core side goes into reset during an access, the APB side sees it not
   ready, ends the access with ``PSLVERR`` and lowers its request.
 
@@ -537,7 +537,7 @@ Bank bus
 
 Each port has one write and one read bus to its four banks. Both carry an
 address of the form {bank[1:0], row[7:0]}, with bank = lane / 5 and row =
-(lane mod 5) x 51 + ring index. Row 255 is never addressed. A word is 100
+(lane mod 5) x 51 + ring index. Row 255 is not addressed. A word is 100
 data bits and 10 parity bits, ``bank_wr_data[100+g]`` being the XOR of
 ``bank_wr_data[10g+9:10g]`` (even parity over each 10-bit group). The bank
 group writes bits 110 to 127 of the bank word as zero.
@@ -637,7 +637,7 @@ Software sequence
   ``PORT_STATUS[4]`` read 1.
 * A lane is in frame at most two frame periods (46.7 us) after data with FAS
   starts, shown in ``ALIGN_STATUS``. Clear ``LOSS_STATUS`` and
-  ``MARKER_ERROR`` once every lane is in frame.
+  ``MARKER_ERROR`` once all lanes are in frame.
 * Delays, crossbar and events may be changed during traffic with the outcomes
   above.
 * Clear the port's bit in ``PORT_ENABLE`` to disable it. ``tx_data`` goes to

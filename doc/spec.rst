@@ -65,14 +65,14 @@ Receive
 
 ``rx_data`` is captured on the falling edge of the gated ``rx_clk`` and
 written into an 8-entry mesochronous FIFO on the next rising edge. The writer
-writes every cycle and never looks at the read side. Its Gray pointer register
+writes each cycle and ignores the read side. Its Gray pointer register
 always holds the binary write pointer in Gray code, so it names the next entry
 to be written.
 
 On the core side the Gray pointer and the writer's active flag each pass two
 synchronizer flops. The reader starts under one rule, the same in both FIFOs:
 
-* It is idle after its own reset, during a datapath clear and while the
+* It is idle after its reset, during a datapath clear and while the
   synchronized active flag is low. The transmit reader is also idle while
   the synchronized port enable (``tx_en``) is low.
 * When idle with the active flag high, it counts the cycles in which the
@@ -82,7 +82,7 @@ synchronizer flops. The reader starts under one rule, the same in both FIFOs:
 * From then on it reads the entry at its read pointer into its output
   register every cycle and advances the pointer by one. Because the
   synchronized pointer also advances by one a cycle, the read pointer trails
-  it by 4 in every running cycle.
+  it by 4 while it runs.
 
 Waiting for four moves guarantees that the writer is really clocked and
 running before the pointer is trusted. A disabled port's receive gate is shut,
@@ -95,16 +95,16 @@ Split and alignment
 -------------------
 
 The lane split register (stage S) holds the twenty 5-bit groups. Each lane
-has its own aligner, which works on the S groups.
+has an aligner, which works on the S groups.
 
 * In search it compares the 40 FAS bits at each of the five bit offsets of
-  every group. A match sets the frame position so that the first FAS bit is
+  each group. A match sets the frame position so that the first FAS bit is
   position 0, and the aligner enters confirm.
 * In confirm it checks the next expected FAS, 130,560 bits later. A match
   enters in-frame, and a miss returns to search.
-* In frame it checks every expected FAS. Five misses in a row return it to
+* In frame it checks each expected FAS. Five misses in a row return it to
   search and set the sticky loss flag.
-* LLM (frame bits 40 to 47) and MFAS (48 to 55) are captured at every expected
+* LLM (frame bits 40 to 47) and MFAS (48 to 55) are captured at each expected
   frame outside search. When two captures in one lock do not step by 20, or
   LLM exceeds 239, the sticky marker-error flag is set. The frame state does
   not change.
@@ -117,11 +117,11 @@ Delay memory
 
 Each port owns four banks of 256 x 128 bits. A bank word holds 100 consecutive
 lane bits and 10 parity bits (even parity over each 10-bit group). Bits 110 to
-127 are written as zero and never read.
+127 are written as zero and not read.
 
 * Lane i lives in bank i/5, rows (i mod 5) x 51 to (i mod 5) x 51 + 50, as a
   ring of 51 words. Row 255 is not used.
-* One slot counter, 0 to 19, advances every cycle and drives both schedules.
+* One slot counter, 0 to 19, advances each cycle and drives both schedules.
   In slot s the write scheduler writes lane s and the read scheduler reads
   lane (s + 10) mod 20.
 * The gather buffer of lane i takes the S group of slot s at position
@@ -134,10 +134,10 @@ The delay d of lane i is split into d = 100Q + R. In the lane's read slot, with
 k the newest word written, the scheduler reads word k - Q. The word is joined
 to the tail of the previous raw word of the lane by one shared funnel, so that
 the output word takes its first R bits from the tail. The tails are held in
-flops, one word per lane, and are never read again from the banks.
+flops, one word per lane, and are not read again from the banks.
 
 The bank model in the kit ORs a write into the old word and starts unknown,
-so it cannot hold a ring. We use our own model of ``fakeram_256x128`` with the
+so it cannot hold a ring. We use a project model of ``fakeram_256x128`` with the
 same pins, a write that replaces the word, read data one cycle after the
 address, a read-before-write order and unknown data while ``ce_in`` is low.
 
@@ -202,7 +202,7 @@ Transmit
 --------
 
 The transmit FIFO interleaves the rewriter's output onto the ten physical
-lanes, writes one entry every core cycle and is read on the gated ``tx_clk``
+lanes, writes one entry each core cycle and is read on the gated ``tx_clk``
 under the start rule above. Its output register is the block's ``tx_data``.
 It is loaded with zero whenever the reader is not running or the port is
 disabled, so a disabled port sends zeros.
@@ -281,8 +281,8 @@ delay     Q    word read    its write       read     next write of   overwrite
 
 Margins are in core cycles. In general a read follows its write by 9 + 20Q
 cycles and precedes the next write of its row by 20(51 - Q) - 9 cycles, so
-both margins are positive for every Q from 0 to 48, and a word is never read
-before its write nor overwritten before its read. The testbench asserts both.
+both margins are positive for all Q from 0 to 48. A word is therefore not read
+before its write, nor overwritten before its read. The testbench asserts both.
 
 The schedule alone needs a ring of 49 words (48 back plus the newest), which
 would leave 11 cycles at d = 4,800. The tail is held in flops and needs no
@@ -294,7 +294,7 @@ write, because the write passes W1 and the partition write register while the
 read address comes from one register. At a given bank edge the write is
 therefore for lane s and the read for lane (s + 11) mod 20. Lane s sits in
 bank s/5 and lane s + 11 two or three banks further on (mod 4), so a write and
-a read never meet in one bank in operation.
+a read do not meet in one bank in operation.
 
 Bank bus
 --------
@@ -314,19 +314,19 @@ total for a port          242
 total for 8 ports         1,936
 ========================= =========
 
-Aligner lead
-------------
+Aligner margin
+--------------
 
 The rewriter keys on the LLM and MFAS that the aligner captured, and they must
 belong to the frame whose FAS reaches the rewriter.
 
 * The marker bytes end at frame bit 55, 56 bits after the FAS start.
 * At d = 0 the FAS start reaches O 190 bits (38 cycles) after it passed S.
-  We need at least 175 bits, so the lead holds with 15 bits to spare.
+  At least 175 bits are needed, which leaves 15 bits to spare.
 * The group holding bit 55 is at S at most 11 cycles after the group of the
   FAS start, so the aligner's capture pipeline has about 26 cycles before its
   values are sampled with the tag.
-* At the longest delay the lead is 190 + 4,800 = 4,990 bits, far short of
+* At the longest delay the read side trails by 190 + 4,800 = 4,990 bits, far short of
   the next frame, so the captured values are still those of the tagged frame.
 
 Latency
@@ -476,7 +476,7 @@ These are the budgets for each region at SS with the 5% late derate.
      - 80 ps
 
 The derated insertion of 578 ps leaves 12 ps against the limit of 590 ps.
-Every figure on a path into or out of a bank rests on the bank's typical-only
+Each figure on a path into or out of a bank rests on the bank's typical-only
 timing view and is an estimate.
 
 The gate enable path is the tightest one-cycle path of the trunk. Its
@@ -502,7 +502,7 @@ Partition clocks
 
 The partition's ``core_clk`` pin is already gated at the top and is the
 partition's free domain (port registers and boundary registers). The
-datapath sits behind the partition's own gate.
+datapath sits behind a second gate inside the partition.
 
 * The datapath clock is gated by the registered port enable, or while core
   reset is active and for 16 cycles after it ends.
@@ -527,11 +527,11 @@ Enable and disable
 A small sequencer for each port in the root region orders the gates and the
 partition's ``port_enable``, with K = 16 cycles.
 
-* Enable: the port and bank gates open at t and ``port_enable`` rises at
+* On enable, the port and bank gates open at t and ``port_enable`` rises at
   t + 16. The partition's datapath gate then opens, the datapath clear runs
   for 4 cycles, and the receive and transmit gates open once the enable has
   crossed into their domains.
-* Disable: ``port_enable`` falls at t and the port and bank gates close at
+* On disable, ``port_enable`` falls at t and the port and bank gates close at
   t + 16, after the partition has stopped its bank requests and closed its
   receive and transmit gates.
 * A change of ``PORT_ENABLE`` during a sequence is acted on when the sequence
@@ -604,10 +604,10 @@ Core reset alone
   Every port is therefore disabled after a core reset and must be enabled
   again by software. ``port_enable`` falls at once, without the disable
   sequence.
-* All 17 gates and every partition's datapath gate are held open during the
+* All 17 gates and the datapath gate of each partition are held open during the
   reset and for 16 cycles after it, so a disabled port still resets and
   leaves reset.
-* The datapath clear runs in every partition. The aligners return to search,
+* The datapath clear runs in each partition. The aligners return to search,
   the fill counts clear and both FIFOs restart. The transmit writer reports
   inactive, so a transmit reader that is still clocked stops.
 * The receive and transmit domains are not reset. Their gates close once the
@@ -623,7 +623,7 @@ Receive reset alone
   flag, and its gate opens for the first 8 cycles of the reset.
 * The core-side reader sees the writer inactive, stops and sends the port's
   aligners to search. Zero groups enter the lanes, so after the pipeline and
-  the delay the port sends zeros on every lane.
+  the delay the port sends zeros on all lanes.
 * After the reset ends, the gate stays open for 16 cycles (longer if the port
   is enabled), the writer runs and the reader starts under the start rule.
   Data then returns with a latency inside the window.
