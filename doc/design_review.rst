@@ -102,7 +102,7 @@ and clock rows by the run record that will carry their figures.
        cell count)
    * - 9
      - A gate enable through three RVT OR3 gates needs about 323 ps against
-       about 250 ps left after the gate's enable setup.
+       about 265 ps left after an RVT gate's enable setup of about 70 ps.
      - medium
      - Each enable register holds the final OR and drives its gate directly.
        The 17 registers and gates are LVT, side by side in the root region.
