@@ -81,10 +81,10 @@ module lane_gather
     end
   end
 
-  // BANK AND ROW OF THE SLOT LANE
+  // BANK AND RING BASE OF THE SLOT LANE
   logic [1:0] slot_bank;
   logic [2:0] slot_member;
-  logic [7:0] slot_row;
+  logic [7:0] slot_base;
 
   always_comb begin
     if (slot >= 5'd15) begin
@@ -99,20 +99,22 @@ module lane_gather
   end
 
   assign slot_member = 3'(slot - 5'd5 * 5'(slot_bank));
-  assign slot_row = 8'(slot_member) * 8'(RING_WORDS) + 8'(round_ring);
+  assign slot_base = 8'(slot_member) * 8'(RING_WORDS);
 
   // STAGE W1
   logic                 w1_valid;
   logic [4:0]           w1_lane;
   logic [1:0]           w1_bank;
-  logic [7:0]           w1_row;
+  logic [7:0]           w1_base;
+  logic [5:0]           w1_ring;
   logic [WORD_BITS-1:0] w1_data;
 
   always_ff @(posedge dp_clk) begin
     w1_valid <= ~dp_clear;
     w1_lane <= slot;
     w1_bank <= slot_bank;
-    w1_row <= slot_row;
+    w1_base <= slot_base;
+    w1_ring <= round_ring;
     w1_data <= write_word;
   end
 
@@ -130,7 +132,7 @@ module lane_gather
 
   // STAGE W2
   always_ff @(posedge dp_clk) begin
-    bank_wr_addr <= {w1_bank, w1_row};
+    bank_wr_addr <= {w1_bank, w1_base + 8'(w1_ring)};
     bank_wr_data <= {parity[PARITY_BITS-1:1], parity[0] ^ inject_hit, w1_data};
   end
 

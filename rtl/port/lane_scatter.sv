@@ -54,6 +54,20 @@ module lane_scatter
   assign pick_count = (pick_written && round_words != FILL_LIMIT) ? round_words + 6'd1 : round_words;
   assign pick_ring = pick_written ? round_ring : ((round_ring == '0) ? LAST_RING : round_ring - 6'd1);
 
+  logic [12:0] pick_delay;
+  logic [5:0]  pick_last;
+
+  always_comb begin
+    pick_delay = '0;
+    pick_last = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (pick_lane == 5'(l)) begin
+        pick_delay = lane_delay[l];
+        pick_last = last_words[l];
+      end
+    end
+  end
+
   // STAGE X1
   logic              x1_valid;
   logic [4:0]        x1_lane;
@@ -65,8 +79,8 @@ module lane_scatter
   always_ff @(posedge dp_clk) begin
     x1_valid <= ~dp_clear;
     x1_lane <= pick_lane;
-    x1_delay <= lane_delay[pick_lane];
-    x1_last <= last_words[pick_lane];
+    x1_delay <= pick_delay;
+    x1_last <= pick_last;
     x1_count <= pick_count;
     x1_ring <= pick_ring;
   end
@@ -334,12 +348,10 @@ module lane_scatter
   // STAGE F
   logic [WORD_BITS-1:0] f_data;
   logic                 f_empty;
-  logic [12:0]          f_window;
 
   always_ff @(posedge dp_clk) begin
     f_data <= funnel_out;
     f_empty <= read_empty[BANK_STAGES];
-    f_window <= read_window[BANK_STAGES];
   end
 
   always_ff @(posedge dp_clk) begin
@@ -351,17 +363,20 @@ module lane_scatter
   end
 
   // LANE OUTPUT WORDS
-  logic [WORD_BITS-1:0] out_word [LANES];
-  logic [12:0]          out_window [LANES];
-  logic [LANES-1:0]     out_empty;
-  logic [LANES-1:0]     tag_hit;
+  logic [WORD_BITS-1:0]  out_word [LANES];
+  logic [LANES-1:0]      out_empty;
+  logic [12:0]           tag_window [LANES];
+  logic [LANES-1:0]      tag_empty;
+  logic [LANES-1:0]      tag_hit;
   logic [LANES-1:0][2:0] tag_offset;
+  logic                  read_ready;
+
+  assign read_ready = read_valid[BANK_STAGES] && !dp_clear;
 
   for (genvar l = 0; l < LANES; l++) begin : g_out
     always_ff @(posedge dp_clk) begin
       if (load_onehot[l]) begin
         out_word[l] <= f_data;
-        out_window[l] <= f_window;
       end else begin
         out_word[l] <= {{GROUP_BITS{1'b0}}, out_word[l][WORD_BITS-1:GROUP_BITS]};
       end
@@ -376,16 +391,28 @@ module lane_scatter
     end
 
     // FRAME TAG
-    // Computed one cycle ahead from al_pos, which steps by 5 every cycle while the lane is in frame.
-    logic [12:0] next_window;
-    logic        next_empty;
+    // The tag is computed one cycle ahead from al_pos, which steps by 5 every cycle while the lane is in
+    // frame. Its window and empty flag are taken from the read data stage, so that in every cycle they
+    // belong to the word that the output register holds in the next cycle.
+    always_ff @(posedge dp_clk) begin
+      if (read_ready && read_onehot[l]) begin
+        tag_window[l] <= read_window[BANK_STAGES];
+      end
+    end
+
+    always_ff @(posedge dp_clk) begin
+      if (dp_clear) begin
+        tag_empty[l] <= 1'b1;
+      end else if (read_ready && read_onehot[l]) begin
+        tag_empty[l] <= read_empty[BANK_STAGES];
+      end
+    end
+
     logic [13:0] distance;
     logic        next_hit;
 
-    assign next_window = load_onehot[l] ? f_window : out_window[l];
-    assign next_empty = load_onehot[l] ? f_empty : out_empty[l];
-    assign distance = {1'b0, al_pos[l][12:0]} - {1'b0, next_window};
-    assign next_hit = !dp_clear && !next_empty && al_pos[l][16:13] == '0 && distance[13:3] == '0 && distance[2:0] <= 3'd4;
+    assign distance = {1'b0, al_pos[l][12:0]} - {1'b0, tag_window[l]};
+    assign next_hit = !dp_clear && !tag_empty[l] && al_pos[l][16:13] == '0 && distance[13:3] == '0 && distance[2:0] <= 3'd4;
 
     always_ff @(posedge dp_clk) begin
       tag_hit[l] <= next_hit;
