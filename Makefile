@@ -1,0 +1,30 @@
+# Arda-MLSE build: RTL checks, the flow of each level, sign-off.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+
+BUILD := build
+THREADS ?= 4
+
+-include tools/tools.mk
+-include flow/port.mk
+-include flow/top.mk
+
+# FUNCTION
+.PHONY: help model-test signoff-function-port signoff-function-top
+help:
+	@echo "make ci        what CI runs: function checks, partition flow to global placement, checks, early sign-off"
+	@echo "make signoff   every level rebuilt and signed off"
+
+model-test:
+	python3 model/arda_model.py --self-test
+
+signoff-function-top:
+	signoff run signoff/arda_mlse.toml --only lock,design,bench
+
+signoff-function-port:
+	signoff run signoff/arda_port.toml --only lock,design,bench
+
+# CI
+.PHONY: ci
+ci: model-test signoff-function-top signoff-function-port port-place port-check port-eqcheck port-early top-early

@@ -1,0 +1,252 @@
+{
+  "top": "arda_mlse",
+  "files": [
+    "rtl/arda_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/port/port_clocking.sv",
+    "rtl/port/port_rx_fifo.sv",
+    "rtl/port/lane_split.sv",
+    "rtl/port/lane_align.sv",
+    "rtl/port/lane_gather.sv",
+    "rtl/port/lane_scatter.sv",
+    "rtl/port/lane_xbar.sv",
+    "rtl/port/marker_rewrite.sv",
+    "rtl/port/port_tx_fifo.sv",
+    "rtl/port/port_regs.sv",
+    "rtl/port/arda_port.sv",
+    "rtl/top/bank_sram.sv",
+    "rtl/top/bank_group.sv",
+    "rtl/top/clock_root.sv",
+    "rtl/top/reg_hub.sv",
+    "rtl/top/arda_mlse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk4",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk5",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk6",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk7",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk0",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk1",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk2",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk3",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk4",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk5",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk6",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk7",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n7",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n7",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "arda_mlse_tb",
+    "files": [
+      "tb/arda_mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/arda_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/arda_mlse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

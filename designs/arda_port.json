@@ -1,0 +1,101 @@
+{
+  "top": "arda_port",
+  "files": [
+    "rtl/arda_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/port/port_clocking.sv",
+    "rtl/port/port_rx_fifo.sv",
+    "rtl/port/lane_split.sv",
+    "rtl/port/lane_align.sv",
+    "rtl/port/lane_gather.sv",
+    "rtl/port/lane_scatter.sv",
+    "rtl/port/lane_xbar.sv",
+    "rtl/port/marker_rewrite.sv",
+    "rtl/port/port_tx_fifo.sv",
+    "rtl/port/port_regs.sv",
+    "rtl/port/arda_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 0.894,
+      "target_ns": 0.894
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "arda_mlse_tb",
+    "files": [
+      "rtl/top/bank_sram.sv",
+      "rtl/top/bank_group.sv",
+      "rtl/top/clock_root.sv",
+      "rtl/top/reg_hub.sv",
+      "rtl/top/arda_mlse.sv",
+      "tb/arda_mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/arda_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/port/config.mk",
+    "sdc": [
+      "constraints/arda_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,35 @@
+include = "signoff/arda_mlse.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/arda_mlse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arda_mlse_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro/fakeram_256x128.sv"]
+
+[[macro]]
+name = "arda_port"
+lef = "build/port/arda_port.lef"
+gds = "build/port/final.gds"
+lib = { slow = "build/port/arda_port_SS.lib", typical = "build/port/arda_port_TT.lib", fast = "build/port/arda_port_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[power]
+workload = "test=workload"
