@@ -1,0 +1,136 @@
+# Top level: synthesis with the partition as a black box, floorplan, grid, scan, placement, early sign-off.
+TOP_BUILD := $(BUILD)/top
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_FUNC_SDC := constraints/arda_mlse_func.sdc
+TOP_SHIFT_SDC := constraints/arda_mlse_shift.sdc
+TOP_SIGNOFF ?= signoff/arda_mlse.toml
+
+# RTL
+# The partition's own file only declares the black box; its body is not built here.
+TOP_RTL := rtl/arda_pkg.sv rtl/common/clock_gate.sv rtl/common/clock_mux.sv rtl/common/sync_2ff.sv \
+	rtl/common/reset_sync.sv rtl/port/arda_port.sv rtl/top/bank_sram.sv rtl/top/bank_group.sv \
+	rtl/top/clock_root.sv rtl/top/reg_hub.sv rtl/top/arda_mlse.sv
+
+# LIBRARIES AT SS
+top_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+	$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+TOP_SRAM_LIB := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+TOP_SRAM_LEF := $(TOP_PLATFORM)/lef/fakeram_256x128.lef
+
+# PARTITION ABSTRACT
+# The partition's placed abstract once it is built; until then an early one from its ports and planned outline.
+TOP_EARLY_LEF := $(TOP_BUILD)/abstract/arda_port.lef
+TOP_EARLY_LIB := $(TOP_BUILD)/abstract/arda_port.lib
+TOP_PORT_LEF ?= $(if $(wildcard $(BUILD)/port/arda_port.lef),$(BUILD)/port/arda_port.lef,$(TOP_EARLY_LEF))
+TOP_PORT_LIB ?= $(if $(wildcard $(BUILD)/port/arda_port_SS.lib),$(BUILD)/port/arda_port_SS.lib,$(TOP_EARLY_LIB))
+
+TOP_LIBS := $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_PORT_LIB)
+
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-force
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/scan.odb
+top-place: $(TOP_BUILD)/placed.def
+top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/floorplan.png
+top-force: ;
+
+# STAGE KEYS
+# A stage runs again only when the content of its inputs or the value of its settings changes: its key holds
+# their hashes and is rewritten only then, and the stage depends on the key.
+define top_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# EARLY ABSTRACT
+$(TOP_EARLY_LEF): rtl/port/arda_port.sv flow/top/port_abstract.py
+	@mkdir -p $(@D)
+	python3 flow/top/port_abstract.py --rtl rtl/port/arda_port.sv --lef $(TOP_EARLY_LEF) --lib $(TOP_EARLY_LIB)
+
+$(TOP_EARLY_LIB): $(TOP_EARLY_LEF) ;
+
+# SYNTHESIS
+TOP_SYNTH_SETTINGS := TOP_SYNTH_LIBS TOP_SYNTH_LEFS
+TOP_SYNTH_LIBS = $(call top_libs,RVT LVT)
+TOP_SYNTH_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_SRAM_LEF) $(TOP_PORT_LEF)
+
+$(TOP_BUILD)/synth.key: $(TOP_RTL) tools/synth.tcl $(TOP_FUNC_SDC) $(TOP_PORT_LIB) $(TOP_PORT_LEF) top-force
+	$(call top_key,$(filter-out top-force,$^),$(TOP_SYNTH_SETTINGS))
+
+$(TOP_BUILD)/synth.v: export SYNTH_TOP = arda_mlse
+$(TOP_BUILD)/synth.v: export SYNTH_SOURCES = $(TOP_RTL)
+$(TOP_BUILD)/synth.v: export SYNTH_BLACKBOXES = arda_port
+$(TOP_BUILD)/synth.v: export SYNTH_SDC = $(TOP_FUNC_SDC)
+$(TOP_BUILD)/synth.v: export SYNTH_OUT = $(TOP_BUILD)/synth
+$(TOP_BUILD)/synth.v: export SYNTH_LIBS = $(TOP_SYNTH_LIBS)
+$(TOP_BUILD)/synth.v: export SYNTH_MACRO_LIBS = $(TOP_SRAM_LIB) $(TOP_PORT_LIB)
+$(TOP_BUILD)/synth.v: export SYNTH_LEFS = $(TOP_SYNTH_LEFS)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
+	$(synthesize) > $(TOP_BUILD)/synth/synth.log 2>&1
+	cp $(TOP_BUILD)/synth/arda_mlse.v $@
+	@grep -E '^(cells|registers|area) ' $(TOP_BUILD)/synth/results.txt
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own.
+TOP_LAYOUT := $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/grid.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/placed.def
+$(TOP_LAYOUT): export PLATFORM_DIR = $(TOP_PLATFORM)
+$(TOP_LAYOUT): export TOP_PORT_LEF := $(TOP_PORT_LEF)
+$(TOP_LAYOUT): export TOP_LIBS := $(TOP_LIBS)
+$(TOP_LAYOUT): export TOP_NETLIST = $(TOP_BUILD)/synth.v
+$(TOP_LAYOUT): export TOP_SDC = $(TOP_FUNC_SDC)
+$(TOP_LAYOUT): export TOP_OUT = $(TOP_BUILD)
+$(TOP_LAYOUT): export THREADS := $(THREADS)
+top_layout = $(call layout,flow/top/$(1).tcl) > $(TOP_BUILD)/$(1).log 2>&1
+TOP_LAYOUT_SETTINGS := TOP_LIBS TOP_PORT_LEF THREADS
+
+$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/top/read.tcl flow/top/floorplan.tcl $(TOP_FUNC_SDC) \
+		$(TOP_PORT_LEF) top-force
+	$(call top_key,$(filter-out top-force,$^),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
+	$(call top_layout,floorplan)
+	@grep -E '^(partitions|root region|[0-9]+ receive)' $(TOP_BUILD)/floorplan.log
+
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.odb ;
+
+$(TOP_BUILD)/grid.key: $(TOP_BUILD)/floorplan.odb flow/top/read.tcl flow/top/grid.tcl top-force
+	$(call top_key,$(filter-out top-force,$^),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.key
+	$(call top_layout,grid)
+
+$(TOP_BUILD)/scan.key: $(TOP_BUILD)/grid.odb flow/top/read.tcl flow/top/scan_swap.tcl top-force
+	$(call top_key,$(filter-out top-force,$^),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.key
+	$(call top_layout,scan_swap)
+
+$(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.odb flow/top/read.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
+		$(TOP_FUNC_SDC) top-force
+	$(call top_key,$(filter-out top-force,$^),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.key
+	$(call top_layout,place)
+	@grep -E '^(chain|placed|placement)' $(TOP_BUILD)/place.log
+
+# PICTURES
+TOP_PICTURES := $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/placed.png
+$(TOP_PICTURES): export PLATFORM_DIR = $(TOP_PLATFORM)
+$(TOP_PICTURES): export TOP_PORT_LEF := $(TOP_PORT_LEF)
+$(TOP_PICTURES): export QT_QPA_PLATFORM = offscreen
+top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_UM_PER_PIXEL=0.6 \
+	openroad -no_init -exit flow/top/picture.tcl > $(2).log 2>&1
+
+$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/floorplan.def flow/top/picture.tcl
+	$(call top_picture,$<,$@)
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
+	$(call top_picture,$<,$@)
+
+# EARLY SIGN-OFF
+# The top's constraints and taps, judged on the placed layout in both modes.
+top-early: $(TOP_BUILD)/placed.def
+	signoff run $(TOP_SIGNOFF) --early $(TOP_BUILD)/placed.def

@@ -1,0 +1,18 @@
+# TECHNOLOGY AND CELLS
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# MACROS
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $::env(TOP_PORT_LEF)
+
+# TIMING VIEWS
+# The kit's cells come first, since the first library sets the units (ps, fF).
+foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+}
+
+set_thread_count $::env(THREADS)
