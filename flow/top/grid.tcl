@@ -38,4 +38,9 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# CHECK
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $::env(TOP_OUT)/grid_$net.rpt
+}
+
 write_db $::env(TOP_OUT)/grid.odb

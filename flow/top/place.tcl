@@ -24,6 +24,9 @@ repair_timing -setup
 # LEGAL PLACEMENT
 detailed_placement
 check_placement
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(TOP_OUT)/place_grid_$net.rpt
+}
 puts "placement: [expr {[clock seconds] - $start}] s"
 
 write_db $::env(TOP_OUT)/placed.odb

@@ -15,4 +15,9 @@ foreach lib $::env(TOP_LIBS) {
     read_liberty $lib
 }
 
+# SUPPLY LAYERS
+# The kit gives M8 and M9 no resistance, which the grid checks need; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 set_thread_count $::env(THREADS)
