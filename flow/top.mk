@@ -44,9 +44,15 @@ define top_key
 endef
 
 # EARLY ABSTRACT
-$(TOP_EARLY_LEF): rtl/port/arda_port.sv flow/top/port_abstract.py
+# The partition's planned outline comes from its floorplan settings where they are loaded.
+TOP_PORT_OUTLINE := $(or $(wordlist 3,4,$(DIE_AREA)),150.012 75.006)
+$(TOP_BUILD)/abstract.key: rtl/port/arda_port.sv flow/top/port_abstract.py top-force
+	$(call top_key,$(filter-out top-force,$^),TOP_PORT_OUTLINE)
+
+$(TOP_EARLY_LEF): $(TOP_BUILD)/abstract.key
 	@mkdir -p $(@D)
-	python3 flow/top/port_abstract.py --rtl rtl/port/arda_port.sv --lef $(TOP_EARLY_LEF) --lib $(TOP_EARLY_LIB)
+	python3 flow/top/port_abstract.py --rtl rtl/port/arda_port.sv --width $(word 1,$(TOP_PORT_OUTLINE)) \
+		--height $(word 2,$(TOP_PORT_OUTLINE)) --lef $(TOP_EARLY_LEF) --lib $(TOP_EARLY_LIB)
 
 $(TOP_EARLY_LIB): $(TOP_EARLY_LEF) ;
 
@@ -92,7 +98,7 @@ $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/top/read.tcl flow/top/floo
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
 	$(call top_layout,floorplan)
-	@grep -E '^(partitions|root region|[0-9]+ receive)' $(TOP_BUILD)/floorplan.log
+	@grep -E '^(die|root region|[0-9]+ receive)' $(TOP_BUILD)/floorplan.log
 
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.odb ;
 
@@ -117,12 +123,14 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.key
 	@grep -E '^(chain|placed|placement)' $(TOP_BUILD)/place.log
 
 # PICTURES
+# Cells show only at 0.25 um a pixel or finer, so the picture is drawn there and scaled down for the record.
 TOP_PICTURES := $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/placed.png
 $(TOP_PICTURES): export PLATFORM_DIR = $(TOP_PLATFORM)
 $(TOP_PICTURES): export TOP_PORT_LEF := $(TOP_PORT_LEF)
 $(TOP_PICTURES): export QT_QPA_PLATFORM = offscreen
-top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_UM_PER_PIXEL=0.6 \
-	openroad -no_init -exit flow/top/picture.tcl > $(2).log 2>&1
+top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2).full.png PICTURE_UM_PER_PIXEL=0.25 \
+	openroad -no_init -exit flow/top/picture.tcl > $(2).log 2>&1 && \
+	magick $(2).full.png -resize 1000x -colors 64 $(2)
 
 $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/floorplan.def flow/top/picture.tcl
 	$(call top_picture,$<,$@)

@@ -30,8 +30,25 @@ proc insts_of {master} {
 }
 
 # DIE
-set die_width 660.0
-set die_height 375.0
+# The die follows from the partition outline. Across: four partitions and three channels, from x = 8 um, with the
+# same margin at the east edge. Up: partition row, channel, south bank row, spine, north bank row, channel,
+# partition row.
+set port_master [[ord::get_db] findMaster arda_port]
+set port_width [um [$port_master getWidth]]
+set port_height [um [$port_master getHeight]]
+set bank_master [[ord::get_db] findMaster fakeram_256x128]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set m5_pitch 0.048
+set channel_max 12.0
+set port_x0 [snap 8.0 $m5_pitch]
+set port_pitch [expr {floor(($port_width + $channel_max) / $m5_pitch) * $m5_pitch}]
+set edge_margin 6.5
+set channel_y $channel_max
+set spine_height 20.0
+set band_height [expr {2 * $bank_height + $spine_height}]
+set die_width [expr {2 * $port_x0 + 3 * $port_pitch + $port_width}]
+set die_height [expr {2 * ($edge_margin + $port_height + $channel_y) + $band_height}]
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
@@ -40,32 +57,12 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
-
-# HEIGHT BUDGET
-# From the south edge: partition row, channel, south bank row, spine, north bank row, channel, partition row.
-set port_master [[ord::get_db] findMaster arda_port]
-set port_width [um [$port_master getWidth]]
-set port_height [um [$port_master getHeight]]
-set bank_master [[ord::get_db] findMaster fakeram_256x128]
-set bank_width [um [$bank_master getWidth]]
-set bank_height [um [$bank_master getHeight]]
-set spine_height 20.0
-set band_height [expr {2 * $bank_height + $spine_height}]
-set channel_max 12.0
-set edge_margin 6.5
-set channel_y [expr {($die_height - $band_height) / 2 - $port_height - $edge_margin}]
-if {$channel_y > $channel_max || $channel_y < 0} {
-    error "partition to band channel of $channel_y um"
-}
 set spine_top [expr {$die_height / 2 + $spine_height / 2}]
 set spine_bottom [expr {$die_height / 2 - $spine_height / 2}]
 
 # PARTITIONS
-# North copies sit R0 with their inner edge down, south copies MX with it up, from x = 8 um. Their M5 pins stay
-# on track when each partition's left edge lies on the M5 pitch.
-set m5_pitch 0.048
-set port_x0 [snap 8.0 $m5_pitch]
-set port_pitch [expr {floor(($port_width + $channel_max) / $m5_pitch) * $m5_pitch}]
+# North copies sit R0 with their inner edge down, south copies MX with it up. Their M5 pins stay on track, since
+# each partition's left edge lies on the M5 pitch.
 set port_box {}
 foreach inst [insts_of arda_port] {
     if {![regexp {^u_port(\d)$} [$inst getName] -> n]} {
@@ -82,8 +79,8 @@ foreach inst [insts_of arda_port] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     dict set port_box $n [list $x $y [expr {$x + $port_width}] [expr {$y + $port_height}]]
 }
-puts [format "partitions %.3f x %.3f um at a pitch of %.3f um: channels %.3f um between them, %.3f um to the band" \
-    $port_width $port_height $port_pitch [expr {$port_pitch - $port_width}] $channel_y]
+puts [format "die %.3f x %.3f um; partitions %.3f x %.3f um at a pitch of %.3f um: channels %.3f um between them, %.3f um to the band" \
+    $die_width $die_height $port_width $port_height $port_pitch [expr {$port_pitch - $port_width}] $channel_y]
 
 # SRAM BANKS
 # Each group lies under its partition as two facing pairs, banks 0 and 1 under the write half and banks 2 and 3

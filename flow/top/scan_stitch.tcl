@@ -12,45 +12,47 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc is_repeater {inst} {
+    return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+
 proc driver_flop {flop} {
-    # The flop that drives the given flop's D, directly or through one inverter or buffer.
-    set driver [[[$flop findITerm D] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    # The flop that drives the given flop's D, directly or through inverters and buffers.
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return ""
         }
         set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}]
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    return [expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}]
+    return ""
 }
 
 proc flop_after {flop} {
-    # The flop whose D the given flop's output reaches, directly or through one inverter or buffer.
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isOutputSignal] || $load eq $flop} {
-            continue
-        }
-        if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[$load getMaster] getName]]} {
-            return $load
-        }
-        if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
-            foreach output [$load getITerms] {
-                if {![$output isOutputSignal]} {
+    # The flop whose D the given flop's output reaches, directly or through inverters and buffers.
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal] || $load eq $flop} {
                     continue
                 }
-                foreach next [[$output getNet] getITerms] {
-                    if {[[$next getMTerm] getName] eq "D" && [string match SDFH* [[[$next getInst] getMaster] getName]]} {
-                        return [$next getInst]
-                    }
+                if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[$load getMaster] getName]]} {
+                    return $load
+                }
+                if {[is_repeater $load]} {
+                    lappend next_nets [[$load findITerm Y] getNet]
                 }
             }
         }
+        set nets $next_nets
     }
     error "no second stage after [$flop getName]"
 }
