@@ -1,0 +1,19 @@
+# Command lines of the synthesis, layout and equivalence tools. The flow's make files call these
+# variables and name no tool themselves.
+
+# SYNTHESIS
+# The caller exports SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS and SYNTH_LEFS, and
+# may add SYNTH_PARAMETERS, SYNTH_BLACKBOXES, SYNTH_DONT_USE and SYNTH_MACRO_LIBS.
+synthesize = gatesyn --run-record "$$SYNTH_OUT/run.json" tools/synth.tcl
+
+# Reference of the RTL for the equivalence proof: $(call synthesis_reference,TOP,OUT,REMOVED_PORTS,LIBS,SOURCES)
+synthesis_reference = gatesyn ref --top $(1) -o $(2) $(foreach port,$(3),--remove-port $(port)) \
+	$(foreach lib,$(4),--lib $(lib)) $(5)
+
+# LAYOUT
+# One session of the router on a Tcl script: $(call layout,SCRIPT)
+layout = laypnr -exit $(1)
+
+# EQUIVALENCE
+# $(call equivalence,FOLDER,JOB): the job and its inputs lie in FOLDER, which must be a real path.
+equivalence = cd $(1) && eqcheck --config $(2)
