@@ -8,6 +8,10 @@ set_routing_layers -signal M2-M7
 # Placement repairs use RVT and LVT; SLVT is left to timing repair on failing paths.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
+# TIE CELLS
+# The banks' unused write bits each get a tie cell of their own beside the pin, in the pin channels.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
 # GLOBAL PLACEMENT
 set start [clock seconds]
 global_placement -timing_driven -density 0.60 -random_seed 1
