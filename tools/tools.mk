@@ -15,5 +15,9 @@ synthesis_reference = gatesyn ref --top $(1) -o $(2) $(foreach port,$(3),--remov
 layout = laypnr -exit $(1)
 
 # EQUIVALENCE
-# $(call equivalence,FOLDER,JOB): the job and its inputs lie in FOLDER, which must be a real path.
-equivalence = cd $(1) && eqcheck --config $(2)
+# $(call equivalence_job,TEMPLATE,LIBS,JOB) writes a job with the netlist's libraries, and
+# $(call equivalence,FOLDER,JOB,VERDICT) runs it and writes its verdict line. The job and its inputs
+# lie in FOLDER, which must be a real path; the run fails unless the proof passes.
+equivalence_job = { cat $(1); printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(2) | sed 's/, $$//')"; } > $(3)
+equivalence = (cd $(1) && eqcheck --config $(2) > run.log 2>&1); status=$$?; \
+	grep -i verdict $(1)/run.log | tee $(3); exit $$status
