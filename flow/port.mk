@@ -1,0 +1,115 @@
+# Port partition: synthesis, floorplan, placement, views and checks.
+include flow/port/config.mk
+
+PORT_BUILD := $(BUILD)/port
+export PORT_BUILD
+export THREADS
+PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/arda_port.json"))["files"]))')
+PORT_FUNC_SDC := constraints/arda_port_func.sdc
+PORT_SHIFT_SDC := constraints/arda_port_shift.sdc
+
+.PHONY: port-synth port-floorplan port-place port-views port-check port-eqcheck port-early FORCE
+port-synth: $(PORT_BUILD)/synth.v
+port-floorplan: $(PORT_BUILD)/floorplan.odb
+port-place: $(PORT_BUILD)/placed.odb
+
+# STAGE KEYS
+# A stage runs again only when the content of its input files or the value of its settings
+# changes: its key holds their hashes and is rewritten only then, and the stage depends on the key.
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+PORT_SYNTH_SETTINGS := SYNTH_LIB_FILES SYNTH_LEF_FILES DONT_USE_CELLS
+$(PORT_BUILD)/synth.key: $(PORT_RTL) tools/synth.tcl $(PORT_FUNC_SDC) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_SYNTH_SETTINGS))
+
+$(PORT_BUILD)/synth.v: export SYNTH_TOP = $(DESIGN_NAME)
+$(PORT_BUILD)/synth.v: export SYNTH_SOURCES = $(PORT_RTL)
+$(PORT_BUILD)/synth.v: export SYNTH_SDC = $(PORT_FUNC_SDC)
+$(PORT_BUILD)/synth.v: export SYNTH_OUT = $(PORT_BUILD)/synth
+$(PORT_BUILD)/synth.v: export SYNTH_LIBS = $(SYNTH_LIB_FILES)
+$(PORT_BUILD)/synth.v: export SYNTH_LEFS = $(SYNTH_LEF_FILES)
+$(PORT_BUILD)/synth.v: export SYNTH_DONT_USE = $(DONT_USE_CELLS)
+$(PORT_BUILD)/synth.v: $(PORT_BUILD)/synth.key
+	rm -rf $(PORT_BUILD)/synth && mkdir -p $(PORT_BUILD)/synth
+	$(synthesize) > $(PORT_BUILD)/synth/synth.log 2>&1
+	cp $(PORT_BUILD)/synth/$(DESIGN_NAME).v $@
+
+# FLOORPLAN
+PORT_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA PLACE_SITE PIN_CORNER_KEEPOUT \
+	IO_PLACER_H IO_PLACER_V PIN_GROUPS TAP_CELL_NAME TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SLOW_LIB_FILES SC_LEF DONT_USE_CELLS
+$(PORT_BUILD)/floorplan.key: $(PORT_BUILD)/synth.v flow/port/common.tcl flow/port/floorplan.tcl \
+		flow/port/scan_swap.tcl $(PDN_TCL) $(PORT_FUNC_SDC) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_FLOORPLAN_SETTINGS))
+
+$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/floorplan.key
+	SYNTH_NETLIST=$(PORT_BUILD)/synth.v PORT_SDC=$(PORT_FUNC_SDC) \
+	$(call layout,flow/port/floorplan.tcl) > $(PORT_BUILD)/floorplan.log 2>&1
+
+# PLACEMENT
+PORT_PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_LOCKUP_CELL SLOW_LIB_FILES DONT_USE_CELLS
+$(PORT_BUILD)/place.key: $(PORT_BUILD)/floorplan.def flow/port/common.tcl flow/port/place.tcl \
+		flow/port/scan_stitch.tcl $(PORT_FUNC_SDC) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_PLACE_SETTINGS))
+
+$(PORT_BUILD)/floorplan.def: $(PORT_BUILD)/floorplan.odb ;
+
+$(PORT_BUILD)/placed.odb: $(PORT_BUILD)/place.key
+	PORT_SDC=$(PORT_FUNC_SDC) $(call layout,flow/port/place.tcl) > $(PORT_BUILD)/place.log 2>&1
+
+$(PORT_BUILD)/placed.def: $(PORT_BUILD)/placed.odb ;
+
+# VIEWS FOR THE TOP
+# The timing views come from the functional constraints without their driving cells, which the
+# timing model would count into every arc, and each corner is written in a session of its own.
+PORT_VIEW_CORNERS := SS TT FF
+PORT_VIEW_LIBS_SS := $(SLOW_LIB_FILES)
+PORT_VIEW_LIBS_TT := $(TYPICAL_LIB_FILES)
+PORT_VIEW_LIBS_FF := $(FAST_LIB_FILES)
+PORT_VIEWS := $(PORT_BUILD)/arda_port.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_BUILD)/arda_port_$(corner).lib)
+port-views: $(PORT_VIEWS)
+
+$(PORT_BUILD)/views.sdc: $(PORT_FUNC_SDC)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(PORT_BUILD)/arda_port.lef: $(PORT_BUILD)/placed.odb flow/port/abstract.tcl
+	$(call layout,flow/port/abstract.tcl) > $(PORT_BUILD)/abstract.log 2>&1
+
+$(PORT_BUILD)/arda_port_%.lib: $(PORT_BUILD)/placed.odb $(PORT_BUILD)/views.sdc flow/port/views.tcl
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(PORT_VIEW_LIBS_$*)" VIEW_SDC=$(PORT_BUILD)/views.sdc \
+	$(call layout,flow/port/views.tcl) > $(PORT_BUILD)/views_$*.log 2>&1
+
+# LAYOUT CHECK
+port-check: $(PORT_BUILD)/floorplan.def $(PORT_BUILD)/placed.def
+	python3 flow/check_layout.py --settings flow/port/config.mk --limits signoff/arda_port.limits.toml \
+		--floorplan $(PORT_BUILD)/floorplan.def --placed $(PORT_BUILD)/placed.def \
+		$(foreach lef,$(TECH_LEF) $(SC_LEF),--lef $(lef))
+
+# EQUIVALENCE
+# The placed netlist, with scan_en held low and the scan outputs taken off both sides, against the
+# RTL. The proof runs in the real folder behind the build link, with its inputs one folder below.
+PORT_EQUIVALENCE = $(realpath $(PORT_BUILD))/equivalence
+$(PORT_BUILD)/equivalence.key: $(PORT_RTL) $(PORT_BUILD)/placed.v tools/port_equivalence.yaml FORCE
+	$(call stage_key,$(filter-out FORCE,$^),SYNTH_LIB_FILES SLOW_LIB_FILES)
+
+$(PORT_BUILD)/equivalence.pass: $(PORT_BUILD)/equivalence.key
+	test -n "$(realpath $(PORT_BUILD))"
+	rm -rf $(PORT_EQUIVALENCE) && mkdir -p $(PORT_EQUIVALENCE)/in
+	$(call synthesis_reference,$(DESIGN_NAME),$(PORT_EQUIVALENCE)/in/reference.v,scan_out,$(SYNTH_LIB_FILES),$(PORT_RTL)) \
+		> $(PORT_EQUIVALENCE)/reference.log 2>&1
+	python3 flow/port/remove_ports.py $(PORT_BUILD)/placed.v $(PORT_EQUIVALENCE)/in/placed.v --port scan_out
+	cp -r $(PORT_BUILD)/synth/stages $(PORT_EQUIVALENCE)/in/stages
+	$(call equivalence_job,tools/port_equivalence.yaml,$(SLOW_LIB_FILES),$(PORT_EQUIVALENCE)/job.yaml)
+	$(call equivalence,$(PORT_EQUIVALENCE),job.yaml,$@.new)
+	mv $@.new $@
+
+port-eqcheck: $(PORT_BUILD)/equivalence.pass
+
+# EARLY SIGN-OFF
+port-early: $(PORT_BUILD)/placed.def
+	signoff run signoff/arda_port.toml --early $(PORT_BUILD)/placed.def

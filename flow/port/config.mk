@@ -1,0 +1,68 @@
+export DESIGN_NAME = arda_port
+
+# PLATFORM
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+asap7_libs = $(foreach vt,$(2),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+export SLOW_LIB_FILES = $(call asap7_libs,SS,RVT LVT SLVT)
+export TYPICAL_LIB_FILES = $(call asap7_libs,TT,RVT LVT SLVT)
+export FAST_LIB_FILES = $(call asap7_libs,FF,RVT LVT SLVT)
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SYNTHESIS
+# Synthesis maps to RVT and LVT only; SLVT comes from timing repair alone.
+export SYNTH_LIB_FILES = $(call asap7_libs,SS,RVT LVT)
+export SYNTH_LEF_FILES = $(TECH_LEF) $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SYNTH_SDC = constraints/arda_port_func.sdc
+# DFFHQx4 and the flops with asynchronous controls have no scan twin; scan flops, clock gates and latches come
+# only from the RTL's wrappers and the scan scripts.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*
+
+# FLOORPLAN
+# Outline 2:1 from the first synthesis at 52% of the core; see the floorplan run record.
+export DIE_AREA = 0 0 207.36 103.68
+export CORE_AREA = 1.026 1.08 206.334 102.6
+export CORE_UTILIZATION = 52
+export PLACE_SITE = asap7sc7p5t
+
+# KEEP-OUTS
+# The margin between core and die stays free of cells, and no pin lies within 2 um of a corner.
+export PIN_CORNER_KEEPOUT = 2
+
+# PINS
+# Spans are shares of the width, west to east. The inner edge (bank buses, core, register bus, test)
+# lies at the bottom and the outer edge (receive, transmit) at the top.
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_GROUPS = \
+	bank_write:bottom:0.09:0.41:bank_wr_en,bank_wr_addr*,bank_wr_data* \
+	core:bottom:0.43:0.57:core_clk,core_rst_n,port_enable,cfg_*,scan_clk,test_mode,scan_en,scan_in*,scan_out* \
+	bank_read:bottom:0.59:0.91:bank_rd_en,bank_rd_addr*,bank_rd_data* \
+	receive:top:0.04:0.46:rx_rst_n,rx_clk,rx_data* \
+	transmit:top:0.54:0.96:tx_rst_n,tx_clk,tx_data*
+
+# TAPS
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# POWER GRID
+export PDN_TCL = flow/port/pdn.tcl
+
+# SCAN
+# Chain 0 holds the receive domain, chain 1 the transmit domain, and the core flops are shared between
+# them by place.
+export SCAN_CHAINS = 2
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

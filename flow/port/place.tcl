@@ -1,0 +1,31 @@
+source flow/port/common.tcl
+read_design $build/floorplan.odb
+read_constraints
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# SCAN CHAINS
+source flow/port/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+# scan_en is held by case analysis in this mode, so it needs -case_ports to get its buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $build/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+check_setup -verbose > $build/place_check_setup.rpt
+
+# SAVE
+save_stage placed

@@ -1,0 +1,146 @@
+# SCAN CHAINS
+# Two chains, each from scan_in[c] to scan_out[c]. Chain 0 takes the receive domain and chain 1 the
+# transmit domain, and the core flops are split between them by x, so that both chains are equally
+# long. A chain starts and ends in the core domain, with its other domain in the middle, and the
+# falling-edge flops of that domain come first. The kit's scan flops have only QN, so every link
+# inverts the shifted bit.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set band_height [expr {5.4 * $micron}]
+
+# The clock port behind a clock pin, through clock gates, muxes (their clk0 side) and buffers.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        foreach pin {CLK A1 A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} {
+                break
+            }
+        }
+        set iterm $input
+    }
+    error "scan stitch: no clock port behind [[$iterm getInst] getName]"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops in bands of 5.4 um from the inner edge up, west to east and back in turn.
+proc serpentine {flops} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        set band [expr {int($y / $::band_height)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# DOMAINS
+set core {}
+set side(0) {}
+set side(1) {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master]} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    switch -- $port {
+        core_clk { lappend core $inst }
+        rx_clk { lappend side(0) [list [string match SDFL* $master] $inst] }
+        tx_clk { lappend side(1) [list [string match SDFL* $master] $inst] }
+        default { error "scan stitch: [$inst getName] is clocked from $port" }
+    }
+}
+
+# SHARE OF THE CORE FLOPS
+set total [expr {[llength $core] + [llength $side(0)] + [llength $side(1)]}]
+set west [expr {$total / 2 - [llength $side(0)]}]
+set by_x [lmap entry [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
+set core_part(0) [serpentine [lrange $by_x 0 [expr {$west - 1}]]]
+set core_part(1) [serpentine [lrange $by_x $west end]]
+
+# LINKS
+set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+set lockups 0
+set report [open $::build/scan_chains.txt w]
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $::block "[$inst getName]_scan_$pin"]
+    }
+    $iterm getNet
+}
+
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set half [expr {[llength $core_part($chain)] / 2}]
+    set falling [lmap entry [lsearch -all -inline -index 0 $side($chain) 1] { lindex $entry 1 }]
+    set rising [lmap entry [lsearch -all -inline -index 0 $side($chain) 0] { lindex $entry 1 }]
+    set order [concat [lrange $core_part($chain) 0 [expr {$half - 1}]] [serpentine $falling] \
+        [serpentine $rising] [lrange $core_part($chain) $half end]]
+
+    # A chain must not end on the first stage of a synchronizer.
+    set last [expr {[llength $order] - 1}]
+    while {[string match *meta* [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous ""
+    foreach inst $order {
+        set port [clock_port [$inst findITerm CLK]]
+        # A lockup latch on the launching clock holds the bit for half a cycle where the chain
+        # changes clock domain, so the skew between the domains cannot race it.
+        if {$previous ne "" && $port ne $previous_port} {
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+            [$latch findITerm D] connect $source
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            $latch setLocation {*}[centre $previous]
+            $latch setPlacementStatus PLACED
+            set source [output_net $latch Q]
+            puts $report "chain $chain lockup [$latch getName] $previous_port to $port"
+            incr lockups
+        }
+        [$inst findITerm SI] connect $source
+        set source [output_net $inst QN]
+        set previous $inst
+        set previous_port $port
+    }
+
+    # The scan output leaves the tie that the RTL gave it and takes the last flop's QN.
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out getNet]
+    $out disconnect
+    $out connect $source
+    foreach iterm [$tied getITerms] {
+        set buffer [$iterm getInst]
+        set inputs [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : "NULL"} }]
+        odb::dbInst_destroy $buffer
+        foreach net $inputs {
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    odb::dbNet_destroy $tied
+    puts $report "chain $chain: [llength $order] flops, last [[lindex $order end] getName]"
+    puts "scan chain $chain: [llength $order] flops"
+}
+
+close $report
+puts "scan lockups: $lockups"
