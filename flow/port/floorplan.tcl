@@ -30,21 +30,42 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
 source $::env(PDN_TCL)
 
 # PINS
-# Each interface takes its own span of its edge, with buses in bit order.
-set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+# Each interface takes its own span of its edge, with its pins spread evenly over the span on M5
+# tracks and buses in bit order. The short edges face the neighbouring partitions' channels and
+# carry no pins. Pins reach 0.24 um into the partition, so the top's wires can land on them.
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $micron}]
+set die_height [expr {double([$die dy]) / $micron}]
+set pin_layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $micron}]
+set track_step [expr {double($track_step) / $micron}]
+set pin_width [expr {double([$pin_layer getWidth]) / $micron}]
+
 foreach group $::env(PIN_GROUPS) {
     lassign [split $group :] interface edge start end patterns
     set names [port_names [split $patterns ,]]
-    set span [format "%s:%.3f-%.3f" $edge [expr {$start * $die_width}] [expr {$end * $die_width}]]
-    set_io_pin_constraint -region $span -pin_names $names
-    set_io_pin_constraint -group -order -pin_names $names
-    puts "pins: $interface, [llength $names] on $span"
+    set first [expr {int(ceil(($start * $die_width - $track_origin) / $track_step))}]
+    set last [expr {int(floor(($end * $die_width - $track_origin) / $track_step))}]
+    set tracks [expr {$last - $first}]
+    if {[llength $names] > $tracks} {
+        error "pins: $interface has [llength $names] pins for $tracks tracks"
+    }
+    set y [expr {$edge eq "bottom" ? 0.12 : $die_height - 0.12}]
+    set steps [expr {max(1, [llength $names] - 1)}]
+    set index 0
+    foreach name $names {
+        set x [expr {$track_origin + ($first + $index * $tracks / $steps) * $track_step}]
+        place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $y] -pin_size [list $pin_width 0.24]
+        incr index
+    }
+    puts "pins: $interface, [llength $names] on the $edge edge from [format %.3f [expr {$start * $die_width}]] to [format %.3f [expr {$end * $die_width}]] um"
 }
-# The short edges face the neighbouring partitions' channels and carry no pins. Pins reach 0.24 um
-# into the partition, so the top's wires can land on them from either side.
-set_pin_length -ver_length 0.24
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -exclude left:* -exclude right:* \
-    -corner_avoidance $::env(PIN_CORNER_KEEPOUT) -min_distance 2 -min_distance_in_tracks
+
+foreach clock {core_clk rx_clk tx_clk scan_clk} {
+    [$block findBTerm $clock] setSigType CLOCK
+}
 
 # SAVE
 save_stage floorplan
