@@ -26,7 +26,7 @@ module lane_align
   localparam int CHECK_FIRST = 45;
   localparam int CHECK_LAST  = 49;
   localparam int RELOAD_BASE = 54;
-  localparam int WARM_CYCLES = 10;
+  localparam int WARM_CYCLES = 9;
   localparam int MISS_LIMIT  = 5;
   localparam int LLM_MODULUS = 240;
   localparam int MARKER_STEP = 20;
@@ -35,7 +35,7 @@ module lane_align
   logic [43:0] history;               // history[0] is the oldest bit
   logic [3:0]  warm_count;
   logic [4:0]  armed;
-  logic [4:0][4:0] byte_hit;          // [offset][FAS byte]
+  logic [4:0]  offset_compare;
   logic [4:0]  offset_hit;
   logic        search_hit;
   logic        frame_hit;
@@ -53,9 +53,9 @@ module lane_align
   logic [2:0]  capture_check;
   logic [2:0]  capture_keep;
   logic [15:0] capture_bytes;
-  logic        marker_check;
   logic [7:0]  llm_expect;
   logic [7:0]  mfas_expect;
+  logic        marker_bad;
 
   assign flush = clear | restart;
 
@@ -77,20 +77,15 @@ module lane_align
   assign armed[3:0] = {4{warm_count == 4'(WARM_CYCLES)}};
   assign armed[4]   = warm_count >= 4'(WARM_CYCLES - 1);
 
-  // BYTE COMPARES
-  always_ff @(posedge clk) begin
+  // FAS COMPARE
+  always_comb begin
     for (int k = 0; k < 5; k++) begin
-      for (int b = 0; b < 5; b++) begin
-        byte_hit[k][b] <= history[k + 8 * b +: 8] == FAS_TIME[8 * b +: 8];
-      end
+      offset_compare[k] = history[k +: 40] == FAS_TIME;
     end
   end
 
-  // OFFSET MATCH
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      offset_hit[k] = (&byte_hit[k]) & armed[k];
-    end
+  always_ff @(posedge clk) begin
+    offset_hit <= offset_compare & armed;
   end
 
   assign search_hit = |offset_hit;
@@ -242,23 +237,19 @@ module lane_align
   end
 
   // MARKER CHECK
-  always_ff @(posedge clk) begin
-    llm_expect  <= (al_llm >= 8'(LLM_MODULUS - MARKER_STEP))
-                 ? al_llm - 8'(LLM_MODULUS - MARKER_STEP)
-                 : al_llm + 8'(MARKER_STEP);
-    mfas_expect <= al_mfas + 8'(MARKER_STEP);
-  end
+  assign llm_expect  = (al_llm >= 8'(LLM_MODULUS - MARKER_STEP))
+                     ? al_llm - 8'(LLM_MODULUS - MARKER_STEP)
+                     : al_llm + 8'(MARKER_STEP);
+  assign mfas_expect = al_mfas + 8'(MARKER_STEP);
+  assign marker_bad  = capture_bytes[15:8] != llm_expect
+                    || capture_bytes[7:0] != mfas_expect
+                    || capture_bytes[15:8] >= 8'(LLM_MODULUS);
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      marker_check    <= 1'b0;
       al_marker_error <= 1'b0;
     end else begin
-      marker_check    <= capture_valid[2] & capture_check[2];
-      al_marker_error <= marker_check
-                         && (al_llm != llm_expect
-                             || al_mfas != mfas_expect
-                             || al_llm >= 8'(LLM_MODULUS));
+      al_marker_error <= capture_valid[2] && capture_check[2] && marker_bad;
     end
   end
 

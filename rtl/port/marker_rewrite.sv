@@ -39,6 +39,56 @@ module marker_rewrite
     end
   end
 
+  // KEY SCAN
+  // The key compare visits two output lanes a cycle, so every result is at most ten cycles old at a tag.
+  // This is safe because the aligner captures LLM and MFAS well over ten cycles before its frame's tag
+  // reaches this unit.
+  localparam int SCAN_LANES = 2;
+  localparam int SCAN_STEPS = LANES / SCAN_LANES;
+
+  logic [3:0]                               scan_step;
+  logic [SCAN_LANES-1:0][7:0]               scan_llm;
+  logic [SCAN_LANES-1:0][7:0]               scan_mfas;
+  logic [EVENT_ENTRIES-1:0][SCAN_LANES-1:0] scan_hit;
+  logic [EVENT_ENTRIES-1:0][LANES-1:0]      key_hit;
+
+  always_ff @(posedge clk) begin
+    if (clear || scan_step == 4'(SCAN_STEPS - 1)) begin
+      scan_step <= '0;
+    end else begin
+      scan_step <= scan_step + 4'd1;
+    end
+  end
+
+  always_comb begin
+    scan_llm  = '0;
+    scan_mfas = '0;
+    for (int p = 0; p < SCAN_STEPS; p++) begin
+      for (int l = 0; l < SCAN_LANES; l++) begin
+        scan_llm[l]  = scan_llm[l] | ({8{scan_step == 4'(p)}} & xb_llm[SCAN_LANES * p + l]);
+        scan_mfas[l] = scan_mfas[l] | ({8{scan_step == 4'(p)}} & xb_mfas[SCAN_LANES * p + l]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < EVENT_ENTRIES; e++) begin
+      for (int l = 0; l < SCAN_LANES; l++) begin
+        scan_hit[e][l] = (entry_key_mfas[e] ? scan_mfas[l] : scan_llm[l]) == entry_key[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < EVENT_ENTRIES; e++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (scan_step == 4'(j / SCAN_LANES)) begin
+          key_hit[e][j] <= scan_hit[e][j % SCAN_LANES];
+        end
+      end
+    end
+  end
+
   // MATCH
   logic [EVENT_ENTRIES-1:0][LANES-1:0] entry_at_tag;
   logic [EVENT_ENTRIES-1:0]            entry_load;
@@ -49,17 +99,13 @@ module marker_rewrite
 
   always_comb begin
     for (int e = 0; e < EVENT_ENTRIES; e++) begin
-      entry_match[e]  = 1'b0;
       entry_offset[e] = '0;
       for (int j = 0; j < LANES; j++) begin
         entry_at_tag[e][j] = xb_tag[j] && entry_lane[e] == 5'(j);
-        if ((entry_key_mfas[e] ? xb_mfas[j] : xb_llm[j]) == entry_key[e]) begin
-          entry_match[e] = entry_match[e] | entry_at_tag[e][j];
-        end
-        entry_offset[e] = entry_offset[e] | ({3{entry_at_tag[e][j]}} & xb_tag_off[j]);
+        entry_offset[e]    = entry_offset[e] | ({3{entry_at_tag[e][j]}} & xb_tag_off[j]);
       end
       entry_load[e]    = |entry_at_tag[e];
-      entry_match[e]   = entry_match[e] & entry_enable[e] & (entry_byte[e] != NO_BYTE);
+      entry_match[e]   = (|(entry_at_tag[e] & key_hit[e])) & entry_enable[e] & (entry_byte[e] != NO_BYTE);
       entry_replace[e] = entry_match[e] & !entry_xor[e];
     end
   end
@@ -78,7 +124,24 @@ module marker_rewrite
   end
 
   // WINDOW PLACEMENT
-  logic [EVENT_ENTRIES-1:0][5:0]             window_start;
+  // A byte starts {byte, offset} = 8 * byte + offset bits after the tagged group, which the table splits
+  // into whole groups to wait and a phase inside the group.
+  function automatic logic [6:0] place(logic [5:0] start);
+    return {4'(start / 6'd5), 3'(start % 6'd5)};
+  endfunction
+
+  localparam int PLACES = 64;
+
+  function automatic logic [PLACES-1:0][6:0] place_table();
+    logic [PLACES-1:0][6:0] table_value;
+    for (int p = 0; p < PLACES; p++) begin
+      table_value[p] = place(6'(p));
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [PLACES-1:0][6:0] PLACE_TABLE = place_table();
+
   logic [EVENT_ENTRIES-1:0][3:0]             load_count;
   logic [EVENT_ENTRIES-1:0][2:0]             load_phase;
   logic [EVENT_ENTRIES-1:0][7:0]             value_time;
@@ -87,12 +150,10 @@ module marker_rewrite
 
   always_comb begin
     for (int e = 0; e < EVENT_ENTRIES; e++) begin
-      window_start[e] = {entry_byte[e], entry_offset[e]};
-      load_count[e]   = 4'(window_start[e] / 6'd5);
-      load_phase[e]   = 3'(window_start[e] % 6'd5);
-      value_time[e]   = {<<{entry_value[e]}};
-      load_flip[e]    = '0;
-      load_clear[e]   = '0;
+      {load_count[e], load_phase[e]} = PLACE_TABLE[{entry_byte[e], entry_offset[e]}];
+      value_time[e] = {<<{entry_value[e]}};
+      load_flip[e]  = '0;
+      load_clear[e] = '0;
       if (entry_match[e] && !entry_superseded[e]) begin
         load_flip[e] = WINDOW_BITS'(value_time[e]) << load_phase[e];
       end
@@ -149,16 +210,26 @@ module marker_rewrite
     end
   end
 
+  logic [LANES-1:0][EVENT_ENTRIES-1:0]            lane_owner;
+  logic [LANES*GROUP_BITS-1:0][EVENT_ENTRIES-1:0] bit_flip;
+  logic [LANES*GROUP_BITS-1:0][EVENT_ENTRIES-1:0] bit_clear;
+
   always_comb begin
-    lane_flip  = '0;
-    lane_clear = '0;
     for (int j = 0; j < LANES; j++) begin
       for (int e = 0; e < EVENT_ENTRIES; e++) begin
-        if (active_lane[e] == 5'(j)) begin
-          lane_flip[GROUP_BITS*j +: GROUP_BITS]  = lane_flip[GROUP_BITS*j +: GROUP_BITS] ^ group_flip[e];
-          lane_clear[GROUP_BITS*j +: GROUP_BITS] = lane_clear[GROUP_BITS*j +: GROUP_BITS] | group_clear[e];
+        lane_owner[j][e] = active_lane[e] == 5'(j);
+        for (int k = 0; k < GROUP_BITS; k++) begin
+          bit_flip[GROUP_BITS*j + k][e]  = lane_owner[j][e] & group_flip[e][k];
+          bit_clear[GROUP_BITS*j + k][e] = lane_owner[j][e] & group_clear[e][k];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < LANES * GROUP_BITS; b++) begin
+      lane_flip[b]  = ^bit_flip[b];
+      lane_clear[b] = |bit_clear[b];
     end
   end
 
