@@ -210,17 +210,17 @@ module marker_rewrite
     end
   end
 
-  logic [LANES-1:0][EVENT_ENTRIES-1:0]            lane_owner;
+  logic [LANES-1:0][EVENT_ENTRIES-1:0]            entry_on_lane;
   logic [LANES*GROUP_BITS-1:0][EVENT_ENTRIES-1:0] bit_flip;
   logic [LANES*GROUP_BITS-1:0][EVENT_ENTRIES-1:0] bit_clear;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       for (int e = 0; e < EVENT_ENTRIES; e++) begin
-        lane_owner[j][e] = active_lane[e] == 5'(j);
+        entry_on_lane[j][e] = active_lane[e] == 5'(j);
         for (int k = 0; k < GROUP_BITS; k++) begin
-          bit_flip[GROUP_BITS*j + k][e]  = lane_owner[j][e] & group_flip[e][k];
-          bit_clear[GROUP_BITS*j + k][e] = lane_owner[j][e] & group_clear[e][k];
+          bit_flip[GROUP_BITS*j + k][e]  = entry_on_lane[j][e] & group_flip[e][k];
+          bit_clear[GROUP_BITS*j + k][e] = entry_on_lane[j][e] & group_clear[e][k];
         end
       end
     end
