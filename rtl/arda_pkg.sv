@@ -19,6 +19,10 @@ package arda_pkg;
   localparam int FRAME_POS_BITS = 17;
   localparam logic [39:0] FAS_PATTERN = 40'hF6F6F62828;
 
+  // EVENT TABLE
+  // Set from the first synthesis: the entry count nearest the planned partition size.
+  localparam int PORT_EVENT_ENTRIES = 8;
+
   // CONTROL
   localparam int K_CYCLES    = 16;
   localparam int PORTS       = 8;

@@ -2,7 +2,7 @@
 module arda_port
   import arda_pkg::*;
 #(
-  parameter int EVENT_ENTRIES = 16
+  parameter int EVENT_ENTRIES = PORT_EVENT_ENTRIES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

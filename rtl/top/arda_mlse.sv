@@ -1,9 +1,7 @@
 // Eight-port multilane skew emulator top with its clock root, register hub and bank groups.
 module arda_mlse
   import arda_pkg::*;
-#(
-  parameter int EVENT_ENTRIES = 16   // must equal the arda_port default
-) (
+(
   // CORE
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -135,7 +133,7 @@ module arda_mlse
 
   // REGISTER HUB
   reg_hub #(
-    .EVENT_ENTRIES (EVENT_ENTRIES)
+    .EVENT_ENTRIES (PORT_EVENT_ENTRIES)
   ) u_reg_hub (
     .apb_clk            (apb_clk),
     .apb_presetn        (apb_presetn),
