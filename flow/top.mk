@@ -27,6 +27,11 @@ TOP_PORT_LIB ?= $(if $(wildcard $(BUILD)/port/arda_port_SS.lib),$(BUILD)/port/ar
 
 TOP_LIBS := $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_PORT_LIB)
 
+# The partition's views enter the stage keys by content but are no prerequisites here, so that a top run never
+# starts the partition's flow; the early abstract is built when it is the one in use.
+TOP_PORT_VIEWS := $(TOP_PORT_LEF) $(TOP_PORT_LIB)
+TOP_EARLY_VIEWS := $(filter $(TOP_EARLY_LEF) $(TOP_EARLY_LIB),$(TOP_PORT_VIEWS))
+
 .PHONY: top-synth top-floorplan top-place top-picture top-early top-force
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/scan.odb
@@ -62,8 +67,8 @@ TOP_SYNTH_LIBS = $(call top_libs,RVT LVT)
 TOP_SYNTH_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_SRAM_LEF) $(TOP_PORT_LEF)
 
-$(TOP_BUILD)/synth.key: $(TOP_RTL) tools/synth.tcl $(TOP_FUNC_SDC) $(TOP_PORT_LIB) $(TOP_PORT_LEF) top-force
-	$(call top_key,$(filter-out top-force,$^),$(TOP_SYNTH_SETTINGS))
+$(TOP_BUILD)/synth.key: $(TOP_RTL) tools/synth.tcl $(TOP_FUNC_SDC) $(TOP_EARLY_VIEWS) top-force
+	$(call top_key,$(filter-out top-force $(TOP_EARLY_VIEWS),$^) $(TOP_PORT_VIEWS),$(TOP_SYNTH_SETTINGS))
 
 $(TOP_BUILD)/synth.v: export SYNTH_TOP = arda_mlse
 $(TOP_BUILD)/synth.v: export SYNTH_SOURCES = $(TOP_RTL)
@@ -93,8 +98,8 @@ top_layout = $(call layout,flow/top/$(1).tcl) > $(TOP_BUILD)/$(1).log 2>&1
 TOP_LAYOUT_SETTINGS := TOP_LIBS TOP_PORT_LEF THREADS
 
 $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/top/read.tcl flow/top/floorplan.tcl $(TOP_FUNC_SDC) \
-		$(TOP_PORT_LEF) top-force
-	$(call top_key,$(filter-out top-force,$^),$(TOP_LAYOUT_SETTINGS))
+		$(TOP_EARLY_VIEWS) top-force
+	$(call top_key,$(filter-out top-force $(TOP_EARLY_VIEWS),$^) $(TOP_PORT_VIEWS),$(TOP_LAYOUT_SETTINGS))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
 	$(call top_layout,floorplan)

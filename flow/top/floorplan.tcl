@@ -44,7 +44,8 @@ set channel_max 12.0
 set port_x0 [snap 8.0 $m5_pitch]
 set port_pitch [expr {floor(($port_width + $channel_max) / $m5_pitch) * $m5_pitch}]
 set edge_margin 6.5
-set channel_y $channel_max
+# The banks move by up to half an M4 pitch onto track, so the band channels start that much under the limit.
+set channel_y [expr {$channel_max - 0.06}]
 set spine_height 20.0
 set band_height [expr {2 * $bank_height + $spine_height}]
 set die_width [expr {2 * $port_x0 + 3 * $port_pitch + $port_width}]
@@ -156,8 +157,9 @@ create_blockage -soft -region [list [expr {$root_right + 4.0}] [expr {$die_heigh
 
 # PINS
 # Receive and transmit pins lie on the die edge straight out from the partition pin that they feed, rx in each
-# partition's west half and tx in its east half. The rest sit at mid-height of the west edge: core_clk at the
-# spine's centre, the APB pins to the north of it and the test pins to the south.
+# partition's west half and tx in its east half. Each partition's two scan chains enter and leave at the same edge,
+# in the channel east of it. The rest sit at mid-height of the west edge: core_clk at the spine's centre, the APB
+# pins to the north of it and the test controls to the south.
 set pin_step [expr {6 * $m4_pitch}]
 set west_north {core_rst_n apb_clk apb_presetn apb_psel apb_penable apb_pwrite}
 set west_south {scan_clk test_mode scan_en}
@@ -169,9 +171,6 @@ foreach bterm [$block getBTerms] {
 }
 lappend west_north {*}[lsort -dictionary $apb_buses]
 lappend west_north apb_pready apb_pslverr
-for {set chain 0} {$chain < 16} {incr chain} {
-    lappend west_south "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
 set centre [snap [expr {$die_height / 2}] $m4_pitch $m4_offset]
 place_pin -pin_name core_clk -layer M4 -location [list 0 $centre] -force_to_die_boundary
 set step 0
@@ -183,6 +182,18 @@ set step 0
 foreach name $west_south {
     incr step
     place_pin -pin_name $name -layer M4 -location [list 0 [expr {$centre - $step * $pin_step}]] -force_to_die_boundary
+}
+
+dict for {n box} $port_box {
+    lassign $box port_left port_bottom port_right
+    set x [expr {$port_right + 2.0}]
+    set y [expr {$n < 4 ? $die_height : 0}]
+    foreach chain [list [expr {2 * $n}] [expr {2 * $n + 1}]] {
+        foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            place_pin -pin_name $name -layer M5 -location [list [snap $x $m5_pitch 0.012] $y] -force_to_die_boundary
+            set x [expr {$x + 2 * $pin_step}]
+        }
+    }
 }
 
 set edge_pins 0

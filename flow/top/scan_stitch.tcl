@@ -12,6 +12,11 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centre_of_bterm {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc is_repeater {inst} {
     return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -144,13 +149,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         continue
     }
     set scan_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set partition_input ""
-    foreach iterm [$scan_net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "arda_port"} {
-            set partition_input $iterm
-        }
-    }
-    set entry_point [list 0 [expr {[[$block getDieArea] yMax] / 2}]]
+    set partition_input [[$block findInst u_port[expr {$chain / 2}]] findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set entry_point [centre_of_bterm [$block findBTerm "scan_in\[$chain\]"]]
     set apb_units {}
     set core_units {}
     foreach entry [dict get $segments $chain] {
@@ -205,4 +205,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
         $chain [expr {[llength $apb_order] + [llength $core_order]}] [llength $apb_order]]
 }
 puts [join $report \n]
+
+# DANGLING REPEATERS
+# Placement may have buffered the nets from the scan inputs into the partitions; once the chains take those pins,
+# such buffers drive nothing and are removed.
+set removed 1
+set dangling 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            set removed 1
+            incr dangling
+        }
+    }
+}
+puts "$dangling repeaters without loads removed"
 global_connect
