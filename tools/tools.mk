@@ -11,8 +11,11 @@ synthesis_reference = gatesyn ref --top $(1) -o $(2) $(foreach port,$(3),--remov
 	$(foreach lib,$(4),--lib $(lib)) $(5)
 
 # LAYOUT
-# One session of the router on a Tcl script: $(call layout,SCRIPT)
-layout = laypnr -exit $(1)
+# One session of the router on a Tcl script: $(call layout,SCRIPT[,RECORD]). With a record, the
+# session stops at any constraint that matches nothing or any value it would have to guess, and
+# its exit code follows the checks that the script names through run_checks.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout = laypnr $(if $(2),--run-record $(2) --no-guess) -exit $(1)
 
 # EQUIVALENCE
 # $(call equivalence_job,TEMPLATE,LIBS,JOB) writes a job with the netlist's libraries, and
