@@ -49,7 +49,7 @@ $(PORT_BUILD)/floorplan.key: $(PORT_BUILD)/synth.v flow/port/common.tcl flow/por
 
 $(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/floorplan.key
 	SYNTH_NETLIST=$(PORT_BUILD)/synth.v PORT_SDC=$(PORT_FUNC_SDC) \
-	$(call layout,flow/port/floorplan.tcl) > $(PORT_BUILD)/floorplan.log 2>&1
+	$(call layout,flow/port/floorplan.tcl,$(PORT_BUILD)/floorplan.json) > $(PORT_BUILD)/floorplan.log 2>&1
 
 # PLACEMENT
 PORT_PLACE_SETTINGS := PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_LOCKUP_CELL SLOW_LIB_FILES DONT_USE_CELLS
@@ -60,7 +60,7 @@ $(PORT_BUILD)/place.key: $(PORT_BUILD)/floorplan.def flow/port/common.tcl flow/p
 $(PORT_BUILD)/floorplan.def: $(PORT_BUILD)/floorplan.odb ;
 
 $(PORT_BUILD)/placed.odb: $(PORT_BUILD)/place.key
-	PORT_SDC=$(PORT_FUNC_SDC) $(call layout,flow/port/place.tcl) > $(PORT_BUILD)/place.log 2>&1
+	PORT_SDC=$(PORT_FUNC_SDC) $(call layout,flow/port/place.tcl,$(PORT_BUILD)/place.json) > $(PORT_BUILD)/place.log 2>&1
 
 $(PORT_BUILD)/placed.def: $(PORT_BUILD)/placed.odb ;
 
@@ -78,7 +78,7 @@ $(PORT_BUILD)/views.sdc: $(PORT_FUNC_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 
 $(PORT_BUILD)/arda_port.lef: $(PORT_BUILD)/placed.odb flow/port/abstract.tcl
-	$(call layout,flow/port/abstract.tcl) > $(PORT_BUILD)/abstract.log 2>&1
+	$(call layout,flow/port/abstract.tcl,$(PORT_BUILD)/abstract.json) > $(PORT_BUILD)/abstract.log 2>&1
 
 $(PORT_BUILD)/arda_port_%.lib: $(PORT_BUILD)/placed.odb $(PORT_BUILD)/views.sdc flow/port/views.tcl
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(PORT_VIEW_LIBS_$*)" VIEW_SDC=$(PORT_BUILD)/views.sdc \

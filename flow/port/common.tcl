@@ -1,5 +1,6 @@
 set_thread_count $::env(THREADS)
 set build $::env(PORT_BUILD)
+source $::env(LAYOUT_HOOKS)
 
 proc read_timing {} {
     foreach lib $::env(SLOW_LIB_FILES) {

@@ -25,8 +25,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SD
 
 # FLOORPLAN
 # Outline 2:1 from the first synthesis at 52% of the core; see the floorplan run record.
-export DIE_AREA = 0 0 207.36 103.68
-export CORE_AREA = 1.026 1.08 206.334 102.6
+export DIE_AREA = 0 0 191.7 95.85
+export CORE_AREA = 1.026 1.08 190.674 94.77
 export CORE_UTILIZATION = 52
 export PLACE_SITE = asap7sc7p5t
 

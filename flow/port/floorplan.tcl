@@ -69,3 +69,4 @@ foreach clock {core_clk rx_clk tx_clk scan_clk} {
 
 # SAVE
 save_stage floorplan
+run_checks {power_grid}

@@ -6,7 +6,9 @@ read_constraints
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # SCAN CHAINS
+# The lockup latches are new cells and take their supplies from the grid's connection rules.
 source flow/port/scan_stitch.tcl
+global_connect
 
 # REPAIR AND LEGALIZATION
 # scan_en is held by case analysis in this mode, so it needs -case_ports to get its buffer tree.
@@ -17,15 +19,17 @@ check_placement
 
 # TIMING
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 1 > $build/place_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $build/place_hold.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $build/place_setup.rpt
+report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end -digits 1 > $build/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+check_setup -verbose > $build/place_check_setup.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
-check_setup -verbose > $build/place_check_setup.rpt
 
 # SAVE
 save_stage placed
+run_checks {placement power_grid clocked timed}
