@@ -6,6 +6,7 @@ module lane_gather
   input  logic                 dp_clear,
   input  logic                 core_clk,       // free partition clock
   input  logic                 port_enable_q,
+  input  logic                 dp_active,      // dp_clk delivered the edge that started this cycle
 
   // LANE GROUPS
   input  logic [WORD_BITS-1:0] split,
@@ -137,9 +138,15 @@ module lane_gather
   end
 
   // Both flops run on the free clock, so they fall with port_enable_q even when dp_clk has stopped.
+  // W1 keeps the state of the last disable until the first cleared edge, two cycles after port_enable_q
+  // rises, so they also wait for dp_active.
+  logic w1_live;
+
+  assign w1_live = port_enable_q && dp_active;
+
   always_ff @(posedge core_clk) begin
-    bank_wr_en <= port_enable_q && w1_valid;
-    inject_done <= port_enable_q && inject_hit;
+    bank_wr_en <= w1_live && w1_valid;
+    inject_done <= w1_live && inject_hit;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module lane_scatter
   input  logic                                 dp_clear,
   input  logic                                 core_clk,        // free partition clock
   input  logic                                 port_enable_q,
+  input  logic                                 dp_active,       // dp_clk delivered the edge that started this cycle
 
   // SCHEDULE FROM THE WRITE SIDE
   input  logic [4:0]                           slot,
@@ -243,8 +244,14 @@ module lane_scatter
     bank_rd_addr <= {x5_bank, x5_row};
   end
 
+  // The read request and the parity error run on the free clock and wait for dp_active, because the read
+  // pipeline keeps the state of the last disable until the first cleared edge after port_enable_q rises.
+  logic read_live;
+
+  assign read_live = port_enable_q && dp_active;
+
   always_ff @(posedge core_clk) begin
-    bank_rd_en <= port_enable_q && x5_valid && !x5_short;
+    bank_rd_en <= read_live && x5_valid && !x5_short;
   end
 
   // READ INFO PIPELINE
@@ -313,7 +320,7 @@ module lane_scatter
   assign parity_bad = parity != rd_q[WORD_BITS +: PARITY_BITS];
 
   always_ff @(posedge core_clk) begin
-    parity_error <= port_enable_q && read_valid[BANK_STAGES] && !read_empty[BANK_STAGES] && parity_bad;
+    parity_error <= read_live && read_valid[BANK_STAGES] && !read_empty[BANK_STAGES] && parity_bad;
   end
 
   // TAILS
