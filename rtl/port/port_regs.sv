@@ -180,6 +180,13 @@ module port_regs
     end
   end
 
+  // RECEIVE READER STATUS
+  // The receive reader is a dp_clk flop and keeps its last state while the gate is shut, so it counts as
+  // running only on an enabled port and after a delivered dp_clk edge.
+  logic rx_reader_running;
+
+  assign rx_reader_running = rx_running && port_enable_q && dp_active;
+
   // READ MUX
   logic [31:0] read_word;
 
@@ -190,7 +197,7 @@ module port_regs
         read_word[0] = !other_status[0];
         read_word[1] = !other_status[1];
         read_word[2] = port_enable_q;
-        read_word[3] = rx_running;
+        read_word[3] = rx_reader_running;
         read_word[4] = tx_running;
         read_word[5] = other_status[2];
         read_word[6] = other_status[3];
