@@ -1,0 +1,7 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+top_synth_e16,synthesis,,,,,,1960
+top_place_1_fence,placement,-141.9,-244.7,,,,2623
+top_place_2_narrow_fence,placement,47.4,0.0,10.3,,,2615
+top_place_3_port_abstract,placement,-537.9,-4307.5,10.3,,,
+top_place_4_scan_pins,placement,10.8,0.0,8.2,,,
+top_place_5_e8,placement,47.7,0.0,8.2,,,4011
