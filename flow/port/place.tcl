@@ -6,7 +6,9 @@ read_constraints
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # SCAN CHAINS
-# The lockup latches are new cells and take their supplies from the grid's connection rules.
+# The stitching reads slack to choose the flops at the scan pins. The lockup latches are new cells
+# and take their supplies from the grid's connection rules.
+estimate_parasitics -placement
 source flow/port/scan_stitch.tcl
 global_connect
 

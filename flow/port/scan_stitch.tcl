@@ -1,9 +1,3 @@
-# SCAN CHAINS
-# Two chains, each from scan_in[c] to scan_out[c]. Chain 0 takes the receive domain and chain 1 the
-# transmit domain, and the core flops are split between them by x, so that both chains are equally
-# long. A chain starts and ends in the core domain, with its other domain in the middle, and the
-# falling-edge flops of that domain come first. The kit's scan flops have only QN, so every link
-# inverts the shifted bit.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set band_height [expr {5.4 * $micron}]
@@ -66,11 +60,37 @@ foreach inst [$block getInsts] {
 }
 
 # SHARE OF THE CORE FLOPS
+# Chain 0 takes the receive domain and chain 1 the transmit domain, and the core flops are split
+# between them by x, so that both chains are equally long.
 set total [expr {[llength $core] + [llength $side(0)] + [llength $side(1)]}]
 set west [expr {$total / 2 - [llength $side(0)]}]
 set by_x [lmap entry [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
 set core_part(0) [serpentine [lrange $by_x 0 [expr {$west - 1}]]]
 set core_part(1) [serpentine [lrange $by_x $west end]]
+
+# The flop of the list nearest a port's pin, passing over names that match skip and flops whose
+# output has less than 100 ps of setup slack, which the wire to the pin would take.
+proc nearest {flops port skip} {
+    set box [[[$::block findBTerm $port] getBPins] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set inst [lindex $entry 1]
+        if {$skip ne "" && [string match $skip [$inst getName]]} {
+            continue
+        }
+        set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        if {[get_property $output slack_max] >= 100} {
+            return $inst
+        }
+    }
+    error "scan stitch: no flop can end a chain at $port"
+}
 
 # LINKS
 set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
@@ -85,19 +105,22 @@ proc output_net {inst pin} {
     $iterm getNet
 }
 
+# A chain starts and ends in the core domain, with its side domain in the middle and that domain's
+# falling-edge flops first. The kit's scan flops have only QN, so every link inverts the shifted bit.
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set half [expr {[llength $core_part($chain)] / 2}]
     set falling [lmap entry [lsearch -all -inline -index 0 $side($chain) 1] { lindex $entry 1 }]
     set rising [lmap entry [lsearch -all -inline -index 0 $side($chain) 0] { lindex $entry 1 }]
-    set order [concat [lrange $core_part($chain) 0 [expr {$half - 1}]] [serpentine $falling] \
-        [serpentine $rising] [lrange $core_part($chain) $half end]]
 
-    # A chain must not end on the first stage of a synchronizer.
-    set last [expr {[llength $order] - 1}]
-    while {[string match *meta* [[lindex $order $last] getName]]} {
-        incr last -1
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    # The core flops nearest the scan pins open and close the chain, so the port paths stay short,
+    # and a chain must not end on the first stage of a synchronizer.
+    set first [nearest $core_part($chain) "scan_in\[$chain\]" {}]
+    set rest [lsearch -all -inline -not -exact $core_part($chain) $first]
+    set last [nearest $rest "scan_out\[$chain\]" *meta*]
+    set rest [lsearch -all -inline -not -exact $rest $last]
+    set head [concat [list $first] [lrange $rest 0 [expr {$half - 1}]]]
+    set tail [concat [lrange $rest $half end] [list $last]]
+    set order [concat $head [serpentine $falling] [serpentine $rising] $tail]
 
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous ""

@@ -1,7 +1,6 @@
 # SCAN FLOPS
-# Each flop is replaced by its scan twin of the same drive and threshold (DFFHQN by SDFH, DFFLQN by
-# SDFL). The instance keeps its name, so that constraints and the equivalence proof still find it.
-# SE goes to scan_en now, and SI stays open until the chains are stitched after global placement.
+# The scan twin keeps the flop's name, so that constraints and the equivalence proof still find it.
+# SI stays open until the chains are stitched after global placement.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set swapped 0
