@@ -3,3 +3,9 @@
 proc run_checks {checks} {
     check_run $checks
 }
+
+# Repair for slew, capacitance and fan-out on every net. The router leaves the nets of ports under
+# case analysis alone unless told, and scan_en is such a port in functional mode.
+proc repair_all_nets {} {
+    repair_design -case_ports
+}
