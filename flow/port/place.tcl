@@ -13,9 +13,9 @@ source flow/port/scan_stitch.tcl
 global_connect
 
 # REPAIR AND LEGALIZATION
-# scan_en is held by case analysis in this mode, so it needs -case_ports to get its buffer tree.
+# The repair covers scan_en too, which case analysis holds in this mode.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_all_nets
 detailed_placement
 check_placement
 
