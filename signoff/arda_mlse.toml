@@ -15,6 +15,20 @@ sdc = ["constraints/arda_mlse_func.sdc"]
 name = "shift"
 sdc = ["constraints/arda_mlse_shift.sdc"]
 
+# PORT BUDGETS IN SHIFT MODE
+# Shift runs every clock at 10 ns from the test pins, so each port gets half the shift period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rx_data*", "tx_data*", "apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan outputs also switch in func mode, where the tester does not sample them.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro/fakeram_256x128.sv"]
