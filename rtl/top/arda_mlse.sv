@@ -158,7 +158,9 @@ module arda_mlse
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
     .cfg_ack            (cfg_ack),
-    .cfg_rdata          (cfg_rdata)
+    .cfg_rdata          (cfg_rdata),
+    .scan_clk           (scan_clk),
+    .test_mode          (test_mode)
   );
 
   // PORT PARTITIONS

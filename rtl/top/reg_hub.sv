@@ -32,7 +32,11 @@ module reg_hub
   output logic [PORTS-1:0][9:0]  cfg_addr,
   output logic [PORTS-1:0][31:0] cfg_wdata,
   input  logic [PORTS-1:0]       cfg_ack,
-  input  logic [PORTS-1:0][31:0] cfg_rdata
+  input  logic [PORTS-1:0][31:0] cfg_rdata,
+
+  // TEST
+  input  logic                   scan_clk,
+  input  logic                   test_mode
 );
 
   // GLOBAL MAP (word offsets)
@@ -71,6 +75,7 @@ module reg_hub
   } core_state_t;
 
   // APB side
+  logic                    apb_root;
   logic                    apb_rst_n;
   apb_state_t              apb_state;
   logic                    apb_req;
@@ -118,9 +123,17 @@ module reg_hub
   logic [31:0]             spine_rdata;
   logic [31:0]             return_rdata_or;
 
+  // APB CLOCK ROOT
+  clock_mux u_apb_mux (
+    .clk0    (apb_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (apb_root)
+  );
+
   // APB RESET AND SYNCHRONIZERS
   reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
+    .clk       (apb_root),
     .rst_n_in  (apb_presetn),
     .rst_n_out (apb_rst_n)
   );
@@ -128,7 +141,7 @@ module reg_hub
   sync_2ff #(
     .WIDTH (3)
   ) u_apb_sync (
-    .clk (apb_clk),
+    .clk (apb_root),
     .d   ({core_ack, core_active, core_ready}),
     .q   ({ack_sync, active_sync, ready_sync})
   );
@@ -161,7 +174,7 @@ module reg_hub
                       | ((paddr_block != 4'd0) & !port_hit);
 
   // APB CONTROL
-  always_ff @(posedge apb_clk) begin
+  always_ff @(posedge apb_root) begin
     if (!apb_rst_n) begin
       apb_state   <= APB_IDLE;
       apb_req     <= 1'b0;
@@ -217,7 +230,7 @@ module reg_hub
   end
 
   // The command is loaded with the request and has no reset, so it stays stable for the core side through an APB reset.
-  always_ff @(posedge apb_clk) begin
+  always_ff @(posedge apb_root) begin
     if (apb_state == APB_REQUEST && ready_sync && !ack_sync && !active_sync) begin
       cmd_addr  <= apb_paddr[15:2];
       cmd_wdata <= apb_pwdata;
