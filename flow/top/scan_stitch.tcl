@@ -5,7 +5,8 @@
 # to chain 0 alone.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set apb_clock [[$block findBTerm apb_clk] getNet]
+# The APB side is clocked behind its test mux, so its clock net is the mux output, not the apb_clk pin.
+set apb_clock [[[$block findInst u_reg_hub.u_apb_mux.u_mux] findITerm Y] getNet]
 
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -107,8 +108,13 @@ foreach inst [$block getInsts] {
     if {[dict exists $second_stages $inst]} {
         lappend unit [dict get $second_stages $inst]
     }
+    set driver [driver_flop $inst]
     if {[[$inst findITerm CLK] getNet] eq $apb_clock} {
         dict lappend segments 0 [list apb $unit]
+    } elseif {[llength $unit] == 2 && $driver ne "" && [[$driver findITerm CLK] getNet] eq $apb_clock} {
+        # A synchronizer from the APB side joins chain 0 wherever it is placed, since that chain enters the core
+        # side through it.
+        dict lappend segments 0 [list core $unit]
     } else {
         dict lappend segments [segment_of $inst] [list core $unit]
     }
