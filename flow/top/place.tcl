@@ -3,6 +3,9 @@ read_db $::env(TOP_OUT)/scan.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7
+# Long nets are estimated on M6 and M7, where the router takes them. The platform's average signal wire is about
+# 2.6 times as resistive, and with it timing-driven placement put some 18,800 repeaters on die-crossing nets.
+set_wire_rc -signal -layers {M6 M7}
 
 # CELL CHOICE
 # Placement repairs use RVT and LVT; SLVT is left to timing repair on failing paths.
