@@ -87,7 +87,9 @@ Equivalence and early sign-off
 ------------------------------
 
 The placed netlist, scan outputs taken off and scan_en held at 0, is equivalent to the RTL in
-settled mode with registers free (15 s). The early sign-off run on the placed DEF passed lock, taps,
+settled mode with registers free (15 s). A copy of it with one AND2 (``_056552_``) turned into an
+OR2 did not pass: the proof ended inconclusive after 11.5 minutes with 11,203 outputs and register
+inputs that differ, and the make target failed. The proof is now bounded to ten minutes. The early sign-off run on the placed DEF passed lock, taps,
 exceptions and constrained, and failed ``sdc`` only because the configuration had no
 ``[[timing.port]]`` entries for the partition's ports. With entries that give the constraints'
 budgets (rx_data 20 to 323 ps and tx_data -20 to 323 ps against the pin, core ports 30 to 581 ps in
