@@ -232,7 +232,8 @@
   "spec": "doc/spec.rst",
   "model": "model/arda_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "arda_port"
   ],
   "platform": "asap7",
   "flow": {
