@@ -15,16 +15,15 @@ export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SYNTHESIS
-# Synthesis maps to RVT and LVT only; SLVT comes from timing repair alone.
+# Synthesis maps to RVT and LVT, and SLVT comes only from timing repair.
 export SYNTH_LIB_FILES = $(call asap7_libs,SS,RVT LVT)
 export SYNTH_LEF_FILES = $(TECH_LEF) $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export SYNTH_SDC = constraints/arda_port_func.sdc
-# DFFHQx4 and the flops with asynchronous controls have no scan twin; scan flops, clock gates and latches come
-# only from the RTL's wrappers and the scan scripts.
+# DFFHQx4 and the flops with asynchronous controls have no scan twin. Scan flops, clock gates and
+# latches come only from the RTL's wrappers and the scan scripts.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*
 
 # FLOORPLAN
-# Outline 2:1 from the first synthesis at 52% of the core; see the floorplan run record.
+# The 2:1 outline is sized from the synthesis so that the cells fill 52% of the core at start.
 export DIE_AREA = 0 0 191.7 95.85
 export CORE_AREA = 1.026 1.08 190.674 94.77
 export CORE_UTILIZATION = 52
@@ -37,7 +36,6 @@ export PIN_CORNER_KEEPOUT = 2
 # PINS
 # Spans are shares of the width, west to east. The inner edge (bank buses, core, register bus, test)
 # lies at the bottom and the outer edge (receive, transmit) at the top.
-export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PIN_GROUPS = \
 	bank_write:bottom:0.09:0.41:bank_wr_en,bank_wr_addr*,bank_wr_data* \
@@ -54,8 +52,8 @@ export TAP_DISTANCE = 25
 export PDN_TCL = flow/port/pdn.tcl
 
 # SCAN
-# Chain 0 holds the receive domain, chain 1 the transmit domain, and the core flops are shared between
-# them by place.
+# Chain 0 holds the receive domain and chain 1 the transmit domain, and the core flops are split
+# between them by place.
 export SCAN_CHAINS = 2
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 
