@@ -14,6 +14,36 @@ sdc = ["constraints/arda_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/arda_port_shift.sdc"]
 
+# PORT BUDGETS
+# The partition's receive and transmit pins take the top's budgets less 10 ps of wire on each side of the
+# channel. Every other port is registered at both ends, and the top takes 65% of the period outside it.
+[[timing.port]]
+name = ["rx_data*"]
+input_ns = [0.020, 0.323]
+against = "pin"
+
+[[timing.port]]
+name = ["tx_data*"]
+output_ns = [-0.020, 0.323]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.030, 0.581]
+output_ns = [0.0, 0.581]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.030, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro/fakeram_256x128.sv"]
