@@ -147,3 +147,59 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
 # The top's constraints and taps, judged on the placed layout in both modes.
 top-early: $(TOP_BUILD)/placed.def
 	signoff run $(TOP_SIGNOFF) --early $(TOP_BUILD)/placed.def
+
+# PARTITION CLOCK TREE
+# The partition's placed views have no tree behind core_clk. Until they do, the top's copies of them carry the
+# insertion planned inside the partition, so that the trunk is balanced to the partition's flops and boundary paths
+# are timed against them. The fast figure scales the slow one by the top's own trunk, which is 0.52 times as slow
+# at FF.
+TOP_PORT_TREE_SS := 230
+TOP_PORT_TREE_FF := 120
+TOP_PORT_LIB_FF ?= $(if $(wildcard $(BUILD)/port/arda_port_FF.lib),$(BUILD)/port/arda_port_FF.lib,$(TOP_EARLY_LIB))
+TOP_TREE_LIB_SS := $(TOP_BUILD)/views/arda_port_SS.lib
+TOP_TREE_LIB_FF := $(TOP_BUILD)/views/arda_port_FF.lib
+
+$(TOP_BUILD)/views.key: flow/top/port_tree.py $(TOP_EARLY_VIEWS) top-force
+	$(call top_key,flow/top/port_tree.py $(TOP_PORT_LIB) $(TOP_PORT_LIB_FF),TOP_PORT_TREE_SS TOP_PORT_TREE_FF)
+
+$(TOP_TREE_LIB_SS): $(TOP_BUILD)/views.key
+	@mkdir -p $(@D)
+	python3 flow/top/port_tree.py --lib $(TOP_PORT_LIB) --out $@ --tree-ps $(TOP_PORT_TREE_SS)
+	python3 flow/top/port_tree.py --lib $(TOP_PORT_LIB_FF) --out $(TOP_TREE_LIB_FF) --tree-ps $(TOP_PORT_TREE_FF)
+
+$(TOP_TREE_LIB_FF): $(TOP_TREE_LIB_SS) ;
+
+# LIBRARIES AT FF
+top_fast_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	OA_$(vt)_FF_nldm_211120.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib,\
+	$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+
+# CLOCK TREE AND ROUTING STAGES
+TOP_TREE_LIBS := $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TREE_LIB_SS)
+TOP_FAST_LIBS := $(call top_fast_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TREE_LIB_FF)
+TOP_BACK := $(TOP_BUILD)/cts.odb $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/routed.odb \
+	$(TOP_BUILD)/final.def
+$(TOP_BACK): export PLATFORM_DIR = $(TOP_PLATFORM)
+$(TOP_BACK): export TOP_PORT_LEF := $(TOP_PORT_LEF)
+$(TOP_BACK): export TOP_LIBS := $(TOP_TREE_LIBS)
+$(TOP_BACK): export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
+$(TOP_BACK): export TOP_SDC = $(TOP_FUNC_SDC)
+$(TOP_BACK): export TOP_OUT = $(TOP_BUILD)
+$(TOP_BACK): export THREADS := $(THREADS)
+$(TOP_BACK): export TOP_PORT_TREE := $(TOP_PORT_TREE_SS)
+TOP_BACK_SETTINGS := TOP_TREE_LIBS TOP_FAST_LIBS TOP_PORT_LEF THREADS TOP_PORT_TREE_SS
+
+.PHONY: top-cts top-repair top-groute top-route top-final
+top-cts: $(TOP_BUILD)/cts.odb
+top-repair: $(TOP_BUILD)/repaired.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/placed.def flow/top/read.tcl flow/top/cts.tcl flow/top/trunk.tcl $(TOP_FUNC_SDC) \
+		$(TOP_TREE_LIB_SS) top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_BUILD)/placed.odb,$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
+	$(call top_layout,cts)
+	@grep -E '^(trunk|[0-9]+ (root|bank|delay)|tree)' $(TOP_BUILD)/cts.log
