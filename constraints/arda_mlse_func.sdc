@@ -57,8 +57,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # stages before the command is loaded. One core period bounds their skew, and hold has no meaning across the domains.
 set apb_to_core [get_cells {u_reg_hub.u_core_sync.meta* u_reg_hub.core_addr* u_reg_hub.core_wdata* u_reg_hub.core_write*}]
 set_max_delay 894 -ignore_clock_latency -from [get_clocks apb_clk] -to $apb_to_core
-# Same crossing as above: no hold relation between apb_clk and core_clk. The scan inputs of these flops keep theirs.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_pins -of_objects $apb_to_core -filter "name == D"]
+# Same crossing as above: no hold relation between apb_clk and core_clk. This includes the scan input of the first
+# request synchronizer stage, where the lockup latch of chain 0 hands the APB side's last bit to the core side.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_pins -of_objects $apb_to_core -filter "name == D || name == SI"]
 
 # The acknowledge, active and core_ready levels enter the APB synchronizer, and the result is held until the APB side
 # has seen the acknowledge. One core period bounds their skew, and hold has no meaning across the domains.
