@@ -150,8 +150,8 @@ top-early: $(TOP_BUILD)/placed.def
 
 # PARTITION CLOCK TREE
 # The partition's placed views have no tree behind core_clk. Until they do, the top's copies of them carry the
-# insertion planned inside the partition, so that the trunk is balanced to the partition's flops and boundary paths
-# are timed against them. The fast figure scales the slow one by the top's own trunk, which is 0.52 times as slow
+# insertion planned inside the partition: every arc of core_clk moves by it, so that boundary paths are timed
+# against the partition's flops and not its pin, and the trunk is balanced to them. The fast figure scales the slow one by the top's own trunk, which is 0.52 times as slow
 # at FF.
 TOP_PORT_TREE_SS := 230
 TOP_PORT_TREE_FF := 120
@@ -203,3 +203,10 @@ $(TOP_BUILD)/cts.key: $(TOP_BUILD)/placed.def flow/top/read.tcl flow/top/cts.tcl
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 	$(call top_layout,cts)
 	@grep -E '^(trunk|[0-9]+ (root|bank|delay)|tree)' $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/repair.key: $(TOP_BUILD)/cts.odb flow/top/read.tcl flow/top/timing.tcl flow/top/repair.tcl top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
+	$(call top_layout,repair)
+	@grep -E '^(tree|repair) ' $(TOP_BUILD)/repair.log

@@ -10,9 +10,20 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(TOP_PORT_LEF)
 
 # TIMING VIEWS
-# The kit's cells come first, since the first library sets the units (ps, fF).
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
+# The kit's cells come first, since the first library sets the units (ps, fF). From the clock tree on, the fast
+# corner is loaded beside the slow one, so that hold is repaired at both.
+if {[info exists ::env(TOP_FAST_LIBS)]} {
+    define_corners ss ff
+    foreach lib $::env(TOP_LIBS) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(TOP_FAST_LIBS) {
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib $::env(TOP_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # SUPPLY LAYERS

@@ -1,0 +1,29 @@
+# Constraints and wire values of the stages after the tree.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M6 M7}
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set reports $::env(TOP_OUT)/reports
+file mkdir $reports
+
+proc report_stage {stage} {
+    foreach corner {ss ff} {
+        report_checks -corner $corner -path_delay max -group_path_count 20 -format end > $::reports/${stage}_setup_$corner.txt
+        report_checks -corner $corner -path_delay min -group_path_count 20 -format end > $::reports/${stage}_hold_$corner.txt
+        report_checks -corner $corner -path_delay min -group_path_count 3 -fields {slew cap} \
+            > $::reports/${stage}_hold_paths_$corner.txt
+    }
+    report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::reports/${stage}_setup_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_electrical.txt
+    foreach corner {ss ff} {
+        foreach {kind delay} {setup max hold min} {
+            set worst [sta::worst_slack_scene [sta::find_scene $corner] $delay]
+            set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]
+            puts "$stage $kind $corner WNS [sta::format_time $worst 1] ps, TNS [sta::format_time $total 1] ps"
+        }
+    }
+}
