@@ -210,3 +210,46 @@ $(TOP_BUILD)/repair.key: $(TOP_BUILD)/cts.odb flow/top/read.tcl flow/top/timing.
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
 	$(call top_layout,repair)
 	@grep -E '^(tree|repair) ' $(TOP_BUILD)/repair.log
+
+$(TOP_BUILD)/groute.key: $(TOP_BUILD)/repaired.odb flow/top/read.tcl flow/top/timing.tcl flow/top/groute.tcl top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
+	$(call top_layout,groute)
+	@grep -E '^(global route|groute|grepair) |GRT-9038|GRT-0018' $(TOP_BUILD)/groute.log | tail -14
+
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/groute.odb flow/top/read.tcl flow/top/timing.tcl flow/top/route.tcl top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
+	$(call top_layout,route)
+	@grep -E '^detailed route|violations' $(TOP_BUILD)/route.log | tail -4
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/routed.odb flow/top/read.tcl flow/top/timing.tcl flow/top/final.tcl top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
+	$(call top_layout,final)
+	@grep -E '^final ' $(TOP_BUILD)/final.log
+
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def ;
+
+# GDS
+# The kit ships no layout of the bank macro, so it stays an empty cell. The partition's GDS joins once it exists;
+# until then the partition is an empty cell too, and the merge says so.
+TOP_PORT_GDS ?= $(wildcard $(BUILD)/port/arda_port.gds)
+TOP_CELL_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_EMPTY := fakeram_256x128$(if $(TOP_PORT_GDS),,|arda_port)
+
+.PHONY: top-gds
+top-gds: $(TOP_BUILD)/arda_mlse.gds
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_PORT_LEF)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef,<lef-files>$(abspath $(TOP_PLATFORM)/lef/$(lef))</lef-files>)<lef-files>$(abspath $(TOP_PORT_LEF))</lef-files>|' $< > $@
+
+$(TOP_BUILD)/arda_mlse.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_PORT_GDS)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=arda_mlse \
+		-rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_PORT_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1
+	@grep -iE 'error|empty|missing' $(TOP_BUILD)/gds.log | head -5

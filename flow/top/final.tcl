@@ -1,0 +1,18 @@
+source [file dirname [info script]]/read.tcl
+read_db $::env(TOP_OUT)/routed.odb
+source [file dirname [info script]]/timing.tcl
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement
+
+write_db $::env(TOP_OUT)/final.odb
+write_def $::env(TOP_OUT)/final.def
+write_verilog $::env(TOP_OUT)/final.v
+
+# TIMING ON EXTRACTED WIRES
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(TOP_OUT)/final.spef
+report_stage final
