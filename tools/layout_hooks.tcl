@@ -9,3 +9,8 @@ proc run_checks {checks} {
 proc repair_all_nets {} {
     repair_design -case_ports
 }
+
+# Messages that a session under its run record lets pass, as CODE or CODE:TEXT.
+proc allow_messages {codes} {
+    check_run -allow $codes
+}
