@@ -9,9 +9,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4
 # CORE CLOCK TRUNK
 source [file dirname [info script]]/trunk.tcl
 
-# Trunk nets run on M6 along the spine and M7 to the taps, at twice the width and spacing.
+# Trunk nets run on M6 along the spine and M7 to the taps on a wide rule. The layers' width tables allow 0.032 and
+# then 0.16 um, so the rule takes 0.16 um at the wide-wire spacing: the router draws a double width of 0.064 um
+# as a tapered minimum-width wire.
 set_routing_layers -signal M2-M7 -clock M6-M7
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
