@@ -193,7 +193,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     if {[llength $apb_order] && [llength $core_order]} {
         set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-        set latch_out [odb::dbNet_create $block scan_lockup_$chain]
+        set latch_out [odb::dbNet_create $block scan_lockup_${chain}_q]
         [$latch findITerm CLK] connect $apb_clock
         [$latch findITerm D] connect $previous
         [$latch findITerm Q] connect $latch_out

@@ -23,8 +23,9 @@ proc centre_um {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# A net never takes the name of a cell, since SPEF readers take a node such as trunk_port3_2:1 for a cell pin.
 proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_clock]
     $net setSigType CLOCK
     return $net
 }
