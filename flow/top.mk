@@ -236,20 +236,50 @@ $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def ;
 
 # GDS
 # The kit ships no layout of the bank macro, so it stays an empty cell. The partition's GDS joins once it exists;
-# until then the partition is an empty cell too, and the merge says so.
-TOP_PORT_GDS ?= $(wildcard $(BUILD)/port/arda_port.gds)
+# until then the partition is an empty cell too, and the merge log says so. Like its other views, the partition's
+# GDS and LEF enter by content and are no prerequisites, so the merge never starts the partition's flow.
+TOP_PORT_GDS ?= $(wildcard $(BUILD)/port/final.gds)
 TOP_CELL_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_GDS_EMPTY := fakeram_256x128$(if $(TOP_PORT_GDS),,|arda_port)
 
 .PHONY: top-gds
-top-gds: $(TOP_BUILD)/arda_mlse.gds
+top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_PORT_LEF)
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef,<lef-files>$(abspath $(TOP_PLATFORM)/lef/$(lef))</lef-files>)<lef-files>$(abspath $(TOP_PORT_LEF))</lef-files>|' $< > $@
+$(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_EARLY_VIEWS) top-force
+	$(call top_key,$(TOP_BUILD)/final.def $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_PORT_LEF) $(TOP_PORT_GDS),TOP_GDS_EMPTY)
 
-$(TOP_BUILD)/arda_mlse.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_PORT_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef,<lef-files>$(abspath $(TOP_PLATFORM)/lef/$(lef))</lef-files>)<lef-files>$(abspath $(TOP_PORT_LEF))</lef-files>|' \
+		$(TOP_PLATFORM)/KLayout/asap7.lyt > $(TOP_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=arda_mlse \
 		-rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_PORT_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1
-	@grep -iE 'error|empty|missing' $(TOP_BUILD)/gds.log | head -5
+	@grep -E 'ERROR|empty|Empty' $(TOP_BUILD)/gds.log | head -5
+
+# CLOCK REPORT
+# core_clk through each regional gate and the free branch, and every port's rx_clk and tx_clk, at SS with the 5%
+# derate, flat across the levels. The limits are the specification's.
+TOP_CORE_INSERTION_PS := 590
+TOP_CORE_SKEW_PS := 100
+TOP_PORT_CLOCK_INSERTION_PS := 350
+TOP_PORT_CLOCK_SKEW_PS := 80
+TOP_PORT_NETLIST ?= $(BUILD)/port/final.v
+TOP_PORT_SPEF ?= $(BUILD)/port/final.spef
+
+.PHONY: top-clock-report
+top-clock-report: export CLOCK_REPORT_LIBS = $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB)
+top-clock-report: export CLOCK_REPORT_PORT_LIB = $(TOP_TREE_LIB_SS)
+top-clock-report: export CLOCK_REPORT_PORT_NETLIST = $(TOP_PORT_NETLIST)
+top-clock-report: export CLOCK_REPORT_PORT_SPEF = $(TOP_PORT_SPEF)
+top-clock-report: export CLOCK_REPORT_NETLIST = $(TOP_BUILD)/final.v
+top-clock-report: export CLOCK_REPORT_SPEF = $(TOP_BUILD)/final.spef
+top-clock-report: export CLOCK_REPORT_SDC = $(TOP_FUNC_SDC)
+top-clock-report: export CLOCK_REPORT_INSERTION = $(TOP_CORE_INSERTION_PS)
+top-clock-report: export CLOCK_REPORT_SKEW = $(TOP_CORE_SKEW_PS)
+top-clock-report: export CLOCK_REPORT_PORT_INSERTION = $(TOP_PORT_CLOCK_INSERTION_PS)
+top-clock-report: export CLOCK_REPORT_PORT_SKEW = $(TOP_PORT_CLOCK_SKEW_PS)
+top-clock-report:
+	sta -no_init -no_splash -exit flow/top/clock_report.tcl > $(TOP_BUILD)/clock_report.log 2>&1; status=$$?; \
+		sed -n '/^region/,$$p' $(TOP_BUILD)/clock_report.log | tee $(TOP_BUILD)/clock_report.txt; \
+		grep -E '^Error' $(TOP_BUILD)/clock_report.log; exit $$status

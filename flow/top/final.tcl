@@ -3,7 +3,7 @@ read_db $::env(TOP_OUT)/routed.odb
 source [file dirname [info script]]/timing.tcl
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 global_connect
 check_placement
 
@@ -15,4 +15,7 @@ write_verilog $::env(TOP_OUT)/final.v
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(TOP_OUT)/final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(TOP_OUT)/final.spef
+}
 report_stage final
