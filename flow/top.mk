@@ -36,7 +36,7 @@ TOP_EARLY_VIEWS := $(filter $(TOP_EARLY_LEF) $(TOP_EARLY_LIB),$(TOP_PORT_VIEWS))
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/placed.def
-top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/floorplan.png
+top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/routed.png
 top-force: ;
 
 # STAGE KEYS
@@ -129,7 +129,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.key
 
 # PICTURES
 # Cells show only at 0.25 um a pixel or finer, so the picture is drawn there and scaled down for the record.
-TOP_PICTURES := $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/placed.png
+TOP_PICTURES := $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
 $(TOP_PICTURES): export PLATFORM_DIR = $(TOP_PLATFORM)
 $(TOP_PICTURES): export TOP_PORT_LEF := $(TOP_PORT_LEF)
 $(TOP_PICTURES): export QT_QPA_PLATFORM = offscreen
@@ -141,6 +141,9 @@ $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/floorplan.def flow/top/picture.tcl
 	$(call top_picture,$<,$@)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
+	$(call top_picture,$<,$@)
+
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	$(call top_picture,$<,$@)
 
 # EARLY SIGN-OFF

@@ -3,7 +3,8 @@ read_db $::env(TOP_OUT)/routed.odb
 source [file dirname [info script]]/timing.tcl
 
 # FILL
-filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+# Only fillers go in after routing, since the decap cells' M1 can break spacing to routed wires.
+filler_placement {FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
 
