@@ -5,3 +5,9 @@ top_place_2_narrow_fence,placement,47.4,0.0,10.3,,,2615
 top_place_3_port_abstract,placement,-537.9,-4307.5,10.3,,,
 top_place_4_scan_pins,placement,10.8,0.0,8.2,,,
 top_place_5_e8,placement,47.7,0.0,8.2,,,4011
+top_place_6_wire_m6m7,placement,48.4,0.0,10.3,,,
+top_cts_5_trunk,clock tree,-166.1,-1008.8,-88.0,,,
+top_repair_5,timing repair,54.9,0.0,6.4,,,
+top_groute_5,global route,59.8,0.0,8.3,0,,
+top_route_1_taper,detailed route,47.1,0.0,2.6,0,0,
+top_route_5,detailed route,53.5,0.0,5.0,0,1,
