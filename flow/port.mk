@@ -8,10 +8,11 @@ PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 PORT_FUNC_SDC := constraints/arda_port_func.sdc
 PORT_SHIFT_SDC := constraints/arda_port_shift.sdc
 
-.PHONY: port-synth port-floorplan port-place port-views port-check port-eqcheck port-early FORCE
+.PHONY: port-synth port-floorplan port-place port-cts port-views port-check port-eqcheck port-early FORCE
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/floorplan.odb
 port-place: $(PORT_BUILD)/placed.odb
+port-cts: $(PORT_BUILD)/cts.odb
 
 # STAGE KEYS
 # A stage runs again only when the content of its input files or the value of its settings
@@ -63,6 +64,22 @@ $(PORT_BUILD)/placed.odb: $(PORT_BUILD)/place.key
 	PORT_SDC=$(PORT_FUNC_SDC) $(call layout,flow/port/place.tcl,$(PORT_BUILD)/place.json) > $(PORT_BUILD)/place.log 2>&1
 
 $(PORT_BUILD)/placed.def: $(PORT_BUILD)/placed.odb ;
+
+# CLOCK TREE
+# From here on every stage times the functional and the shift constraints together.
+PORT_CORNER_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+PORT_CTS_SETTINGS := CTS_BUF_CELLS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN $(PORT_CORNER_SETTINGS)
+PORT_TIMED_SCRIPTS := flow/port/common.tcl flow/port/clock_report.tcl flow/port/timing_report.tcl \
+	$(PORT_FUNC_SDC) $(PORT_SHIFT_SDC)
+$(PORT_BUILD)/cts.key: $(PORT_BUILD)/placed.def flow/port/cts.tcl $(PORT_TIMED_SCRIPTS) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS))
+
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/cts.key
+	PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
+	$(call layout,flow/port/cts.tcl,$(PORT_BUILD)/cts.json) > $(PORT_BUILD)/cts.log 2>&1
+	@grep -E '^(tree|cts) ' $(PORT_BUILD)/cts.log
+
+$(PORT_BUILD)/cts.def: $(PORT_BUILD)/cts.odb ;
 
 # VIEWS FOR THE TOP
 # The timing views come from the functional constraints without their driving cells, which the

@@ -8,9 +8,42 @@ proc read_timing {} {
     }
 }
 
+# Stages from the clock tree on time setup at the slow corner and hold at both.
+proc read_corners {} {
+    # The kit's FF views of XOR2 and XNOR2 add a non-unate arc beside the two unate ones that the SS
+    # views have. The timer passes it by, and the unate arcs still time the cells in full.
+    allow_messages STA-1122
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+    set_mode func
+}
+
 proc read_constraints {} {
     read_sdc $::env(PORT_SDC)
     source $::env(SET_RC_TCL)
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Once the tree stands, the port budgets follow its mean arrival, and shift mode is timed beside
+# the functional one, so that repair sees the scan paths with scan_en high. Clock wires are
+# estimated on M5, where the tree is routed.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(PORT_SDC)
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+    read_sdc $::env(PORT_SHIFT_SDC)
+    # Commands that name no scene take the mode's first one. The reports of these stages name theirs.
+    allow_messages STA-1556
+    set_mode func
+    source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer M5
     set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -61,6 +61,15 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
 
+# CLOCK TREE
+# The tree takes LVT buffers, since SLVT is left to timing repair.
+export CTS_BUF_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+
+# TIMING REPAIR
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
