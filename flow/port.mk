@@ -8,11 +8,14 @@ PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 PORT_FUNC_SDC := constraints/arda_port_func.sdc
 PORT_SHIFT_SDC := constraints/arda_port_shift.sdc
 
-.PHONY: port-synth port-floorplan port-place port-cts port-views port-check port-eqcheck port-early FORCE
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-check port-eqcheck \
+	port-early FORCE
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/floorplan.odb
 port-place: $(PORT_BUILD)/placed.odb
 port-cts: $(PORT_BUILD)/cts.odb
+port-route: $(PORT_BUILD)/routed.odb
+port-final: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds
 
 # STAGE KEYS
 # A stage runs again only when the content of its input files or the value of its settings
@@ -80,6 +83,43 @@ $(PORT_BUILD)/cts.odb: $(PORT_BUILD)/cts.key
 	@grep -E '^(tree|cts) ' $(PORT_BUILD)/cts.log
 
 $(PORT_BUILD)/cts.def: $(PORT_BUILD)/cts.odb ;
+
+# ROUTING
+PORT_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS \
+	ROUTE_SEED SETUP_MARGIN HOLD_MARGIN $(PORT_CORNER_SETTINGS)
+$(PORT_BUILD)/route.key: $(PORT_BUILD)/cts.def flow/port/route.tcl $(PORT_TIMED_SCRIPTS) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_ROUTE_SETTINGS))
+
+$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/route.key
+	PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
+	$(call layout,flow/port/route.tcl,$(PORT_BUILD)/route.json) > $(PORT_BUILD)/route.log 2>&1
+	@grep -E '^(tree|groute|route) ' $(PORT_BUILD)/route.log
+
+$(PORT_BUILD)/routed.def: $(PORT_BUILD)/routed.odb ;
+
+# FINAL LAYOUT AND GDS
+$(PORT_BUILD)/final.key: $(PORT_BUILD)/routed.def flow/port/final.tcl flow/port/common.tcl FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_CORNER_SETTINGS))
+
+$(PORT_BUILD)/final.def: $(PORT_BUILD)/final.key
+	PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
+	$(call layout,flow/port/final.tcl,$(PORT_BUILD)/final.json) > $(PORT_BUILD)/final.log 2>&1
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.def ;
+
+PORT_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def flow/port/gds.py
+	python3 flow/port/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(TECH_LEF) $(SC_LEF),--lef $(lef)) $(foreach gds,$(PORT_GDS_FILES),--gds $(gds)) \
+		--out $@ > $(PORT_BUILD)/gds.log 2>&1
+
+# PICTURE
+# The layout is drawn at 0.2 um a pixel, without fillers and supply wiring, and cut to 64 colours
+# for the record.
+runs/port_routed.png: $(PORT_BUILD)/final.def flow/port/picture.tcl
+	PORT_PICTURE_DEF=$< PORT_PICTURE=$(PORT_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/port/picture.tcl > $(PORT_BUILD)/picture.log 2>&1
+	magick $(PORT_BUILD)/routed.png -colors 64 $@
 
 # VIEWS FOR THE TOP
 # The timing views come from the functional constraints without their driving cells, which the

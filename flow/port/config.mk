@@ -73,3 +73,11 @@ export HOLD_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export CLOCK_ROUTING_LAYERS = M5-M6
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_SEED = 1
+
+# FILL
+# Each threshold voltage has its own fillers, so that every gap matches the implant beside it.
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	$(cell)_ASAP7_75t_$(vt)))
