@@ -134,13 +134,13 @@ port-views: $(PORT_VIEWS)
 $(PORT_BUILD)/views.sdc: $(PORT_FUNC_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(PORT_BUILD)/arda_port.lef: $(PORT_BUILD)/placed.odb flow/port/abstract.tcl
+$(PORT_BUILD)/arda_port.lef: $(PORT_BUILD)/final.odb flow/port/abstract.tcl
 	$(call layout,flow/port/abstract.tcl,$(PORT_BUILD)/abstract.json) > $(PORT_BUILD)/abstract.log 2>&1
 
 $(PORT_BUILD)/arda_port_%.lib: export VIEW_CORNER = $*
 $(PORT_BUILD)/arda_port_%.lib: export VIEW_LIB_FILES = $(PORT_VIEW_LIBS_$*)
 $(PORT_BUILD)/arda_port_%.lib: export VIEW_SDC = $(PORT_BUILD)/views.sdc
-$(PORT_BUILD)/arda_port_%.lib: $(PORT_BUILD)/placed.odb $(PORT_BUILD)/views.sdc flow/port/views.tcl
+$(PORT_BUILD)/arda_port_%.lib: $(PORT_BUILD)/final.odb $(PORT_BUILD)/views.sdc flow/port/views.tcl
 	$(call layout,flow/port/views.tcl) > $(PORT_BUILD)/views_$*.log 2>&1
 
 # LAYOUT CHECK

@@ -3,13 +3,17 @@ source flow/port/common.tcl
 # One corner a session, because a session with several corners gives every view the slow corner's
 # clock to output.
 set corner $::env(VIEW_CORNER)
-read_db $build/placed.odb
+read_db $build/final.odb
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
 }
+
+# The port budgets count from the tree's mean arrival, as in the stages after the tree.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_clock_latency -digits 1
 
 # TIMING VIEW
 write_timing_model -library_name arda_port_$corner -cell_name arda_port $build/arda_port_$corner.lib
