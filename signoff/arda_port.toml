@@ -1,5 +1,7 @@
 include = "signoff/arda_port.limits.toml"
 design = "designs/arda_port.json"
+# The whole run at 61,000 cells takes longer than the tools' default time-outs allow.
+patience = 2
 
 [files]
 synth = "build/port/synth.v"
