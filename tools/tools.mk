@@ -24,3 +24,8 @@ layout = laypnr $(if $(2),--run-record $(2) --no-guess) -exit $(1)
 equivalence_job = { cat $(1); printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(2) | sed 's/, $$//')"; } > $(3)
 equivalence = (cd $(1) && eqcheck --config $(2) > run.log 2>&1); status=$$?; \
 	grep -i verdict $(1)/run.log | tee $(3); exit $$status
+
+# SIMULATION
+# A four-state run of a bench from unknown registers: $(call four_state_run,FILE_LIST,TOP,CACHE,THREADS). It
+# exits non-zero on $error, $fatal or a failed assertion.
+four_state_run = poppy sim -f $(1) -nospecify --top $(2) --seed 1 --threads $(4) --build-threads $(4) --cache $(3)
