@@ -26,6 +26,8 @@ equivalence = (cd $(1) && eqcheck --config $(2) > run.log 2>&1); status=$$?; \
 	grep -i verdict $(1)/run.log | tee $(3); exit $$status
 
 # SIMULATION
-# A four-state run of a bench from unknown registers: $(call four_state_run,FILE_LIST,TOP,CACHE,THREADS). It
-# exits non-zero on $error, $fatal or a failed assertion.
-four_state_run = poppy sim -f $(1) -nospecify --top $(2) --seed 1 --threads $(4) --build-threads $(4) --cache $(3)
+# A four-state run of a bench from unknown registers: $(call four_state_run,FILE_LIST,TOP,CACHE,THREADS,PLUSARGS).
+# It exits non-zero on $error, $fatal or a failed assertion. Cell models and netlists without a time unit take
+# the benches' 1 ns.
+four_state_run = poppy sim --timescale 1ns/1ps -f $(1) -nospecify --top $(2) --seed 1 --threads $(4) \
+	--build-threads $(4) --cache $(3) $(5)
