@@ -8,13 +8,14 @@ PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 PORT_FUNC_SDC := constraints/arda_port_func.sdc
 PORT_SHIFT_SDC := constraints/arda_port_shift.sdc
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-check port-eqcheck \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-eco port-final port-views port-check port-eqcheck \
 	port-early FORCE
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/floorplan.odb
 port-place: $(PORT_BUILD)/placed.odb
 port-cts: $(PORT_BUILD)/cts.odb
 port-route: $(PORT_BUILD)/routed.odb
+port-eco: $(PORT_BUILD)/eco.odb
 port-final: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds
 
 # STAGE KEYS
@@ -97,8 +98,20 @@ $(PORT_BUILD)/routed.odb: $(PORT_BUILD)/route.key
 
 $(PORT_BUILD)/routed.def: $(PORT_BUILD)/routed.odb ;
 
+# ECO
+PORT_ECO_SETTINGS := PORT_BUFFER_CELL ECO_SLEW_MARGIN $(PORT_ROUTE_SETTINGS)
+$(PORT_BUILD)/eco.key: $(PORT_BUILD)/routed.def flow/port/eco.tcl $(PORT_TIMED_SCRIPTS) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(PORT_ECO_SETTINGS))
+
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco.key
+	PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
+	$(call layout,flow/port/eco.tcl,$(PORT_BUILD)/eco.json) > $(PORT_BUILD)/eco.log 2>&1
+	@grep -E '^(tree|eco) ' $(PORT_BUILD)/eco.log
+
+$(PORT_BUILD)/eco.def: $(PORT_BUILD)/eco.odb ;
+
 # FINAL LAYOUT AND GDS
-$(PORT_BUILD)/final.key: $(PORT_BUILD)/routed.def flow/port/final.tcl flow/port/common.tcl FORCE
+$(PORT_BUILD)/final.key: $(PORT_BUILD)/eco.def flow/port/final.tcl flow/port/common.tcl FORCE
 	$(call stage_key,$(filter-out FORCE,$^),$(PORT_CORNER_SETTINGS))
 
 $(PORT_BUILD)/final.def: $(PORT_BUILD)/final.key

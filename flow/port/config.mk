@@ -81,3 +81,9 @@ export ROUTE_SEED = 1
 # Each threshold voltage has its own fillers, so that every gap matches the implant beside it.
 export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
 	$(cell)_ASAP7_75t_$(vt)))
+
+# ECO
+# The routed layout gets a buffer at each data port that has none and its scan enable nets repaired
+# for slew with a margin, since extraction reads these nets slower than the estimates.
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export ECO_SLEW_MARGIN = 20
