@@ -50,6 +50,11 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["rtl/macro/fakeram_256x128.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain changes clock domain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
