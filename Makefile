@@ -9,6 +9,7 @@ THREADS ?= 4
 -include tools/tools.mk
 -include flow/port.mk
 -include flow/top.mk
+-include tests/checks.mk
 
 # FUNCTION
 .PHONY: help model-test signoff-function-port signoff-function-top
@@ -28,3 +29,19 @@ signoff-function-port:
 # CI
 .PHONY: ci
 ci: model-test signoff-function-top signoff-function-port port-place port-check port-eqcheck port-early top-early
+
+# SIGN-OFF
+# Each level is rebuilt to GDS, the partition first because the top reads its views. A whole sign-off run
+# takes tens of gigabytes, so the levels are judged one after the other, and the project's own checks follow.
+.PHONY: signoff signoff-port signoff-top
+signoff-port: port-final port-views
+	signoff run signoff/arda_port.toml
+
+signoff-top: top-gds
+	signoff run signoff/arda_mlse.toml
+
+signoff:
+	$(MAKE) signoff-port
+	$(MAKE) signoff-top
+	$(MAKE) top-clock-report
+	$(MAKE) checks
