@@ -5,7 +5,7 @@ import sys
 
 import arda_model as am
 
-EVENT_ENTRIES = 16
+EVENT_ENTRIES = 8
 
 # RECORD CODES
 HEAD = 0x01
@@ -345,28 +345,36 @@ def xbar_events():
         ("dly", 16, 77), ("dly", 19, 4800), ("dly", 2, 99),
         ("xsel", 18, 19), ("xsel", 19, 18),
         ev(0, 8, 0, llm(8, 1), 0, 0, 0x00),
-        ev(1, 9, 1, mfas(9, 2), 1, 1, 0xFF),
-        ev(2, 10, 0, llm(10, 1), 2, 0, 0x5A),
-        ev(3, 11, 1, mfas(11, 1), 3, 1, 0x81),
-        ev(4, 12, 0, llm(12, 3), 4, 0, 0x3C),
-        ev(5, 13, 1, mfas(13, 2), 5, 0, 0xEE),
-        ev(6, 14, 0, llm(14, 2), 6, 1, 0x0F),
-        ev(7, 15, 0, llm(15, 2), 5, 1, 0x33),
-        ev(8, 15, 0, llm(15, 2), 5, 0, 0x44),
-        ev(9, 15, 0, llm(15, 2), 5, 1, 0x01),
-        ev(10, 7, 1, wrong_key, 0, 0, 0x00),
-        ev(11, 7, 0, llm(7, 1), 0, 0, 0x11, enable=0),
-        ev(12, 7, 0, llm(7, 1), 7, 0, 0x22),
-        ev(13, 16, 0, llm(3, 3), 0, 0, 0xA5),
-        ev(14, 16, 0, llm(16, 3), 1, 0, 0x00),
-        ev(15, 17, 1, mfas(5, 4), 6, 0, 0x00),
+        ev(1, 10, 0, llm(10, 1), 2, 0, 0x5A),
+        ev(2, 11, 1, mfas(11, 1), 3, 1, 0x81),
+        ev(3, 7, 1, wrong_key, 0, 0, 0x00),
+        ev(4, 7, 0, llm(7, 1), 0, 0, 0x11, enable=0),
+        ev(5, 7, 0, llm(7, 1), 7, 0, 0x22),
+        ev(6, 9, 1, mfas(9, 2), 1, 1, 0xFF),
+        ev(7, 13, 1, mfas(13, 2), 5, 0, 0xEE),
     ]
     watch = [3, 5, 8, 16, 18, 19]
+    # eight entries serve four frames: each is rewritten in the middle of the
+    # frame before the one it acts on
     schedule = {
         0: [("status", watch)],
-        1: [("dly", 10, 37), ev(12, 18, 0, llm(19, 2), 3, 1, 0x55), ("status", watch)],
-        2: [("xsel", 16, 3), ("dly", 12, 299), ev(11, 19, 1, mfas(18, 3), 0, 1, 0x0F)],
-        3: [("xsel", 17, 5), ev(0, 8, 0, llm(8, 4), 6, 1, 0xF0), ("dly", 8, 0), ("status", watch)],
+        1: [("dly", 10, 37),
+            ev(0, 14, 0, llm(14, 2), 6, 1, 0x0F),
+            ev(1, 15, 0, llm(15, 2), 5, 1, 0x33),
+            ev(2, 15, 0, llm(15, 2), 5, 0, 0x44),
+            ev(3, 15, 0, llm(15, 2), 5, 1, 0x01),
+            ev(4, 18, 0, llm(19, 2), 3, 1, 0x55),
+            ("status", watch)],
+        2: [("xsel", 16, 3), ("dly", 12, 299),
+            ev(0, 16, 0, llm(3, 3), 0, 0, 0xA5),
+            ev(1, 16, 0, llm(16, 3), 1, 0, 0x00),
+            ev(2, 12, 0, llm(12, 3), 4, 0, 0x3C),
+            ev(3, 19, 1, mfas(18, 3), 0, 1, 0x0F)],
+        3: [("xsel", 17, 5), ("dly", 8, 0),
+            ev(0, 8, 0, llm(8, 4), 6, 1, 0xF0),
+            ev(1, 17, 1, mfas(5, 4), 6, 0, 0x00),
+            ev(7, 6, 0, llm(6, 4), 5, 1, 0x80),
+            ("status", watch)],
         4: [("xsel", 19, 31), ("status", watch)],
     }
     return frame_run("crossbar and rewriter run", port, params, setup, schedule, 5, FRAME // 2)
@@ -389,9 +397,12 @@ def render(path):
 
 
 def main():
+    global EVENT_ENTRIES
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=os.path.join(os.path.dirname(__file__), ".."))
+    parser.add_argument("--event-entries", type=int, default=EVENT_ENTRIES)
     args = parser.parse_args()
+    EVENT_ENTRIES = args.event_entries
     for name, make in FILES.items():
         path = os.path.join(args.root, name)
         with open(path, "w") as f:

@@ -77,6 +77,7 @@ module arda_mlse_tb;
   int unsigned seed;
   int unsigned rng_state;
   bit          keep_going;
+  int          max_errors = 20;
   bit          hold_resets;
   int          error_count;
   real         period;
@@ -184,7 +185,7 @@ module arda_mlse_tb;
   function automatic void bench_error(string msg);
     error_count++;
     $display("BENCH FAIL [%s] t=%0t %s", test_name, $time, msg);
-    if (!keep_going || error_count >= 20)
+    if (!keep_going || error_count >= max_errors)
       $fatal(1, "stopping after the first failed check");
   endfunction
 
@@ -624,10 +625,23 @@ module arda_mlse_tb;
   endfunction
 
   function automatic void lane_error(string what, int p, int j, int m, logic [4:0] expect_g, logic [4:0] seen);
-    int src;
+    int    src;
+    int    d;
+    string note;
     src = cfg_xsel[p][j];
-    bench_error($sformatf("%s: port %0d output lane %0d (input %0d, d %0d) tx cycle %0d expected %s seen %s (first bit left)",
-                          what, p, j, src, src < LANES ? cfg_dly[p][src] : -1, m, bits5(expect_g), bits5(seen)));
+    d = src < LANES ? cfg_dly[p][src] : -1;
+    note = "";
+    if (lst[p][j] == L_DRAIN) begin
+      src = old_src[p][j];
+      d = old_d[p][j];
+    end
+    if (src < LANES && seen != 0 && (pst[p] == P_LOCK || lst[p][j] == L_DRAIN))
+      for (int k = -12; k <= 12; k++)
+        if (k != 0 && predict(p, j, src, d, (lst[p][j] == L_DRAIN ? old_lc[p][j] : cur_lc[p]) + k,
+                              -32'h3FFFFFFF, 0, m) === seen)
+          note = {note, $sformatf(" (the group %0d cycles %s)", k < 0 ? -k : k, k < 0 ? "later" : "earlier")};
+    bench_error($sformatf("%s: port %0d output lane %0d (input %0d, d %0d) tx cycle %0d expected %s seen %s (first bit left)%s",
+                          what, p, j, src, d, m, bits5(expect_g), bits5(seen), note));
   endfunction
 
   // A restart is coming on port p: lanes under the current mapping drain it,
@@ -707,18 +721,6 @@ module arda_mlse_tb;
     cur_lc[p] = lc;
     cur_u0[p] = 5 * fdiv5(minu);
     cur_m0[p] = minm;
-
-    if ($test$plusargs("debug"))
-      for (int j = 0; j < n_lanes; j++) begin
-        src = cfg_xsel[p][j];
-        if (src >= LANES || cfg_dly[p][src] != 0)
-          continue;
-        for (int n = minm - acq_m0[p] - 2; n < minm - acq_m0[p] + 4; n++) begin
-          m = acq_m0[p] + n;
-          $display("DEBUG port %0d lane %0d m %0d seen %s pred %s u %0d", p, j, m, bits5(acq_obs[p][n][5*j +: 5]),
-                   bits5(predict(p, j, src, 0, lc, -1000000, 0, m)), 5 * (m - lc));
-        end
-      end
 
     // replay the recorded cycles under the new mapping
     for (int j = 0; j < n_lanes; j++) begin
@@ -1586,9 +1588,8 @@ module arda_mlse_tb;
       stream_wanted[p] = (p == vec_port);
     startup_reset();
     check_vector_entries();
-    if (vec_port >= 0)
-      for (int p = 0; p < n_ports; p++)
-        parked[p] = (p != vec_port);
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = (p != vec_port);
     run_vectors();
   endtask
 
@@ -1883,6 +1884,7 @@ module arda_mlse_tb;
     if (!$value$plusargs("period_ns=%f", period))
       period = 0.894;
     keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("max_errors=%d", max_errors));
     hold_resets = $test$plusargs("hold_resets");
     rng_state = mix32(seed, 32'h1234, 32'h77) | 1;
     period_ps = $rtoi(period * 1000.0 + 0.5);
@@ -1901,6 +1903,7 @@ module arda_mlse_tb;
       "idle":        watchdog_ns = 20000;
       "align":       watchdog_ns = 200000;
       "xbar_events": watchdog_ns = 150000;
+      "registers":   watchdog_ns = 150000;
       "reset_min":   watchdog_ns = 90000;
       default:       watchdog_ns = 60000;
     endcase
