@@ -14,3 +14,8 @@ proc repair_all_nets {} {
 proc allow_messages {codes} {
     check_run -allow $codes
 }
+
+# Routing layers held for the given nets by the global and detailed routers; pin access may leave them.
+proc keep_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
