@@ -211,6 +211,24 @@ module arda_mlse_tb;
     return h;
   endfunction
 
+  // STREAM GENERATOR
+  bit          stream_on    [GENS];
+  int          stream_start [GENS];
+  bit          stream_wanted [PORTS];
+  logic [30:0] lfsr         [GENS][LANES];
+  int          frame_start  [GENS][LANES];
+  int          frame_index  [GENS][LANES];
+  int unsigned lane_seed    [GENS][LANES];
+  int          lane_f0      [GENS][LANES];
+  int          lane_llm0    [GENS][LANES];
+  int          lane_mfas0   [GENS][LANES];
+  logic [31:0] fas_bad      [GENS][LANES];
+  logic [31:0] llm_bad      [GENS][LANES];
+  logic [31:0] mfas_bad     [GENS][LANES];
+  logic [99:0] rx_next      [GENS];
+  logic [99:0] lane_hist    [GENS][HIST];
+  logic [99:0] mark_hist    [GENS][HIST];
+
   // CLOCKS
   int          core_phase_ps;
   int          rx_phase_ps [PORTS];
@@ -368,24 +386,6 @@ module arda_mlse_tb;
       end
     end
   end
-
-  // STREAM GENERATOR
-  bit          stream_on    [GENS];
-  int          stream_start [GENS];
-  bit          stream_wanted [PORTS];
-  logic [30:0] lfsr         [GENS][LANES];
-  int          frame_start  [GENS][LANES];
-  int          frame_index  [GENS][LANES];
-  int unsigned lane_seed    [GENS][LANES];
-  int          lane_f0      [GENS][LANES];
-  int          lane_llm0    [GENS][LANES];
-  int          lane_mfas0   [GENS][LANES];
-  logic [31:0] fas_bad      [GENS][LANES];
-  logic [31:0] llm_bad      [GENS][LANES];
-  logic [31:0] mfas_bad     [GENS][LANES];
-  logic [99:0] rx_next      [GENS];
-  logic [99:0] lane_hist    [GENS][HIST];
-  logic [99:0] mark_hist    [GENS][HIST];
 
   function automatic void default_stream(int g, int p);
     int unsigned h1;
