@@ -181,7 +181,7 @@ top_fast_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz
 TOP_TREE_LIBS := $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TREE_LIB_SS)
 TOP_FAST_LIBS := $(call top_fast_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TREE_LIB_FF)
 TOP_BACK := $(TOP_BUILD)/cts.odb $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/routed.odb \
-	$(TOP_BUILD)/final.def
+	$(TOP_BUILD)/balanced.odb $(TOP_BUILD)/final.def
 $(TOP_BACK): export PLATFORM_DIR = $(TOP_PLATFORM)
 $(TOP_BACK): export TOP_PORT_LEF := $(TOP_PORT_LEF)
 $(TOP_BACK): export TOP_LIBS := $(TOP_TREE_LIBS)
@@ -189,23 +189,24 @@ $(TOP_BACK): export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 $(TOP_BACK): export TOP_SDC = $(TOP_FUNC_SDC)
 $(TOP_BACK): export TOP_OUT = $(TOP_BUILD)
 $(TOP_BACK): export THREADS := $(THREADS)
-$(TOP_BACK): export TOP_PORT_TREE := $(TOP_PORT_TREE_SS)
+$(TOP_BACK): export TOP_PORT_VIEW := $(TOP_TREE_LIB_SS)
 TOP_BACK_SETTINGS := TOP_TREE_LIBS TOP_FAST_LIBS TOP_PORT_LEF THREADS TOP_PORT_TREE_SS
 
-.PHONY: top-cts top-repair top-groute top-route top-final
+.PHONY: top-cts top-repair top-groute top-route top-balance top-final
 top-cts: $(TOP_BUILD)/cts.odb
 top-repair: $(TOP_BUILD)/repaired.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-balance: $(TOP_BUILD)/balanced.odb
 top-final: $(TOP_BUILD)/final.def
 
-$(TOP_BUILD)/cts.key: $(TOP_BUILD)/placed.def flow/top/read.tcl flow/top/cts.tcl flow/top/trunk.tcl $(TOP_FUNC_SDC) \
-		$(TOP_TREE_LIB_SS) top-force
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/placed.def flow/top/read.tcl flow/top/cts.tcl flow/top/trunk.tcl flow/top/taps.tcl \
+		$(LAYOUT_HOOKS) $(TOP_FUNC_SDC) $(TOP_TREE_LIB_SS) top-force
 	$(call top_key,$(filter-out top-force,$^) $(TOP_BUILD)/placed.odb,$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 	$(call top_layout,cts)
-	@grep -E '^(trunk|[0-9]+ (root|bank|delay)|tree)' $(TOP_BUILD)/cts.log
+	@grep -E '^(root cells|[0-9]+ (bank|delay)|pad delay|tree)' $(TOP_BUILD)/cts.log
 
 $(TOP_BUILD)/repair.key: $(TOP_BUILD)/cts.odb flow/top/read.tcl flow/top/timing.tcl flow/top/repair.tcl top-force
 	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
@@ -228,7 +229,16 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 	$(call top_layout,route)
 	@grep -E '^detailed route|violations' $(TOP_BUILD)/route.log | tail -4
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/routed.odb flow/top/read.tcl flow/top/timing.tcl flow/top/final.tcl top-force
+# The taps are balanced again on extracted wires, and the touched nets routed again.
+$(TOP_BUILD)/balance.key: $(TOP_BUILD)/routed.odb flow/top/read.tcl flow/top/timing.tcl flow/top/taps.tcl \
+		flow/top/balance.tcl top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balance.key
+	$(call top_layout,balance)
+	@grep -E '^(balance|[0-9]+ markers)' $(TOP_BUILD)/balance.log
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/balanced.odb flow/top/read.tcl flow/top/timing.tcl flow/top/final.tcl top-force
 	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
@@ -286,3 +296,4 @@ top-clock-report:
 	sta -no_init -no_splash -exit flow/top/clock_report.tcl > $(TOP_BUILD)/clock_report.log 2>&1; status=$$?; \
 		sed -n '/^region/,$$p' $(TOP_BUILD)/clock_report.log | tee $(TOP_BUILD)/clock_report.txt; \
 		grep -E '^Error' $(TOP_BUILD)/clock_report.log; exit $$status
+

@@ -9,14 +9,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4
 # CORE CLOCK TRUNK
 source [file dirname [info script]]/trunk.tcl
 
-# Trunk nets run on M6 along the spine and M7 to the taps on a wide rule. The layers' width tables allow 0.032 and
-# then 0.16 um, so the rule takes 0.16 um at the wide-wire spacing: the router draws a double width of 0.064 um
-# as a tapered minimum-width wire.
+# The kit's extraction rules hold the minimum width alone, so a wider wire is extracted with the minimum width's
+# resistance and its own larger capacitance: at 0.416 um on M6, 383 um of trunk took 240 ps and reached a slew of
+# 720 ps. Trunk nets therefore keep the minimum width, at three times the spacing to cut their coupling, and are
+# held to M6 and M7, where the resistance is lowest: the earlier wide rule let the router take 80 um stretches of
+# M4 on the spine.
 set_routing_layers -signal M2-M7 -clock M6-M7
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+create_ndr -name clock_trunk -spacing {M6:M7 0.096}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
+keep_net_layers [lmap net $trunk_nets {$net getName}] M6-M7
 
 # BANK CLOCK PINS
 # The banks leave their group's tap while the tree is built, so the tree builder puts them on no macro tree of
@@ -34,6 +37,12 @@ foreach inst [$block getInsts] {
 set apb_net [[[$block findInst u_reg_hub.u_apb_mux.u_mux] findITerm Y] getNet]
 set leaf_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 estimate_parasitics -placement
+set tap_nets {}
+dict for {name inst} [tap_insts] {
+    if {![string match port* $name]} {
+        lappend tap_nets [[$inst findITerm Y] getNet]
+    }
+}
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $apb_net]] {$net getName}] -buf_list $leaf_cells \
     -apply_ndr none -max_skew 30
 
@@ -82,70 +91,55 @@ foreach entry $bank_pins {
 puts "[llength $bank_pins] bank clock pins joined their register trees"
 
 # BALANCE
-# Every tap is brought to the latest one. A partition tap counts its pin arrival plus the tree inside the partition,
-# which its placed abstract leaves out; the others count the mean arrival at their sinks. Delay buffers go in just
-# ahead of the tap's last stage until a tap is within half a buffer of the target.
-set port_tree $::env(TOP_PORT_TREE)
-set pad_cell BUFx2_ASAP7_75t_R
-set pad_step 12.0
-
-proc sink_pins {iterms} {
-    set pins {}
-    foreach iterm $iterms {
-        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    return $pins
-}
-
-proc tap_arrival {pins extra} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins] + $extra}]
-}
-
+# Every tap is brought to the latest one on placement estimates, and again on extracted wires after routing. A
+# partition tap counts its pin arrival plus the partition's own insertion.
 set tap_pins {}
-set tap_extra {}
-foreach tap $taps {
-    lassign $tap region name root_x root_y x y driver_net sinks
-    dict set tap_pins $name [sink_pins $sinks]
-    dict set tap_extra $name [expr {[string match port* $region] ? $port_tree : 0.0}]
+dict for {name inst} [tap_insts] {
+    dict set tap_pins $name [sink_pins [tap_sinks $inst]]
 }
-
-set pads 0
-for {set round 0} {$round < 24} {incr round} {
+# The first round takes a pad as 15 ps, and later rounds take the mean gain of the pads added in the one before.
+set pad_delay 15.0
+set previous {}
+set added {}
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set arrival {}
     dict for {name pins} $tap_pins {
-        dict set arrival $name [tap_arrival $pins [dict get $tap_extra $name]]
+        dict set arrival $name [tap_arrival $pins]
     }
     if {$round == 0} {
         set target [tcl::mathfunc::max {*}[dict values $arrival]]
         dict for {name value} $arrival {
             puts [format "unbalanced %-10s %7.1f ps" $name $value]
         }
-    }
-    set added 0
-    dict for {name value} $arrival {
-        if {$target - $value > $pad_step} {
-            set last [[dict get $tap_of $name] getFirstOutput]
-            set last_inst [$last getInst]
-            set input [[$last_inst findITerm A] getNet]
-            set output [new_net trunk_${name}_pad$pads]
-            lassign [centre_um [$last_inst getBBox]] x y
-            [$last_inst findITerm A] disconnect
-            lappend trunk_insts [new_buffer trunk_${name}_pad$pads $pad_cell $x $y $input $output]
-            [$last_inst findITerm A] connect $output
-            lappend trunk_nets $output
-            assign_ndr -ndr clock_trunk -net [$output getName]
-            incr pads
-            incr added
+    } else {
+        set gains {}
+        dict for {name count} $added {
+            lappend gains [expr {([dict get $arrival $name] - [dict get $previous $name]) / $count}]
+        }
+        if {[llength $gains]} {
+            set pad_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
         }
     }
-    if {!$added} {
+    set previous $arrival
+    set added {}
+    dict for {name value} $arrival {
+        set count [expr {int(floor(($target - $value) / $pad_delay + ($round ? 0.5 : 0.0)))}]
+        for {set k 0} {$k < $count} {incr k} {
+            lassign [add_pad $name] pad net
+            lappend trunk_insts $pad
+            lappend trunk_nets $net
+            dict incr added $name
+        }
+    }
+    if {![dict size $added]} {
         break
     }
+}
+puts [format "pad delay %.1f ps" $pad_delay]
+set pads 0
+dict for {name pins} $tap_pins {
+    incr pads [llength [pad_insts $name]]
 }
 puts "$pads delay buffers balance the taps to [format %.1f $target] ps"
 
@@ -164,7 +158,7 @@ set report [open $reports/cts_taps.txt w]
 dict for {name pins} $tap_pins {
     set values [lmap pin $pins {get_property $pin arrival_max_rise}]
     puts $report [format "%-12s %5d sinks  min %6.1f  mean %6.1f  max %6.1f ps" $name [llength $pins] \
-        [tcl::mathfunc::min {*}$values] [tap_arrival $pins 0.0] [tcl::mathfunc::max {*}$values]]
+        [tcl::mathfunc::min {*}$values] [tap_arrival $pins] [tcl::mathfunc::max {*}$values]]
 }
 close $report
 report_clock_skew -clock core_clk > $reports/cts_skew.txt

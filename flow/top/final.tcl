@@ -1,5 +1,5 @@
 source [file dirname [info script]]/read.tcl
-read_db $::env(TOP_OUT)/routed.odb
+read_db $::env(TOP_OUT)/balanced.odb
 source [file dirname [info script]]/timing.tcl
 
 # FILL

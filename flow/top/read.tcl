@@ -1,3 +1,5 @@
+source $::env(LAYOUT_HOOKS)
+
 # TECHNOLOGY AND CELLS
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

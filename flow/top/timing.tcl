@@ -7,6 +7,10 @@ set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# Hold cells keep a free site on each side: two HB4xp67 side by side left an M1 corner-spacing marker between their
+# pins that no routing pass cleared.
+set_placement_padding -masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} \
+    -left 1 -right 1
 set reports $::env(TOP_OUT)/reports
 file mkdir $reports
 

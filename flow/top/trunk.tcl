@@ -1,46 +1,29 @@
-# ROOT CELLS
-# The 17 regional gates, their enable registers and the test clock mux move to LVT in place.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set root_cells {}
+source [file dirname [info script]]/taps.tcl
+
+# ROOT CELLS
+# The test clock mux and the 17 regional gates lie on the path to every sink, so they move to SLVT: each ps taken
+# there comes off the whole insertion without adding skew. The enable registers are data launch points and move
+# to LVT only.
+set swapped {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_clock_root\.(u_g_(port|bank|top)\d*\.u_icg|(port|bank|top)_gate_enable|u_clock_mux\.)} [$inst getName]]} {
-        lappend root_cells $inst
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_clock_root\.(u_g_(port|bank|top)\d*\.u_icg|u_clock_mux\.)} $name]} {
+        set vt SL
+    } elseif {[regexp {^u_clock_root\.(port|bank|top)_gate_enable} $name]} {
+        set vt L
+    } else {
+        continue
+    }
+    if {[regsub {_(R|L|SL)$} $master _$vt new_master] && $new_master ne $master} {
+        $inst swapMaster [$db findMaster $new_master]
+        dict incr swapped $vt
     }
 }
-set swapped 0
-foreach inst $root_cells {
-    set name [[$inst getMaster] getName]
-    if {[regsub {_R$} $name _L lvt_name]} {
-        $inst swapMaster [$db findMaster $lvt_name]
-        incr swapped
-    }
-}
-puts "$swapped root cells moved to LVT"
-
-proc centre_um {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-# A net never takes the name of a cell, since SPEF readers take a node such as trunk_port3_2:1 for a cell pin.
-proc new_net {name} {
-    set net [odb::dbNet_create $::block ${name}_clock]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc new_buffer {name master_name x y input output} {
-    set master [$::db findMaster $master_name]
-    set inst [odb::dbInst_create $::block $master $name]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    $inst setLocation [expr {round($x * $::dbu - $width / 2.0)}] [expr {round($y * $::dbu - $height / 2.0)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    return $inst
-}
+puts "root cells swapped: [dict get $swapped SL] to SLVT, [dict get $swapped L] to LVT"
 
 # FLOORPLAN FIGURES
 set die [$block getDieArea]
@@ -107,15 +90,15 @@ foreach iterm $root_loads {
     $iterm disconnect
 }
 lassign [centre_um [[$block findInst u_clock_root.u_clock_mux.u_mux] getBBox]] mux_x mux_y
-set root_buffer [new_buffer trunk_root BUFx24_ASAP7_75t_L [expr {$fence_right + 2.5}] $mux_y $mux_net $root_net]
+set root_buffer [new_buffer trunk_root BUFx24_ASAP7_75t_SL [expr {$fence_right + 2.5}] $mux_y $mux_net $root_net]
 foreach iterm $root_loads {
     $iterm connect $root_net
 }
 
 # TAPS
 # Each gated region ends in taps: a partition's core_clk pin, the middle of a bank group, or the middle of the top
-# logic or free branch flops of one column and side of the spine. Every tap is fed by its own chain from its gate.
-set root_mux [$block findInst u_clock_root.u_clock_mux.u_mux]
+# logic or free branch flops of one column and side of the spine. A gate feeds one chain along the spine, and each
+# of its taps hangs off the chain's segment over the tap's column.
 set gates {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_clock_root\.u_g_(port\d|bank\d|top)\.u_icg$} [$inst getName] -> region]} {
@@ -144,25 +127,24 @@ proc cluster_centre {sinks} {
     return [free_point [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
-
-# Taps as {region name x y driver_net sinks}; a partition tap has its pin as its only sink.
-set taps {}
+# Chains as chain name -> {driver_net taps}, and taps as {name x y sinks}; a partition tap has its pin as its only
+# sink.
+set chains {}
 dict for {region gate} $gates {
     set gate_net [[$gate findITerm GCLK] getNet]
-    lassign [centre_um [$gate getBBox]] root_x root_y
+    set sinks [clock_sinks $gate_net]
     if {[regexp {^port(\d)$} $region -> n]} {
         lassign [dict get $port_pin $n] x y
         set y [expr {$y > $spine_y ? $y - 4.0 : $y + 4.0}]
-        lappend taps [list $region $region $root_x $root_y $x $y $gate_net [clock_sinks $gate_net]]
+        dict set chains $region [list $gate_net [list [list $region $x $y $sinks]]]
     } elseif {[regexp {^bank\d$} $region]} {
-        set sinks [clock_sinks $gate_net]
-        lassign [cluster_centre $sinks] x y
-        lappend taps [list $region $region $root_x $root_y $x $y $gate_net $sinks]
+        dict set chains $region [list $gate_net [list [list $region {*}[cluster_centre $sinks] $sinks]]]
     } else {
-        dict for {key sinks} [sink_clusters [clock_sinks $gate_net]] {
-            lassign [cluster_centre $sinks] x y
-            lappend taps [list $region ${region}_$key $root_x $root_y $x $y $gate_net $sinks]
+        set taps {}
+        dict for {key cluster} [sink_clusters $sinks] {
+            lappend taps [list ${region}_$key {*}[cluster_centre $cluster] $cluster]
         }
+        dict set chains $region [list $gate_net $taps]
     }
 }
 
@@ -173,86 +155,96 @@ foreach iterm [clock_sinks $root_net] {
         lappend free_sinks $iterm
     }
 }
-lassign [centre_um [$root_mux getBBox]] root_x root_y
-dict for {key sinks} [sink_clusters $free_sinks] {
-    lassign [cluster_centre $sinks] x y
-    lappend taps [list free free_$key $root_x $root_y $x $y $root_net $sinks]
+set taps {}
+dict for {key cluster} [sink_clusters $free_sinks] {
+    lappend taps [list free_$key {*}[cluster_centre $cluster] $cluster]
 }
+dict set chains free [list $root_net $taps]
 
 # STAGES
-# A chain runs from its gate to the spine, east along it and then north or south to its tap. Its first stage stands
-# beside the gate, which is too weak for a long wire. Every chain has the same number of stages after it, spread
-# evenly along its own length, so a west chain is padded to an east one in stages and keeps less wire.
-set trunk_segment 200.0
-proc chain_length {root_x root_y x y} {
-    return [expr {abs($root_y - $::spine_y) + abs($x - $root_x) + abs($y - $::spine_y)}]
+# Every chain starts with a stage at the east edge of the root fence, on the spine, since a gate is too weak for a
+# long wire. From there it runs east along the spine on M6, and each tap turns north or south on M7. The wire is
+# resistive (12 ohm/um and 0.11 fF/um as extracted), so its delay grows with the square of a stage's length: 200 um
+# stages of LVT BUFx16f took 70 ps each (33 ps of wire, and 38 ps in the buffer at the 90 ps slew that the wire
+# leaves). Stages of 150 um take less per um, and SLVT buffers take 8 ps off each stage. About 130 trunk cells are
+# SLVT; the delay buffers stay LVT, so that the bank trees follow the partition's LVT tree from corner to corner.
+set trunk_segment 150.0
+set start_x [expr {$fence_right + 2.5}]
+
+proc chain_length {x y} {
+    return [expr {abs($x - $::start_x) + abs($y - $::spine_y)}]
 }
 
-proc point_along {root_x root_y x y distance} {
-    set first [expr {abs($root_y - $::spine_y)}]
-    set second [expr {abs($x - $root_x)}]
-    if {$distance <= $first} {
-        return [list $root_x [expr {$root_y + ($::spine_y > $root_y ? $distance : -$distance)}]]
+# Spine stages stand evenly along the path to the chain's farthest tap, as far as that path runs on the spine.
+proc spine_stages {taps} {
+    set far_x $::start_x
+    set far_length 0.0
+    foreach tap $taps {
+        lassign $tap name x y
+        if {[chain_length $x $y] > $far_length} {
+            set far_length [chain_length $x $y]
+            set far_x $x
+        }
     }
-    set distance [expr {$distance - $first}]
-    if {$distance <= $second} {
-        return [list [expr {$root_x + ($x > $root_x ? $distance : -$distance)}] $::spine_y]
+    set count [expr {max(0, int(ceil($far_length / $::trunk_segment)) - 1)}]
+    set places {}
+    for {set k 1} {$k <= $count} {incr k} {
+        lappend places [expr {$::start_x + min($far_length * $k / ($count + 1), $far_x - $::start_x)}]
     }
-    set distance [expr {$distance - $second}]
-    return [list $x [expr {$y > $::spine_y ? $::spine_y + $distance : $::spine_y - $distance}]]
+    return $places
 }
 
-set longest 0.0
-foreach tap $taps {
-    lassign $tap region name root_x root_y x y
-    set longest [expr {max($longest, [chain_length $root_x $root_y $x $y])}]
+# The chains of g_port p and g_bank p take the stage places of the partition chain, side by side.
+set spine_places {}
+dict for {chain entry} $chains {
+    dict set spine_places $chain [spine_stages [lindex $entry 1]]
 }
-set stages [expr {max(1, round($longest / $trunk_segment))}]
-puts [format "trunk: %d taps, longest chain %.1f um, %d stages" [llength $taps] $longest $stages]
+dict for {chain entry} $chains {
+    if {[regexp {^bank(\d)$} $chain -> n]} {
+        dict set spine_places $chain [dict get $spine_places port$n]
+    }
+}
 
 # CHAINS
-set stage_cell BUFx16f_ASAP7_75t_L
-set port_cell BUFx24_ASAP7_75t_L
-set trunk_insts {}
+set stage_cell BUFx16f_ASAP7_75t_SL
+set trunk_insts [list $root_buffer]
 set trunk_nets {}
-set tap_nets {}
-set tap_of {}
-set chain_report {}
-foreach tap $taps {
-    lassign $tap region name root_x root_y x y driver_net sinks
-    set length [chain_length $root_x $root_y $x $y]
-    foreach iterm $sinks {
-        $iterm disconnect
-    }
+dict for {chain entry} $chains {
+    lassign $entry driver_net taps
+    set places [dict get $spine_places $chain]
+    set segments {}
     set input $driver_net
-    for {set k 0} {$k <= $stages} {incr k} {
-        if {$k == 0} {
-            lassign [list [expr {$fence_right + 2.5}] $root_y] stage_x stage_y
-        } elseif {$k == $stages} {
-            lassign [list $x $y] stage_x stage_y
-        } else {
-            lassign [point_along $root_x $root_y $x $y [expr {$length * $k / $stages}]] stage_x stage_y
-        }
-        set output [new_net trunk_${name}_$k]
-        set cell [expr {$k == $stages && [string match port* $region] ? $port_cell : $stage_cell}]
-        lappend trunk_insts [new_buffer trunk_${name}_$k $cell $stage_x $stage_y $input $output]
+    foreach x [concat [list $start_x] $places] {
+        set stage_name trunk_${chain}_[llength $segments]
+        set output [new_net $stage_name]
+        lappend trunk_insts [new_buffer $stage_name $stage_cell $x $spine_y $input $output]
         lappend trunk_nets $output
+        lappend segments $output
         set input $output
     }
-    foreach iterm $sinks {
-        $iterm connect $input
+    foreach tap $taps {
+        lassign $tap name x y sinks
+        set segment 0
+        foreach place $places {
+            if {$place < $x} {
+                incr segment
+            }
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+        }
+        set output [new_net trunk_${name}_tap]
+        lappend trunk_insts [new_buffer trunk_${name}_tap $stage_cell $x $y [lindex $segments $segment] $output]
+        lappend trunk_nets $output
+        foreach iterm $sinks {
+            $iterm connect $output
+        }
+        puts [format "chain %-6s tap %-8s %6.1f um from the root at (%.0f, %.0f), stage %d, %d sinks" $chain $name \
+            [chain_length $x $y] $x $y [expr {$segment + 1}] [llength $sinks]]
     }
-    if {![string match port* $region]} {
-        lappend tap_nets $input
-    }
-    dict set tap_of $name $input
-    lappend chain_report [format "%-10s %-10s %7.1f um to (%.1f, %.1f), %d sinks" $region $name $length $x $y [llength $sinks]]
-}
-foreach line $chain_report {
-    puts "chain $line"
+    puts "chain $chain: spine stages at x = [join [concat [list [format %.0f $start_x]] [lmap x $places {format %.0f $x}]] {, }] um"
 }
 foreach gate [dict values $gates] {
     lappend trunk_nets [[$gate findITerm GCLK] getNet]
 }
 lappend trunk_nets $root_net $mux_net
-lappend trunk_insts $root_buffer
