@@ -237,7 +237,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/config.mk",
+    "config": "flow/top.mk",
     "sdc": [
       "constraints/arda_mlse_func.sdc"
     ]
