@@ -79,12 +79,12 @@ module arda_mlse_tb;
   bit          keep_going;
   int          max_errors = 20;
   bit          hold_resets;
-  int          error_count;
+  int          error_count = 0;
   real         period;
   int          period_ps;
   int          half_ps;
-  bit          setup_done;
-  bit          check_on;
+  bit          setup_done = 1'b0;
+  bit          check_on = 1'b0;
   real         watchdog_ns;
   logic [31:0] config_word;
 
@@ -235,8 +235,8 @@ module arda_mlse_tb;
   int          tx_phase_ps [PORTS];
   int          rx_skew_ps  [PORTS];
   int          apb_phase_ps;
-  int          core_cyc;
-  int          apb_cyc;
+  int          core_cyc = 0;
+  int          apb_cyc = 0;
   int          rx_cyc [PORTS];
   int          tx_cyc [PORTS];
   int          rx_rst_wait [PORTS];   // edges before the reset is asserted
@@ -540,8 +540,8 @@ module arda_mlse_tb;
   int          t_start   [PORTS][LANES];
   logic [TRANS_WIN-1:0] t_cand [PORTS][LANES];
   longint      bits_checked [PORTS];
-  bit          measuring;
-  int          lock_count;
+  bit          measuring = 1'b0;
+  int          lock_count = 0;
 
   // expected frame heads of the directed port, by output lane and frame
   int          mvec_port = -1;
@@ -941,7 +941,7 @@ module arda_mlse_tb;
   endfunction
 
   // APB
-  bit apb_abort;
+  bit apb_abort = 1'b0;
   int event_entries = 16;
 
   always @(negedge apb_clk)
@@ -1015,7 +1015,7 @@ module arda_mlse_tb;
 
   // APB SERVER
   // Every access goes through one process, so that its body is built once.
-  bit          srv_req;
+  bit          srv_req = 1'b0;
   bit          srv_write;
   int          srv_addr;
   logic [31:0] srv_wdata;
@@ -1098,7 +1098,7 @@ module arda_mlse_tb;
   endfunction
 
   // CONFIGURATION THROUGH THE CHECKER
-  logic [7:0] port_enable_reg;
+  logic [7:0] port_enable_reg = '0;
 
   task automatic set_delay(int p, int i, int d, int zero_words);
     int dn;
@@ -1281,7 +1281,7 @@ module arda_mlse_tb;
   // VECTOR FILES
   logic [127:0] vec [VEC_MAX];
   int           vec_port;
-  int           rx_cyc_shadow;
+  int           rx_cyc_shadow = 0;
 
   task automatic load_vectors(string path, string run);
     for (int n = 0; n < VEC_MAX; n++)
@@ -1875,8 +1875,45 @@ module arda_mlse_tb;
     wait_core(200);
   endtask
 
+  // Every state array gets its value here, because gate-level runs fill
+  // uninitialized bench variables at random.
+  function automatic void clear_state();
+    for (int g = 0; g < GENS; g++) begin
+      stream_on[g] = 1'b0;
+      stream_start[g] = 0;
+    end
+    for (int p = 0; p < n_ports; p++) begin
+      stream_wanted[p] = 1'b0;
+      parked[p] = 1'b0;
+      rx_cyc[p] = 0;
+      tx_cyc[p] = 0;
+      rx_rst_wait[p] = 0;
+      rx_rst_left[p] = 0;
+      tx_rst_wait[p] = 0;
+      tx_rst_left[p] = 0;
+      ever_locked[p] = 1'b0;
+      lc_ref[p] = 0;
+      bits_checked[p] = 0;
+      acq_n[p] = 0;
+      acq_m0[p] = 0;
+      acq_ones[p] = 0;
+      cur_lc[p] = 0;
+      cur_u0[p] = 0;
+      cur_m0[p] = 0;
+      pst[p] = P_OFF;
+      for (int j = 0; j < n_lanes; j++) begin
+        lst[p][j] = L_GAP;
+        replay_from[p][j] = 0;
+      end
+    end
+    for (int j = 0; j < n_lanes; j++)
+      for (int k = 0; k < n_frames; k++)
+        mvec_valid[j][k] = 1'b0;
+  endfunction
+
   // MAIN
   initial begin
+    clear_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1892,11 +1929,6 @@ module arda_mlse_tb;
     core_phase_ps = 100 % period_ps;
     apb_phase_ps = rnd_range(0, 9999);
     choose_phases();
-    for (int p = 0; p < n_ports; p++) begin
-      pst[p] = P_OFF;
-      for (int j = 0; j < n_lanes; j++)
-        lst[p][j] = L_GAP;
-    end
     reset_checker_config();
     case (test_name)
       "workload":    watchdog_ns = 60000;
