@@ -10,9 +10,25 @@ proc repair_all_nets {} {
     repair_design -case_ports
 }
 
-# Messages that a session under its run record lets pass, as CODE or CODE:TEXT.
-proc allow_messages {codes} {
-    check_run -allow $codes
+# Clock trees from the given buffers. The tree builder trades skew for slack unless a bound holds
+# it, and it copies clock gates unless told not to, which would leave the RTL's gates unmatched.
+proc build_clock_trees {buffers max_skew} {
+    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew -no_gate_clones
+}
+
+# MESSAGES LET THROUGH
+# A session under its run record stops at any message it would pass over. These let through the
+# kit's known faults that the stages name where they call them.
+proc allow_fast_view_arcs {} {
+    check_run -allow STA-1122
+}
+
+proc allow_unfilled_density {} {
+    check_run -allow DRT-9890
+}
+
+proc allow_first_scene {} {
+    check_run -allow STA-1556
 }
 
 # Routing layers held for the given nets by the global and detailed routers; pin access may leave them.
