@@ -12,7 +12,7 @@ proc read_timing {} {
 proc read_corners {} {
     # The kit's FF views of XOR2 and XNOR2 add a non-unate arc beside the two unate ones that the SS
     # views have. The timer passes it by, and the unate arcs still time the cells in full.
-    allow_messages STA-1122
+    allow_fast_view_arcs
     define_corners slow fast
     foreach lib $::env(SLOW_LIB_FILES) {
         read_liberty -corner slow $lib
@@ -40,7 +40,7 @@ proc read_tree_constraints {} {
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
     read_sdc $::env(PORT_SHIFT_SDC)
     # Commands that name no scene take the mode's first one. The reports of these stages name theirs.
-    allow_messages STA-1556
+    allow_first_scene
     set_mode func
     source $::env(SET_RC_TCL)
     set_wire_rc -clock -layer M5

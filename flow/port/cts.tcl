@@ -5,11 +5,11 @@ read_constraints
 
 # CLOCK TREES
 # The platform prices clock wires at 51 ohm/um, and the tree is routed on M5 at 19, so the estimate
-# takes M5 and the tree needs fewer stages. The skew bound keeps the tree builder from trading skew
-# for slack, which the port budgets at the boundary registers would pay for.
+# takes M5 and the tree needs fewer stages. Skew is bounded, because the port budgets at the
+# boundary registers would pay for any skew spent on slack.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUF_CELLS) -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+build_clock_trees $::env(CTS_BUF_CELLS) $::env(CTS_MAX_SKEW)
 report_cts -out_file $build/cts_tree.rpt
 
 # PORT BUDGETS

@@ -39,7 +39,7 @@ check_placement
 # DETAILED ROUTE
 # The technology LEF states density limits on M5, which neither the router nor any later stage
 # fills for. The kit gives no fill shapes for them.
-allow_messages DRT-9890
+allow_unfilled_density
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED)
 
@@ -48,7 +48,9 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $::env(MIN
 save_stage routed
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/routed.spef
+read_spef $build/routed.spef
 clock_report route
 timing_report route
 run_checks {placement power_grid routed route_violations clocked timed}

@@ -7,12 +7,14 @@ read_db $build/final.odb
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
 }
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/views_$corner.spef
+read_spef $build/views_$corner.spef
 
 # The port budgets count from the tree's mean arrival, as in the stages after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_clock_latency -digits 1
 
 # TIMING VIEW
