@@ -86,4 +86,5 @@ export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 
 # The routed layout gets a buffer at each data port that has none and its scan enable nets repaired
 # for slew with a margin, since extraction reads these nets slower than the estimates.
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export PORT_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 export ECO_SLEW_MARGIN = 20

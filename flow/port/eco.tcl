@@ -20,8 +20,9 @@ global_route -start_incremental
 # PORT BUFFERS
 # Every port that switches meets a buffer or an inverter inside the partition, so the top drives
 # one known pin. The functional clock ports keep their trees, and unread inputs have no load.
-# scan_clk is a clock only in shift mode, where it meets the receive and transmit muxes, and gets a
-# buffer like a data port.
+# scan_clk is a clock only in shift mode, where it meets the receive and transmit muxes at both
+# ends of the partition. Its buffer is a clock buffer, because a BUFx2 there added 60 ps to the
+# shift-mode insertion at SS.
 set clock_ports {core_clk rx_clk tx_clk}
 set core [$block getCoreArea]
 set row_low [expr {double([$core yMin]) / $micron + 0.5}]
@@ -49,8 +50,9 @@ foreach bterm [$block getBTerms] {
     lassign [$bterm getFirstPinLocation] ok x y
     set x [expr {double($x) / $micron}]
     set y [expr {min(max(double($y) / $micron, $row_low), $row_high)}]
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
-        -buffer_name port_buffer -net_name port_net
+    set cell [expr {[$bterm getSigType] eq "CLOCK" ? $::env(PORT_CLOCK_BUFFER_CELL) : $::env(PORT_BUFFER_CELL)}]
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] -buffer_name port_buffer \
+        -net_name port_net
     incr port_buffers
 }
 puts "eco: $port_buffers port buffers"
