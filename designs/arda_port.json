@@ -76,7 +76,16 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=idle +seed=2"
+      "+test=idle +seed=2",
+      "+test=idle +hold_resets +seed=3",
+      "+test=review +seed=4",
+      "+test=enable_seq +seed=5",
+      "+test=delay +seed=6",
+      "+test=align +seed=7",
+      "+test=xbar_events +seed=8",
+      "+test=registers +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_min +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

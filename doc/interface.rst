@@ -364,7 +364,7 @@ Global registers
 offset    name            access reset           fields
 ========= =============== ====== =============== ===========================================
 0x000     ``ID``          RO     0x4D4C5345      "MLSE"
-0x004     ``CONFIG``      RO     0x00001008      [7:0] ports (8), [15:8] ``EVENT_ENTRIES``
+0x004     ``CONFIG``      RO     0x00000808      [7:0] ports (8), [15:8] ``EVENT_ENTRIES``
                                                  (16 in the reset value shown)
 0x010     ``PORT_ENABLE`` RW     0x00000000      [7:0] enable of port n
 0x014     ``PORT_STATE``  RO     0x00000000      [7:0] ``port_enable`` of port n, [15:8]

@@ -25,10 +25,16 @@ partition  ``arda_port``   ``u_port0`` to      receive FIFO, lane split, 20 alig
                                                rewriter, transmit FIFO, port registers
 ========== =============== =================== =======================================
 
-We plan 28,000 cells for each partition with 16 event entries and 15,000 for
+The plan gave 28,000 cells to each partition at 16 event entries and 15,000 to
 the top's own logic, about 239,000 placed cells with the hold cells. The event
 table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first synthesis, and
-throughput does not depend on it.
+throughput does not depend on it. The first synthesis gave 59,786 cells at 8
+entries, 69,730 at 16 and 91,321 at 32 (partition synthesis run record), so we
+set 8 entries, the count nearest the plan. No setting in range reaches 28,000.
+Most of the difference is in kinds of cell that the plan did not count: about
+11,700 inverters that keep each register's polarity behind the kit's QN-only
+flops and about 9,800 hold multiplexers of registers with an enable, since the
+kit has no flop with an enable pin.
 
 The modes are functional (``func``) and full-scan shift (``shift``). Timing is
 closed at the kit's SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF.
