@@ -46,6 +46,41 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.port_enable_q", "u_clocking.rx_gate_en", "u_clocking.tx_gate_en", "u_rx_fifo.wgray", "u_tx_fifo.running", "u_tx_fifo.wgray", "u_tx_fifo.wr_active"]
+reason = "port enable into the receive and transmit domains, gate and reader states into the core status, and the FIFOs' Gray write pointers and writer-active levels, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_clocking.u_rx_reset.meta"]
+reason = "the receive reset is an outside pin, synchronized by two flops on the free side of the receive gate"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_clocking.u_tx_reset.meta"]
+reason = "the transmit reset is an outside pin, synchronized by two flops on the free side of the transmit gate"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_rx_reset.rst_n_out", "u_clocking.u_tx_reset.rst_n_out", "u_rx_fifo.wr_active"]
+reason = "synchronized reset levels of the receive and transmit domains, and the receive writer's active level, taken into the core domain through two flops for status and the reader's restart"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.entry"]
+to = ["u_rx_fifo.rx_word"]
+reason = "receive FIFO words, read only at entries that the synchronized Gray write pointer has passed, at least two cycles after their write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.entry"]
+to = ["u_tx_fifo.tx_data"]
+reason = "transmit FIFO words, read only at entries that the synchronized Gray write pointer has passed, at least two cycles after their write"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro/fakeram_256x128.sv"]
