@@ -48,11 +48,13 @@ module port_rx_fifo
   end
 
   // ENTRIES
+  // No entry is written in reset. With wptr held at 0, entry 0 would take a new group every cycle, and the
+  // reader, which runs on until it sees wr_active fall, could pass that group five cycles early.
   logic [WORD_BITS-1:0] entry [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     always_ff @(posedge rx_gclk) begin
-      if (wptr == e) begin
+      if (!rx_rst && wptr == e) begin
         entry[e] <= rx_capture;
       end
     end
