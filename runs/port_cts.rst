@@ -84,8 +84,8 @@ The partition's share of ``core_clk`` insertion is 230 ps nominal, 242 ps derate
 210 ps, and the latest register at SS reads 246 ps with the late derate, 4 ps over the derated
 share. The receive and transmit trees stay far inside their 350 ps, and the spread between their
 earliest and latest registers, derates included, is at most 40.5 ps against 80 ps. Sign-off read
-44 ps of clock skew, 29 ps of port skew against its limit of 30 ps, and a largest clock pin slew
-of 28 ps at TT.
+46.8 ps of clock skew on the final layout, boundary registers at most 10.4 ps from the mean arrival
+in functional mode (limit 44.7 ps), and a largest clock pin slew of 28 ps at TT.
 
 Timing
 ------

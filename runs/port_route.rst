@@ -54,11 +54,13 @@ its limit.
 
 A first ECO left ``scan_clk`` unbuffered, since it skipped every clock port, and the sign-off of
 that layout failed on it alone (``1 ports meet logic with no buffer or pad between: scan_clk``).
-``scan_clk`` switches only in shift mode, where it meets the receive and transmit muxes, so it now
-gets a buffer like a data port. That buffer delays both roots in shift mode, and the ECO repairs
-hold again on extracted wires to the flow's margin of 10 ps. The ECO then placed 106 port buffers
-and 606 hold buffers, legalized, rerouted the 1,605 nets of the 807 new, moved or resized cells,
-filled again and routed in detail without a violation.
+``scan_clk`` switches only in shift mode, where it meets the receive and transmit muxes at both
+ends of the partition, so it now gets a buffer too. A BUFx2 there passed but moved the shift-mode
+mean arrival of ``scan_clk`` at SS from 207.5 ps to 267.3 ps, and a BUFx12f brought it back to
+202.4 ps. The new buffer delays both roots in shift mode, so the ECO repairs hold again on
+extracted wires to the flow's margin of 10 ps. The last ECO placed 106 port buffers and 595 hold
+buffers, legalized, rerouted the 1,586 nets of the 798 new, moved or resized cells, filled again
+and routed in detail without a violation.
 
 Results
 -------
@@ -113,7 +115,7 @@ wires.
      - 9,745 um2
      - 9,780 um2
      - 9,780 um2
-     - 9,835 um2
+     - 9,834 um2
 
 The worst setup path at SS is the event match, from ``u_regs.event_table[27]`` through an AND5,
 two AO gates and two ORs to ``u_rewrite.flip_window[4]``. The worst hold path at FF runs from ``u_gather.bank_wr_data[85]`` to
@@ -123,7 +125,8 @@ Run times
 ---------
 
 On eight threads, from the placed layout: clock tree and repair 49 s, global and detailed routing
-37 s, ECO 25 s, final checks and GDS 15 s, the LEF and the three timing views 20 s.
+37 s, ECO 25 s, final checks and GDS 15 s, the LEF and the three timing views 20 s. From an
+empty build folder, synthesis through the views took 3 min 10 s and gave the same timing.
 
 Not checked
 -----------

@@ -1,0 +1,143 @@
+Sign-off of the port partition
+==============================
+
+The partition's sign-off (``signoff/arda_port.toml``) was run once in full on the routed layout,
+and then on the checks that the layout and netlist bear on, after each of three ECO rounds. The
+full run took 13 min 39 s and 12.4 GB. Each partial run took 9 min 40 s and at most 7.2 GB on eight
+cores.
+
+First run
+---------
+
+The full run ended ``SIGNOFF FAIL arda_port (not signed off): 17 passed; failed: bench, coverage,
+mutants, gatesim, structure, crossings, power, ir, electrical, record``. Timing, clocks,
+constraints, placement, grid, routing, DRC, LVS and equivalence passed. The failing items were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - report line
+     - cause
+   * - bench, coverage, mutants
+     - ``error run: make exited with 2: Vbench___024root__0_long0.cpp:10432:25: error:
+       '__Vtrigprevexpr_he30c4f6d__0' was not declared in this scope``
+     - the testbench does not compile in the simulator that sign-off uses
+   * - gatesim
+     - ``BENCH FAIL [workload] t=25279000 start of data: port 6 output lane 3 (input 15, d 0) tx
+       cycle 28249 expected 01011 seen 00001``
+     - the same miss on the synthesized and on the final netlist, so not a fault of the layout
+   * - power, ir
+     - ``the workload test=workload,seed=1 fails on the final netlist``
+     - no activity, so neither power nor IR drop was measured
+   * - structure
+     - ``4 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...``
+     - the scan lockup latches were not listed
+   * - structure
+     - ``2 unread inputs not listed under [[allow]] what = "unread_input": cfg_wdata[29],
+       cfg_wdata[30]``
+     - no register of the netlist reads these two write data bits
+   * - crossings
+     - ``1617 crossings with no [[crossing]] entry: rx_rst_n (asynchronous) to
+       u_clocking.u_rx_reset.meta (rx_clk), ...``
+     - the configuration lists no crossing yet
+   * - electrical
+     - ``slew/func/SS: 11 pins over; worst u_scatter.load_onehot[11]$_DFF_P_/SE 0.4449 ns (at
+       most 0.32)``, the same in shift mode
+     - a scan-enable net behind ``rebuffer319``, which the flow's timer never saw switch
+   * - electrical
+     - ``port_buffers: 105 ports meet logic with no buffer or pad between: cfg_req, rx_data[0], ...``
+     - the flow put no buffer at ports whose first cell was logic or a flop
+   * - record
+     - ``runs/signoff.csv has no row for arda_port``
+     - the run was made without ``--record``
+
+Fixes
+-----
+
+The lockup latches are now listed under ``[[allow]]`` with their reason. The two electrical misses
+belong to the layout and are mended by an ECO stage on the routed database (``runs/port_route.rst``):
+a buffer at each port that switches and meets logic, and a slew repair of the scan-enable nets
+with ``scan_en`` left free. The first ECO skipped every clock port, and the second sign-off failed
+on ``port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk``. The second ECO
+buffered ``scan_clk`` with a BUFx2, which passed but moved the shift-mode mean arrival of
+``scan_clk`` at SS from 207.5 ps to 267.3 ps. The third puts a BUFx12f there instead (202.4 ps).
+Both repair hold again on extracted wires to the flow's margin of 10 ps. The last partial run
+passed every check that it ran except the unread inputs.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - first run, routed
+     - last run, after the ECO
+   * - setup slack, functional, SS
+     - +51.3 ps
+     - +51.3 ps
+   * - setup slack, shift, SS
+     - +829.5 ps
+     - +790.6 ps
+   * - hold slack, both modes, FF
+     - +8.7 ps
+     - +13.6 ps
+   * - hold slack, both modes, SS
+     - +22.9 ps
+     - +28.6 ps
+   * - ``core_clk`` mean arrival, SS and FF
+     - 209.9 ps, 122.1 ps
+     - 209.9 ps, 122.1 ps
+   * - ``rx_clk`` and ``tx_clk`` mean arrival, SS
+     - 153.5 ps, 126.5 ps
+     - 153.4 ps, 126.5 ps
+   * - ``scan_clk`` mean arrival, shift, SS
+     - 207.5 ps
+     - 202.4 ps
+   * - clock skew
+     - 43.8 ps
+     - 46.8 ps
+   * - port skew, functional, SS (limit 44.7 ps)
+     - 10.4 ps
+     - 10.4 ps
+   * - port skew, shift, SS (limit 500 ps)
+     - 28.9 ps
+     - 28.9 ps
+   * - largest clock pin slew, TT
+     - 28.0 ps
+     - 28.0 ps
+   * - scan-enable slew, SS
+     - 445 ps
+     - under 320 ps
+   * - ports without a buffer
+     - 105
+     - 0
+   * - placed cells, cell area
+     - 60,307, 9,724 um2
+     - 61,013, 9,779 um2
+   * - utilization
+     - 55.0%
+     - 55.3%
+   * - router violations, DRC violations
+     - 0, 0
+     - 0, 0
+
+The DRC deck ran on 40 of the die's 200 windows and left 17,620 markers in nine rules that stock
+blocks break too, which it does not judge.
+
+Open
+----
+
+- The testbench does not compile in sign-off's simulator, and the workload fails on both
+  netlists. Bench, coverage, mutants and gate simulation stay open with them.
+- Power and static IR drop were not measured, because they need the workload. A vectorless
+  estimate in the router's own timer (input activity 0.2, TT, extracted wires, every M6 strap a
+  feed point) gave 93 mW and a worst drop of 0.54% on VDD and 0.58% on VSS, against the 1.0% that
+  the partition is given. This is an estimate and no sign-off figure.
+- The unread inputs ``cfg_wdata[29]`` and ``cfg_wdata[30]`` need either a reader in the RTL or an
+  ``[[allow]]`` entry with the specification's reason.
+- The 1,617 crossings need their ``[[crossing]]`` entries (synchronizers on the enable, gate
+  enables and FIFO pointers, the raw rx and tx resets, and the FIFO entry to read register paths).
+- The record row in ``runs/signoff.csv`` comes from a whole run with ``--record``, which was not
+  made after the ECO.
