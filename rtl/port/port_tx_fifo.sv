@@ -54,11 +54,13 @@ module port_tx_fifo
   end
 
   // ENTRIES
+  // As in the receive FIFO, the held entry 0 is not written while the writer is cleared, so a reader that is
+  // still running before it sees wr_active fall reads only words in order.
   logic [WORD_BITS-1:0] entry [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     always_ff @(posedge dp_clk) begin
-      if (wptr == e) begin
+      if (!writer_clear && wptr == e) begin
         entry[e] <= tx_word;
       end
     end
