@@ -95,3 +95,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no port register has bits 29 and 30 (interface specification, port register map), so synthesis removes their boundary flops"
