@@ -19,7 +19,7 @@ proc tap_report {file} {
     dict for {name inst} [tap_insts] {
         set pins [sink_pins [tap_sinks $inst]]
         set values [lmap pin $pins {get_property $pin arrival_max_rise}]
-        puts $report [format "%-10s %4d sinks %3d pads  pin min %6.1f  max %6.1f  mean with partition %6.1f ps" $name \
+        puts $report [format "%-10s %4d sinks %3d pads  pin min %6.1f  max %6.1f  latest with partition %6.1f ps" $name \
             [llength $pins] [llength [pad_insts $name]] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
             [tap_arrival $pins]]
     }
@@ -34,8 +34,10 @@ tap_report $reports/balance_taps_before.txt
 
 # BALANCE
 # The taps are balanced again, now on extracted wires. A pad's delay is the mean over the chains that have pads,
-# from the first pad's input to the tap's. The target is the latest tap once its own pads are taken off, so that
-# pads are taken off where the placement estimates asked for too many.
+# from the second pad's input to the last one's: the first pad takes the slow slew of the wire before it, and the
+# last one drives the tap, so neither is the delay that one pad more or less makes. The target is the latest tap once its own pads are taken off, so that
+# pads are taken off where the placement estimates asked for too many. Counts round down and keep a guard of 5 ps,
+# since the nets routed again after the change move a tap by up to that much.
 set arrival {}
 set floor {}
 set pad_total 0
@@ -43,11 +45,11 @@ set pad_span 0.0
 dict for {name inst} [tap_insts] {
     dict set arrival $name [tap_arrival [sink_pins [tap_sinks $inst]]]
     set pads [llength [pad_insts $name]]
-    if {$pads} {
-        set span [expr {[get_property [sta::find_pin trunk_${name}_tap/A] arrival_max_rise] - \
-            [get_property [sta::find_pin trunk_${name}_pad0/A] arrival_max_rise]}]
+    if {$pads >= 3} {
+        set span [expr {[get_property [sta::find_pin trunk_${name}_pad[expr {$pads - 1}]/A] arrival_max_rise] - \
+            [get_property [sta::find_pin trunk_${name}_pad1/A] arrival_max_rise]}]
         set pad_span [expr {$pad_span + $span}]
-        incr pad_total $pads
+        incr pad_total [expr {$pads - 2}]
     }
     dict set floor $name $pads
 }
@@ -56,6 +58,7 @@ dict for {name pads} $floor {
     dict set floor $name [expr {[dict get $arrival $name] - $pads * $pad_delay}]
 }
 set target [tcl::mathfunc::max {*}[dict values $floor]]
+set guard 5.0
 puts [format "balance: taps %.1f to %.1f ps on extracted wires, pad delay %.1f ps, target %.1f ps" \
     [tcl::mathfunc::min {*}[dict values $arrival]] [tcl::mathfunc::max {*}[dict values $arrival]] $pad_delay $target]
 
@@ -80,7 +83,7 @@ set added 0
 set removed 0
 set touched {}
 dict for {name value} $arrival {
-    set count [expr {int(floor(($target - $value) / $pad_delay + 0.5))}]
+    set count [expr {int(floor(($target - $guard - $value) / $pad_delay))}]
     set tap_input [[$block findInst trunk_${name}_tap] findITerm A]
     if {$count} {
         lappend touched [$tap_input getNet]

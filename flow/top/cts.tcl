@@ -74,6 +74,8 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+# Each bank gets a leaf buffer of its own beside the nearest leaf buffer, on the same parent net: hung on a leaf
+# net, its clock pin and wire made that leaf's flops up to 70 ps late against the rest of the group.
 foreach entry $bank_pins {
     lassign $entry iterm tap_net
     lassign [centre_um [$iterm getBBox]] pin_x pin_y
@@ -86,9 +88,15 @@ foreach entry $bank_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
+    set leaf [[$best getFirstOutput] getInst]
+    set parent [[$leaf findITerm A] getNet]
+    set name clkbuf_bank_[string map {. _} [[$iterm getInst] getName]]
+    lassign [centre_um [$leaf getBBox]] x y
+    set output [new_net $name]
+    new_buffer $name [[$leaf getMaster] getName] $x $y $parent $output
+    $iterm connect $output
 }
-puts "[llength $bank_pins] bank clock pins joined their register trees"
+puts "[llength $bank_pins] bank clock pins have leaf buffers of their own"
 
 # BALANCE
 # Every tap is brought to the latest one on placement estimates, and again on extracted wires after routing. A
@@ -157,8 +165,8 @@ report_cts -out_file $reports/cts_tree.txt
 set report [open $reports/cts_taps.txt w]
 dict for {name pins} $tap_pins {
     set values [lmap pin $pins {get_property $pin arrival_max_rise}]
-    puts $report [format "%-12s %5d sinks  min %6.1f  mean %6.1f  max %6.1f ps" $name [llength $pins] \
-        [tcl::mathfunc::min {*}$values] [tap_arrival $pins] [tcl::mathfunc::max {*}$values]]
+    puts $report [format "%-12s %5d sinks  min %6.1f  max %6.1f  balanced %6.1f ps" $name [llength $pins] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [tap_arrival $pins]]
 }
 close $report
 report_clock_skew -clock core_clk > $reports/cts_skew.txt

@@ -22,14 +22,15 @@ proc new_buffer {name master_name x y input output} {
 }
 
 # PARTITION INSERTION
-# A partition tap counts its pin arrival plus the mean insertion inside the partition, which its timing view gives
-# as the core_clk clock tree path against the slew at the pin. The late derate applies to it as to any cell.
-proc view_table {path} {
+# A partition tap counts its pin arrival plus the insertion inside the partition, which its timing view gives as
+# the core_clk clock tree paths against the slew at the pin: the earliest and the latest flop. The late derate
+# applies to them as to any cell.
+proc view_table {path kind} {
     set text [read [open $path]]
     set start [string first {pin("core_clk")} $text]
-    set arc [string first {timing_type : max_clock_tree_path;} $text $start]
+    set arc [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
     if {$start < 0 || $arc < 0} {
-        error "no core_clk clock tree path in $path"
+        error "no core_clk $kind clock tree path in $path"
     }
     regexp {cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} [string range $text $arc end] -> template values
     set values [split [string map {" " ""} $values] ,]
@@ -41,8 +42,8 @@ proc view_table {path} {
     return [list [split [string map {" " ""} $index] ,] $values]
 }
 
-proc partition_insertion {slew} {
-    lassign $::partition_table index values
+proc partition_insertion {kind slew} {
+    lassign [dict get $::partition_tables $kind] index values
     if {[llength $index] == 1 || $slew <= [lindex $index 0]} {
         return [lindex $values 0]
     }
@@ -57,7 +58,7 @@ proc partition_insertion {slew} {
     }
 }
 
-set partition_table [view_table $::env(TOP_PORT_VIEW)]
+set partition_tables [dict create min [view_table $::env(TOP_PORT_VIEW) min] max [view_table $::env(TOP_PORT_VIEW) max]]
 set late_derate 1.05
 
 # TAPS IN THE DATABASE
@@ -103,17 +104,18 @@ proc sink_pins {iterms} {
     return $pins
 }
 
-# Mean late arrival at a tap's sinks, with the partition's own insertion added behind its pin.
+# A tap's latest late arrival, with the partition's latest flop behind its pin. Taps are balanced on it, since the
+# limit holds every sink; each tap's own tree keeps its spread.
 proc tap_arrival {pins} {
-    set sum 0.0
+    set latest 0.0
     foreach pin $pins {
         set value [get_property $pin arrival_max_rise]
         if {[get_property [get_cells -of_objects $pin] ref_name] eq "arda_port"} {
-            set value [expr {$value + $::late_derate * [partition_insertion [get_property $pin slew_max_rise]]}]
+            set value [expr {$value + $::late_derate * [partition_insertion max [get_property $pin slew_max_rise]]}]
         }
-        set sum [expr {$sum + $value}]
+        set latest [expr {max($latest, $value)}]
     }
-    return [expr {$sum / [llength $pins]}]
+    return $latest
 }
 
 # PADS

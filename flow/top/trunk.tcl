@@ -5,22 +5,25 @@ source [file dirname [info script]]/taps.tcl
 
 # ROOT CELLS
 # The test clock mux and the 17 regional gates lie on the path to every sink, so they move to SLVT: each ps taken
-# there comes off the whole insertion without adding skew. The enable registers are data launch points and move
-# to LVT only.
+# there comes off the whole insertion without adding skew. Each gate drives the first 150 um of its chain itself,
+# so it becomes an ICGx4, which has the clock pin load of the ICGx2 and twice its drive. The enable registers are
+# data launch points and move to LVT only.
 set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^u_clock_root\.(u_g_(port|bank|top)\d*\.u_icg|u_clock_mux\.)} $name]} {
-        set vt SL
+    if {[regexp {^u_clock_root\.u_g_(port|bank|top)\d*\.u_icg$} $name]} {
+        set new_master ICGx4_ASAP7_75t_SL
+    } elseif {[regexp {^u_clock_root\.u_clock_mux\.} $name]} {
+        regsub {_(R|L|SL)$} $master _SL new_master
     } elseif {[regexp {^u_clock_root\.(port|bank|top)_gate_enable} $name]} {
-        set vt L
+        regsub {_(R|L|SL)$} $master _L new_master
     } else {
         continue
     }
-    if {[regsub {_(R|L|SL)$} $master _$vt new_master] && $new_master ne $master} {
+    if {$new_master ne $master} {
         $inst swapMaster [$db findMaster $new_master]
-        dict incr swapped $vt
+        dict incr swapped [lindex [split $new_master _] end]
     }
 }
 puts "root cells swapped: [dict get $swapped SL] to SLVT, [dict get $swapped L] to LVT"
@@ -78,7 +81,7 @@ proc clock_sinks {net} {
 }
 
 # ROOT BUFFER
-# The test mux is a small AO22, which would drive the 17 gates and the free branch with a slew of 400 ps, so a
+# The test mux is a small AO22, and the 17 gates and the free chain's first stage would slow it by 80 ps, so a
 # large buffer beside it takes over its load.
 set root_region [lindex [$block getRegions] [lsearch -exact [lmap region [$block getRegions] {$region getName}] root_region]]
 set fence [lindex [$root_region getBoundaries] 0]
@@ -162,12 +165,13 @@ dict for {key cluster} [sink_clusters $free_sinks] {
 dict set chains free [list $root_net $taps]
 
 # STAGES
-# Every chain starts with a stage at the east edge of the root fence, on the spine, since a gate is too weak for a
-# long wire. From there it runs east along the spine on M6, and each tap turns north or south on M7. The wire is
-# resistive (12 ohm/um and 0.11 fF/um as extracted), so its delay grows with the square of a stage's length: 200 um
-# stages of LVT BUFx16f took 70 ps each (33 ps of wire, and 38 ps in the buffer at the 90 ps slew that the wire
-# leaves). Stages of 150 um take less per um, and SLVT buffers take 8 ps off each stage. About 130 trunk cells are
-# SLVT; the delay buffers stay LVT, so that the bank trees follow the partition's LVT tree from corner to corner.
+# A chain runs east along the spine on M6 from its gate at the west end, and each tap turns north or south on M7.
+# The free chain starts at the root buffer and has a first stage of its own at the east edge of the root fence.
+# The wire is resistive (12 ohm/um and 0.11 fF/um as extracted), so its delay grows with the square of a stage's
+# length: 200 um stages of LVT BUFx16f took 70 ps each (33 ps of wire, and 38 ps in the buffer at the 90 ps slew
+# that the wire leaves). Stages of 150 um take less per um, and SLVT buffers take 8 ps off each stage. About 130
+# trunk cells are SLVT; the delay buffers stay LVT, so that the bank trees follow the partition's LVT tree from
+# corner to corner.
 set trunk_segment 150.0
 set start_x [expr {$fence_right + 2.5}]
 
@@ -212,15 +216,19 @@ set trunk_nets {}
 dict for {chain entry} $chains {
     lassign $entry driver_net taps
     set places [dict get $spine_places $chain]
-    set segments {}
-    set input $driver_net
-    foreach x [concat [list $start_x] $places] {
+    set segments [list $driver_net]
+    if {$chain eq "free"} {
+        set output [new_net trunk_free_0]
+        lappend trunk_insts [new_buffer trunk_free_0 $stage_cell $start_x $spine_y $driver_net $output]
+        lappend trunk_nets $output
+        set segments [list $output]
+    }
+    foreach x $places {
         set stage_name trunk_${chain}_[llength $segments]
         set output [new_net $stage_name]
-        lappend trunk_insts [new_buffer $stage_name $stage_cell $x $spine_y $input $output]
+        lappend trunk_insts [new_buffer $stage_name $stage_cell $x $spine_y [lindex $segments end] $output]
         lappend trunk_nets $output
         lappend segments $output
-        set input $output
     }
     foreach tap $taps {
         lassign $tap name x y sinks
@@ -242,7 +250,7 @@ dict for {chain entry} $chains {
         puts [format "chain %-6s tap %-8s %6.1f um from the root at (%.0f, %.0f), stage %d, %d sinks" $chain $name \
             [chain_length $x $y] $x $y [expr {$segment + 1}] [llength $sinks]]
     }
-    puts "chain $chain: spine stages at x = [join [concat [list [format %.0f $start_x]] [lmap x $places {format %.0f $x}]] {, }] um"
+    puts "chain $chain: spine stages at x = [join [lmap x $places {format %.0f $x}] {, }] um"
 }
 foreach gate [dict values $gates] {
     lappend trunk_nets [[$gate findITerm GCLK] getNet]
