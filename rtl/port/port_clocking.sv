@@ -105,6 +105,8 @@ module port_clocking
   // RECEIVE CLOCK
   logic       rx_root;
   logic       rx_en;
+  logic       rx_core_rst_n;
+  logic       rx_core_rst;           // core reset seen on the receive side
   logic [3:0] rx_reset_count;
   logic [4:0] rx_release_count;
 
@@ -127,10 +129,20 @@ module port_clocking
     .q   (rx_en)
   );
 
+  // The core reset opens the gate and restarts the held-reset window, because the window counter has no
+  // known value at power-up and a receive reset held from then on could otherwise leave the gate shut.
+  sync_2ff #(.WIDTH(1)) u_rx_core_reset (
+    .clk (rx_root),
+    .d   (core_rst_n_q),
+    .q   (rx_core_rst_n)
+  );
+
+  assign rx_core_rst = !rx_core_rst_n;
+
   assign rx_rst = !rx_rst_n_sync;
 
   always_ff @(posedge rx_root) begin
-    if (!rx_rst) begin
+    if (!rx_rst || rx_core_rst) begin
       rx_reset_count <= '0;
     end else if (rx_reset_count != 4'(RESET_OPEN)) begin
       rx_reset_count <= rx_reset_count + 4'd1;
@@ -147,6 +159,7 @@ module port_clocking
 
   always_ff @(posedge rx_root) begin
     rx_gate_en <= rx_en
+                  || rx_core_rst
                   || (rx_rst && rx_reset_count != 4'(RESET_OPEN))
                   || (!rx_rst && rx_release_count != 5'(K_CYCLES));
   end
@@ -161,6 +174,8 @@ module port_clocking
   // TRANSMIT CLOCK
   logic       tx_root;
   logic       tx_en_delayed;
+  logic       tx_core_rst_n;
+  logic       tx_core_rst;           // core reset seen on the transmit side
   logic [3:0] tx_reset_count;
   logic [4:0] tx_release_count;
 
@@ -183,6 +198,14 @@ module port_clocking
     .q   (tx_en)
   );
 
+  sync_2ff #(.WIDTH(1)) u_tx_core_reset (
+    .clk (tx_root),
+    .d   (core_rst_n_q),
+    .q   (tx_core_rst_n)
+  );
+
+  assign tx_core_rst = !tx_core_rst_n;
+
   assign tx_rst = !tx_rst_n_sync;
 
   always_ff @(posedge tx_root) begin
@@ -190,7 +213,7 @@ module port_clocking
   end
 
   always_ff @(posedge tx_root) begin
-    if (!tx_rst) begin
+    if (!tx_rst || tx_core_rst) begin
       tx_reset_count <= '0;
     end else if (tx_reset_count != 4'(RESET_OPEN)) begin
       tx_reset_count <= tx_reset_count + 4'd1;
@@ -209,6 +232,7 @@ module port_clocking
   always_ff @(posedge tx_root) begin
     tx_gate_en <= tx_en
                   || tx_en_delayed
+                  || tx_core_rst
                   || (tx_rst && tx_reset_count != 4'(RESET_OPEN))
                   || (!tx_rst && tx_release_count != 5'(K_CYCLES));
   end
