@@ -523,6 +523,11 @@ datapath sits behind a second gate inside the partition.
   first 8 cycles of a receive reset, and for 16 cycles after the reset ends.
   A receive reset held longer than 8 cycles on a disabled port leaves the gate
   shut.
+* The partition's core reset is also synchronized into the receive root. While
+  it is seen there, the receive gate is open and the 8-cycle window restarts.
+  The window counter has no known value at power-up, so a receive reset held
+  from power-up reaches its domain only through this path, and the core reset
+  that follows power-up must therefore overlap it.
 * The transmit clock has the same structure. Its gate stays open for one more
   cycle after the synchronized enable falls, so the transmit reader and output
   register see the enable low.
@@ -616,8 +621,9 @@ Core reset alone
 * The datapath clear runs in each partition. The aligners return to search,
   the fill counts clear and both FIFOs restart. The transmit writer reports
   inactive, so a transmit reader that is still clocked stops.
-* The receive and transmit domains are not reset. Their gates close once the
-  low port enable reaches them, and ``tx_data`` goes to zero.
+* The receive and transmit domains are not reset. Their gates are held open
+  while the core reset is seen in their domain, close once the low port enable
+  reaches them, and ``tx_data`` goes to zero.
 * Bank contents are kept. The fill counts make them unreadable.
 * APB accesses during the reset, and until the APB side sees the core side
   ready again, end with ``PSLVERR`` and have no effect.

@@ -66,6 +66,12 @@ reason = "the transmit reset is an outside pin, synchronized by two flops on the
 
 [[crossing]]
 scheme = "reset"
+from = ["u_clocking.core_rst_n_q"]
+to = ["u_clocking.u_rx_core_reset.meta", "u_clocking.u_tx_core_reset.meta"]
+reason = "the registered core reset, synchronized by two flops into the receive and transmit roots, where it holds the gates open and restarts the held-reset windows"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_clocking.u_rx_reset.rst_n_out", "u_clocking.u_tx_reset.rst_n_out", "u_rx_fifo.wr_active"]
 reason = "synchronized reset levels of the receive and transmit domains, and the receive writer's active level, taken into the core domain through two flops for status and the reader's restart"
 
