@@ -18,7 +18,7 @@ help:
 	@echo "make signoff   every level rebuilt and signed off"
 
 model-test:
-	python3 model/arda_model.py --self-test
+	python3 model/arda_model.py --self-test $(foreach case,$(wildcard tests/cases/*.hex),--case $(case))
 
 signoff-function-top:
 	signoff run signoff/arda_mlse.toml --only lock,design,bench
