@@ -231,14 +231,16 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 
 # The taps are balanced again on extracted wires, and the touched nets routed again.
 $(TOP_BUILD)/balance.key: $(TOP_BUILD)/routed.odb flow/top/read.tcl flow/top/timing.tcl flow/top/taps.tcl \
-		flow/top/balance.tcl top-force
+		flow/top/balance_plan.tcl flow/top/balance.tcl top-force
 	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balance.key
+	$(call top_layout,balance_plan)
 	$(call top_layout,balance)
-	@grep -E '^(balance|[0-9]+ markers)' $(TOP_BUILD)/balance.log
+	@grep -E '^(balance|[0-9]+ markers)' $(TOP_BUILD)/balance_plan.log $(TOP_BUILD)/balance.log
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/balanced.odb flow/top/read.tcl flow/top/timing.tcl flow/top/final.tcl top-force
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/balanced.odb flow/top/read.tcl flow/top/timing.tcl flow/top/taps.tcl \
+		flow/top/final.tcl top-force
 	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key

@@ -20,3 +20,10 @@ foreach corner {ss ff} {
     read_spef -corner $corner $::env(TOP_OUT)/final.spef
 }
 report_stage final
+
+# TAPS ON EXTRACTED WIRES
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file dirname [info script]]/taps.tcl
+tap_report $reports/final_taps.txt

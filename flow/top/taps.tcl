@@ -118,6 +118,18 @@ proc tap_arrival {pins} {
     return $latest
 }
 
+proc tap_report {file} {
+    set report [open $file w]
+    dict for {name inst} [tap_insts] {
+        set pins [sink_pins [tap_sinks $inst]]
+        set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+        puts $report [format "%-10s %4d sinks %3d pads  pin min %6.1f  max %6.1f  latest with partition %6.1f ps" $name \
+            [llength $pins] [llength [pad_insts $name]] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [tap_arrival $pins]]
+    }
+    close $report
+}
+
 # PADS
 # Delay buffers go in just ahead of a tap's last stage. LVT buffers are used, so that the pads follow the
 # partition's LVT tree from corner to corner.
