@@ -279,8 +279,10 @@ TOP_CORE_INSERTION_PS := 590
 TOP_CORE_SKEW_PS := 100
 TOP_PORT_CLOCK_INSERTION_PS := 350
 TOP_PORT_CLOCK_SKEW_PS := 80
+# The partition's extracted wires are those that its timing views were written from, extracted from its final
+# layout; ASAP7 has one set of extraction rules, so one file serves every corner.
 TOP_PORT_NETLIST ?= $(BUILD)/port/final.v
-TOP_PORT_SPEF ?= $(BUILD)/port/final.spef
+TOP_PORT_SPEF ?= $(firstword $(wildcard $(BUILD)/port/final.spef) $(BUILD)/port/views_SS.spef)
 
 .PHONY: top-clock-report
 top-clock-report: export CLOCK_REPORT_LIBS = $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB)
@@ -295,7 +297,32 @@ top-clock-report: export CLOCK_REPORT_SKEW = $(TOP_CORE_SKEW_PS)
 top-clock-report: export CLOCK_REPORT_PORT_INSERTION = $(TOP_PORT_CLOCK_INSERTION_PS)
 top-clock-report: export CLOCK_REPORT_PORT_SKEW = $(TOP_PORT_CLOCK_SKEW_PS)
 top-clock-report:
-	sta -no_init -no_splash -exit flow/top/clock_report.tcl > $(TOP_BUILD)/clock_report.log 2>&1; status=$$?; \
+	$(call layout,flow/top/clock_report.tcl) > $(TOP_BUILD)/clock_report.log 2>&1; status=$$?; \
 		sed -n '/^region/,$$p' $(TOP_BUILD)/clock_report.log | tee $(TOP_BUILD)/clock_report.txt; \
 		grep -E '^Error' $(TOP_BUILD)/clock_report.log; exit $$status
 
+# FLAT TIMING
+# Both levels' final netlists and extracted wires, the partition's under each of its eight instances, in every mode
+# and corner, one session each. Any negative slack or missing input fails, after every session has run.
+TOP_FLAT_MODES := func shift
+TOP_FLAT_CORNERS := SS TT FF
+top_corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) $(TOP_SRAM_LIB)
+TOP_FLAT_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_FLAT_SPEF ?= $(TOP_BUILD)/final.spef
+
+.PHONY: top-flat-timing
+top-flat-timing: export FLAT_PORT_NETLIST = $(TOP_PORT_NETLIST)
+top-flat-timing: export FLAT_PORT_SPEF = $(TOP_PORT_SPEF)
+top-flat-timing: export FLAT_NETLIST = $(TOP_FLAT_NETLIST)
+top-flat-timing: export FLAT_SPEF = $(TOP_FLAT_SPEF)
+top-flat-timing: export FLAT_REPORTS = $(TOP_BUILD)/flat
+top-flat-timing: export THREADS := $(THREADS)
+top-flat-timing:
+	@mkdir -p $(TOP_BUILD)/flat
+	@status=0; $(foreach mode,$(TOP_FLAT_MODES),$(foreach corner,$(TOP_FLAT_CORNERS),\
+		FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=constraints/arda_mlse_$(mode).sdc \
+		FLAT_LIBS="$(call top_corner_libs,$(corner))" $(call layout,flow/top/flat_timing.tcl) \
+		> $(TOP_BUILD)/flat/$(mode)_$(corner).log 2>&1 || status=1; \
+		grep -E '^(flat|MISSING|FAIL|PASS)' $(TOP_BUILD)/flat/$(mode)_$(corner).log;)) exit $$status
