@@ -49,8 +49,18 @@ puts [format "balance: taps %.1f to %.1f ps on extracted wires, pad delay %.1f p
     [tcl::mathfunc::min {*}[dict values $arrival]] [tcl::mathfunc::max {*}[dict values $arrival]] $pad_delay $target]
 
 # PLAN
-set plan [open $::env(TOP_OUT)/balance_plan.txt w]
+# A scan_clk tap follows its partition's core_clk pin, which moves with the pads planned for that tap.
+set counts {}
 dict for {name value} $arrival {
-    puts $plan "$name [expr {int(floor(($target - $guard - $value) / $pad_delay))}]"
+    dict set counts $name [expr {int(floor(($target - $guard - $value) / $pad_delay))}]
+}
+dict for {name offset} [scan_offsets] {
+    regexp {(\d)$} $name -> n
+    set offset [expr {$offset + [dict get $counts port$n] * $pad_delay}]
+    dict set counts $name [expr {int(floor($offset / $pad_delay + 0.5))}]
+}
+set plan [open $::env(TOP_OUT)/balance_plan.txt w]
+dict for {name count} $counts {
+    puts $plan "$name $count"
 }
 close $plan

@@ -145,6 +145,28 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 puts [format "pad delay %.1f ps" $pad_delay]
+
+# Each scan_clk tap is brought to its partition's core_clk pin.
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {name offset} [scan_offsets] {
+        for {set k 0} {$k < int(floor($offset / $pad_delay + 0.5))} {incr k} {
+            lassign [add_pad $name] pad net
+            lappend trunk_insts $pad
+            lappend trunk_nets $net
+            incr added
+        }
+    }
+    if {!$added} {
+        break
+    }
+}
+set pads 0
+dict for {name inst} [tap_insts scan] {
+    incr pads [llength [pad_insts $name]]
+}
+puts "$pads delay buffers bring the scan_clk pins to the core_clk pins"
 set pads 0
 dict for {name pins} $tap_pins {
     incr pads [llength [pad_insts $name]]

@@ -80,6 +80,14 @@ if {$mode eq "func"} {
     }
 }
 
+# SCAN FLOP DATA INPUTS
+# In shift mode scan_en is high and every scan flop takes SI, so the paths into their D pins, which the func mode
+# times, carry nothing here. The lockup latches keep their D, since the chains pass through them.
+if {$mode eq "shift"} {
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}
+
 # SLACK
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports

@@ -62,11 +62,12 @@ set partition_tables [dict create min [view_table $::env(TOP_PORT_VIEW) min] max
 set late_derate 1.05
 
 # TAPS IN THE DATABASE
-# A tap is the last stage of a chain, trunk_NAME_tap. Its sinks are found through the buffers of its leaf tree.
-proc tap_insts {} {
+# A tap is the last stage of a chain, trunk_NAME_tap. Its sinks are found through the buffers of its leaf tree. The
+# core_clk taps and the scan_clk taps at the partitions' scan_clk pins are balanced apart.
+proc tap_insts {{kind core}} {
     set taps {}
     foreach inst [$::block getInsts] {
-        if {[regexp {^trunk_(\w+)_tap$} [$inst getName] -> name]} {
+        if {[regexp {^trunk_(\w+)_tap$} [$inst getName] -> name] && [string match scan* $name] == ($kind eq "scan")} {
             dict set taps $name $inst
         }
     }
@@ -118,6 +119,24 @@ proc tap_arrival {pins} {
     return $latest
 }
 
+# In functional mode scan_clk is held low, so its taps are timed against a clock of their own for a while. Each
+# partition's scan_clk pin should see the clock when its core_clk pin does in shift mode, where the root mux passes
+# scan_clk into the core trunk; the core_clk pin's arrival in functional mode stands in for that.
+proc scan_offsets {} {
+    unset_case_analysis [get_ports scan_clk]
+    create_clock -name scan_probe -period 894 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_probe]
+    set offsets {}
+    dict for {name inst} [tap_insts scan] {
+        regexp {(\d)$} $name -> n
+        dict set offsets $name [expr {[get_property [get_pins u_port$n/core_clk] arrival_max_rise] - \
+            [get_property [get_pins u_port$n/scan_clk] arrival_max_rise]}]
+    }
+    delete_clock [get_clocks scan_probe]
+    set_case_analysis 0 [get_ports scan_clk]
+    return $offsets
+}
+
 proc tap_report {file} {
     set report [open $file w]
     dict for {name inst} [tap_insts] {
@@ -126,6 +145,10 @@ proc tap_report {file} {
         puts $report [format "%-10s %4d sinks %3d pads  pin min %6.1f  max %6.1f  latest with partition %6.1f ps" $name \
             [llength $pins] [llength [pad_insts $name]] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
             [tap_arrival $pins]]
+    }
+    dict for {name offset} [scan_offsets] {
+        puts $report [format "%-10s %4d pads  scan_clk pin %+6.1f ps from the core_clk pin" $name [llength [pad_insts $name]] \
+            [expr {-$offset}]]
     }
     close $report
 }

@@ -166,12 +166,14 @@ dict set chains free [list $root_net $taps]
 
 # STAGES
 # A chain runs east along the spine on M6 from its gate at the west end, and each tap turns north or south on M7.
-# The free chain starts at the root buffer and has a first stage of its own at the east edge of the root fence.
+# The free and scan chains start at the root buffer and the scan_clk pin, and have a first stage of their own at the
+# east edge of the root fence.
 # The wire is resistive (12 ohm/um and 0.11 fF/um as extracted), so its delay grows with the square of a stage's
 # length: 200 um stages of LVT BUFx16f took 70 ps each (33 ps of wire, and 38 ps in the buffer at the 90 ps slew
-# that the wire leaves). Stages of 150 um take less per um, and SLVT buffers take 8 ps off each stage. About 130
-# trunk cells are SLVT; the delay buffers stay LVT, so that the bank trees follow the partition's LVT tree from
-# corner to corner.
+# that the wire leaves). Stages of 150 um take less per um, and SLVT buffers take 8 ps off each stage. A stage
+# drives about 20 fF, where BUFx12f is faster than BUFx16f and BUFx24 at the same input load. About 160 trunk cells
+# are SLVT; the delay buffers stay LVT, so that the bank trees follow the partition's LVT tree from corner to
+# corner.
 set trunk_segment 150.0
 set start_x [expr {$fence_right + 2.5}]
 
@@ -198,6 +200,55 @@ proc spine_stages {taps} {
     return $places
 }
 
+# SCAN CLOCK
+# In shift mode scan_clk reaches each partition's rx and tx roots through its scan_clk pin, and its core root through
+# the core trunk. The placement's slew repair had strung 24 RVT buffers along the spine for it, 1.3 ns in all, so
+# the partitions' shift paths between the two missed hold by up to 1 ns. The repair buffers are taken out, and the
+# partition pins get a chain of their own, which is balanced to the core_clk pins.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads {}
+set scan_buffers {}
+set frontier [list $scan_net]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend scan_buffers $inst
+                lappend next [[$inst findITerm Y] getNet]
+            } else {
+                lappend scan_loads $iterm
+            }
+        }
+    }
+    set frontier $next
+}
+foreach iterm $scan_loads {
+    $iterm disconnect
+}
+foreach inst $scan_buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set taps {}
+foreach iterm $scan_loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "arda_port" && [regexp {u_port(\d)} [$inst getName] -> n]} {
+        lassign [centre_um [$iterm getBBox]] x y
+        set y [expr {$y > $spine_y ? $y - 4.0 : $y + 4.0}]
+        lappend taps [list scan$n $x $y [list $iterm]]
+    } else {
+        $iterm connect $scan_net
+    }
+}
+dict set chains scan [list $scan_net $taps]
+puts "scan_clk: [llength $scan_buffers] repair buffers taken out, [llength $taps] partition pins on a chain"
+
 # The chains of g_port p and g_bank p take the stage places of the partition chain, side by side.
 set spine_places {}
 dict for {chain entry} $chains {
@@ -210,16 +261,16 @@ dict for {chain entry} $chains {
 }
 
 # CHAINS
-set stage_cell BUFx16f_ASAP7_75t_SL
+set stage_cell BUFx12f_ASAP7_75t_SL
 set trunk_insts [list $root_buffer]
 set trunk_nets {}
 dict for {chain entry} $chains {
     lassign $entry driver_net taps
     set places [dict get $spine_places $chain]
     set segments [list $driver_net]
-    if {$chain eq "free"} {
-        set output [new_net trunk_free_0]
-        lappend trunk_insts [new_buffer trunk_free_0 $stage_cell $start_x $spine_y $driver_net $output]
+    if {$chain in {free scan}} {
+        set output [new_net trunk_${chain}_0]
+        lappend trunk_insts [new_buffer trunk_${chain}_0 $stage_cell $start_x $spine_y $driver_net $output]
         lappend trunk_nets $output
         set segments [list $output]
     }
