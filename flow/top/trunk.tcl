@@ -171,7 +171,7 @@ dict set chains free [list $root_net $taps]
 # The wire is resistive (12 ohm/um and 0.11 fF/um as extracted), so its delay grows with the square of a stage's
 # length: 200 um stages of LVT BUFx16f took 70 ps each (33 ps of wire, and 38 ps in the buffer at the 90 ps slew
 # that the wire leaves). Stages of 150 um take less per um, and SLVT buffers take 8 ps off each stage. A stage
-# drives about 20 fF, where BUFx12f is faster than BUFx16f and BUFx24 at the same input load. About 160 trunk cells
+# drives about 20 fF, where BUFx12f is faster than BUFx16f and BUFx24 at the same input load. About 100 trunk cells
 # are SLVT; the delay buffers stay LVT, so that the bank trees follow the partition's LVT tree from corner to
 # corner.
 set trunk_segment 150.0
