@@ -145,3 +145,5 @@ Not checked
 - The clock at FF and TT, and in shift mode.
 - Clock slew at every pin of the tree, against the SDC's limits.
 - The 20 ps between the two ends of each boundary path, which needs the partition's own tree.
+
+This trunk has since been replaced: see the record "Core clock trunk of the top, second design".

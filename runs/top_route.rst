@@ -4,6 +4,9 @@ Routing of the top
 .. image:: top_route.png
    :width: 100%
 
+The picture shows the layout of the second trunk design, on the partition's routed views; the figures
+below are those of the first.
+
 After the tree the top is repaired for setup at SS and for hold at SS and FF in one session with
 both corners loaded, with the SDC read again behind the built tree. It is then routed globally,
 repaired again on the global routes, routed in detail on M1 to M7 with M8 and M9 left to the
