@@ -20,11 +20,12 @@ help:
 model-test:
 	python3 model/arda_model.py --self-test $(foreach case,$(wildcard tests/cases/*.hex),--case $(case))
 
+# Mutants and coverage are judged at the top, whose bench reaches every module of both levels.
 signoff-function-top:
-	signoff run signoff/arda_mlse.toml --only lock,design,bench
+	signoff run signoff/arda_mlse.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 
 signoff-function-port:
-	signoff run signoff/arda_port.toml --only lock,design,bench
+	signoff run signoff/arda_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_port
 
 # CI
 .PHONY: ci
