@@ -242,8 +242,11 @@ What is open
   that failed at FF were ``tx_data`` outputs.
 - In the top's own shift timing, the register hub's APB side runs on ``scan_clk`` through its own
   mux about 460 ps before the core side, which misses hold by up to 533 ps at SS
-  (``u_reg_hub.u_core_sync.meta/D``). That mux's ``scan_clk`` input needs a tap balanced to the core
-  side.
+  (``u_reg_hub.u_core_sync.meta/D``). A tap with 28 pads on that mux's ``scan_clk`` input moved the
+  APB side after the core side and made it worse: the APB inputs then missed hold into
+  ``u_reg_hub.cmd_addr`` and ``cmd_wdata`` by 674 ps, so it was taken out. Every one of these ends is
+  the D pin of a scan flop, which shift mode never selects; the shift constraints time them all the
+  same.
 - In the top's own shift timing, ``rx_data`` into each partition misses setup by 642 ps at SS: the
   5 ns shift input budget leaves nothing before the falling edge on which ``rx_data`` is captured.
 - Clock slew at every pin of the tree was not measured against a limit, since the SDC sets none.
