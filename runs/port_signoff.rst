@@ -126,18 +126,41 @@ Results
 The DRC deck ran on 40 of the die's 200 windows and left 17,620 markers in nine rules that stock
 blocks break too, which it does not judge.
 
-Open
-----
+Whole run on the settled RTL
+----------------------------
 
-- The testbench does not compile in sign-off's simulator, and the workload fails on both
-  netlists. Bench, coverage, mutants and gate simulation stay open with them.
-- Power and static IR drop were not measured, because they need the workload. A vectorless
-  estimate in the router's own timer (input activity 0.2, TT, extracted wires, every M6 strap a
-  feed point) gave 93 mW and a worst drop of 0.54% on VDD and 0.58% on VSS, against the 1.0% that
-  the partition is given. This is an estimate and no sign-off figure.
-- The unread inputs ``cfg_wdata[29]`` and ``cfg_wdata[30]`` need either a reader in the RTL or an
-  ``[[allow]]`` entry with the specification's reason.
-- The 1,617 crossings need their ``[[crossing]]`` entries (synchronizers on the enable, gate
-  enables and FIFO pointers, the raw rx and tx resets, and the FIFO entry to read register paths).
-- The record row in ``runs/signoff.csv`` comes from a whole run with ``--record``, which was not
-  made after the ECO.
+The partition was rebuilt from synthesis to its views on the RTL at commit 952f1e2 (the receive and
+transmit FIFOs no longer write during their resets, and the core reset now reaches the receive and
+transmit roots), with the crossings, the unread write-data bits and the lockup latches listed in the
+configuration. One whole run with ``--record`` (six threads, 28 min) then ended::
+
+   SIGNOFF FAIL arda_port (not signed off): 25 passed; failed: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, functional and shift
+     - +68.8 ps, +806 ps
+   * - hold slack, FF and SS
+     - +14.0 ps, +38.6 ps
+   * - core_clk, rx_clk, tx_clk mean arrival, SS
+     - 215.8 ps, 149.6 ps, 123.2 ps
+   * - clock skew, port skew, clock pin slew at TT
+     - 42.0 ps, 26.4 ps, 33.6 ps
+   * - static IR drop (limit 1.0%)
+     - 0.145% (1.0 mV)
+   * - power on the workload
+     - 4.95 mW
+   * - lines and branches covered
+     - 99.4%, 99.1%
+   * - mutants caught, all and control (bars 85% and 70%)
+     - 80% (24 of 30), 70%
+   * - placed cells, utilization
+     - 61,282, 55.4%
+
+Every layout, timing, equivalence, crossing and deck check passed, as did the bench, coverage and
+gate simulation. The one failure is the mutant bar over all modules, which stands in
+``signoff/pending`` with its figure. The figures above are in
+``runs/signoff.csv``.
