@@ -5,7 +5,7 @@ Design review
 The plan was reviewed twice before design work, each time by working concrete
 cases through it. Every finding below held, and the design was changed as its
 row says. Rows 1 to 9 come from the first review and rows 10 to 14 from the
-second. Bench runs are named by their ``+test=`` argument, and area, timing
+second. Rows 15 and 16 are changes made later, reviewed in the same way. Bench runs are named by their ``+test=`` argument, and area, timing
 and clock rows by the run record that will carry their figures.
 
 .. list-table::
@@ -152,3 +152,24 @@ and clock rows by the run record that will carry their figures.
      - The rx and tx gates are held open only for the first 8 cycles of a
        reset and 16 cycles after it ends.
      - ``test=idle`` (with rx and tx resets held active), ``test=reset_min``
+   * - 15
+     - The 8-cycle window of row 14 counts from a register that has no known
+       value at power-up. A receive reset held from power-up with that
+       register at 8 leaves the gate shut, so the domain is never reset.
+     - high
+     - The partition's core reset is synchronized into the rx and tx roots.
+       While it is seen there the gates are open and the windows restart, so
+       the core reset after power-up reaches a held rx or tx reset.
+     - the four-state reset check (``make check-xprop``), ``test=idle``
+       with resets held
+   * - 16
+     - The first synthesis gave 59,786 cells a partition at 8 event entries
+       (69,730 at 16), against 28,000 planned, so the partition could not
+       keep 150 x 75 um at 52%.
+     - high
+     - Eight event entries, the count nearest the plan. Partition outline
+       191.70 x 95.85 um (2:1, 52.0% at start), die 818.7 x 416.6 um, with
+       the channels kept under 12 um. The trunk was rebuilt for the longer
+       spine.
+     - partition synthesis and floorplan run records, top clock tree run
+       records (insertion 537 to 587 ps, skew 49.5 ps)
