@@ -5,7 +5,7 @@ Design review
 The plan was reviewed twice, each time by working concrete cases through
 it. Every finding below held, and the design was changed as its
 row says. Rows 1 to 9 come from the first review and rows 10 to 14 from the
-second. Rows 15 and 16 are changes made later, reviewed in the same way. Bench runs are named by their ``+test=`` argument, and area, timing
+second. Rows 15 and 16 record later changes, each with the case that called for it. Bench runs are named by their ``+test=`` argument, and area, timing
 and clock rows by the run record that will carry their figures.
 
 .. list-table::
