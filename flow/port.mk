@@ -134,6 +134,11 @@ runs/port_routed.png: $(PORT_BUILD)/final.def flow/port/picture.tcl
 		openroad -exit flow/port/picture.tcl > $(PORT_BUILD)/picture.log 2>&1
 	magick $(PORT_BUILD)/routed.png -colors 64 $@
 
+runs/port_placed.png: $(PORT_BUILD)/placed.def flow/port/picture.tcl
+	PORT_PICTURE_DEF=$< PORT_PICTURE=$(PORT_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/port/picture.tcl > $(PORT_BUILD)/picture_placed.log 2>&1
+	magick $(PORT_BUILD)/placed.png -colors 64 $@
+
 # VIEWS FOR THE TOP
 # The timing views come from the functional constraints without their driving cells, which the
 # timing model would count into every arc, and each corner is written in a session of its own.
