@@ -1,6 +1,10 @@
 Placement of the port partition
 ===============================
 
+.. image:: port_placed.png
+   :width: 100%
+
+
 The partition was placed through timing-driven global placement on the 191.70 x 95.85 um
 floorplan, with the scan chains stitched by place after it, then repaired for slew and fan-out and
 legalized. Timing is judged at the slow corner (SS) with the scan flops in place, the clock gates
