@@ -332,9 +332,27 @@ module arda_mlse_tb;
     end
   end
 
-  // Clocks of a port that a long run does not use may be parked low after
-  // their resets, which saves the simulator two time steps a clock.
+  // Clocks of a port may be parked low after their resets, which saves the
+  // simulator their time steps. A parked clock resumes at its own phase and
+  // its count takes the cycles that it skipped, so the latency rule holds
+  // when it runs again.
   bit parked [PORTS];
+
+  // Take $realtime into a real first: cast inside one expression, Verilator
+  // reads it as a whole number of nanoseconds.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint to_phase_ps(int phase);
+    return (longint'(phase) - now_ps() % period_ps + period_ps) % period_ps;
+  endfunction
+
+  function automatic int cycles_at_now(int phase);
+    return int'((now_ps() - longint'(phase)) / period_ps);
+  endfunction
 
   for (genvar gp = 0; gp < PORTS; gp++) begin : g_lane_clocks
     initial begin
@@ -342,8 +360,11 @@ module arda_mlse_tb;
       wait (setup_done);
       #(rx_phase_ps[gp] * 1ps);
       forever begin
-        if (parked[gp])
+        if (parked[gp]) begin
           wait (!parked[gp]);
+          #(to_phase_ps(rx_phase_ps[gp]) * 1ps);
+          skip_rx_cycles(gp, cycles_at_now(rx_phase_ps[gp]));
+        end
         rx_clk[gp] = 1'b1;
         rx_cyc[gp]++;
         #(rx_skew_ps[gp] * 1ps);
@@ -367,8 +388,11 @@ module arda_mlse_tb;
       wait (setup_done);
       #(tx_phase_ps[gp] * 1ps);
       forever begin
-        if (parked[gp])
+        if (parked[gp]) begin
           wait (!parked[gp]);
+          #(to_phase_ps(tx_phase_ps[gp]) * 1ps);
+          tx_cyc[gp] = cycles_at_now(tx_phase_ps[gp]);
+        end
         tx_clk[gp] = 1'b1;
         tx_cyc[gp]++;
         #(half_ps * 1ps);
@@ -490,6 +514,16 @@ module arda_mlse_tb;
     rx_next[g] = pins;
   endfunction
 
+  function automatic void skip_rx_cycles(int g, int last);
+    int first;
+    first = rx_cyc[g] + 1;
+    if (!stream_on[g] && last - first >= HIST)
+      first = last - HIST + 1;
+    for (int n = first; n <= last; n++)
+      gen_step(g, n);
+    rx_cyc[g] = last;
+  endfunction
+
   // One process serves every port, so that Verilator builds the generator once.
   logic [7:0] rx_seen = '0;
 
@@ -543,10 +577,19 @@ module arda_mlse_tb;
   bit          measuring = 1'b0;
   int          lock_count = 0;
 
-  // expected frame heads of the directed port, by output lane and frame
-  int          mvec_port = -1;
-  logic [55:0] mvec       [LANES][MAX_FRAMES];
-  bit          mvec_valid [LANES][MAX_FRAMES];
+  // expected frame heads by port, output lane and frame
+  bit          mvec_on    [PORTS];
+  logic [55:0] mvec       [PORTS][LANES][MAX_FRAMES];
+  bit          mvec_valid [PORTS][LANES][MAX_FRAMES];
+
+  function automatic void clear_heads();
+    for (int p = 0; p < n_ports; p++) begin
+      mvec_on[p] = 1'b0;
+      for (int j = 0; j < n_lanes; j++)
+        for (int k = 0; k < n_frames; k++)
+          mvec_valid[p][j][k] = 1'b0;
+    end
+  endfunction
 
   function automatic int fdiv5(int u);
     if (u >= 0)
@@ -591,7 +634,7 @@ module arda_mlse_tb;
     b = u - 5 * a;
     w = {hist_group(p, src, a + 1, 1'b0), hist_group(p, src, a, 1'b0)};
     grp = 5'(w >> b);
-    if (p == mvec_port) begin
+    if (mvec_on[p]) begin
       wm = {hist_group(p, src, a + 1, 1'b1), hist_group(p, src, a, 1'b1)};
       mk = 5'(wm >> b);
       if (mk != 0)
@@ -600,8 +643,8 @@ module arda_mlse_tb;
             s = u + x - 5 * stream_start[p] - lane_f0[p][src];
             k = s / FRAME_BITS;
             r = s - k * FRAME_BITS;
-            if (k < MAX_FRAMES && r < 56 && mvec_valid[j][k])
-              grp[x] = mvec[j][k][55 - r];
+            if (k < MAX_FRAMES && r < 56 && mvec_valid[p][j][k])
+              grp[x] = mvec[p][j][k][55 - r];
           end
     end
     for (int x = 0; x < 5; x++)
@@ -1322,9 +1365,9 @@ module arda_mlse_tb;
           mfas_bad[vec_port][a] = {16'h0, vec[n][15:0]};
         end
         V_MARK: begin
-          mvec_port = vec_port;
-          mvec[a][int'(vec[n][111:96])] = vec[n][55:0];
-          mvec_valid[a][int'(vec[n][111:96])] = 1'b1;
+          mvec_on[vec_port] = 1'b1;
+          mvec[vec_port][a][int'(vec[n][111:96])] = vec[n][55:0];
+          mvec_valid[vec_port][a][int'(vec[n][111:96])] = 1'b1;
         end
         V_END: break;
         default: ;
@@ -1418,10 +1461,101 @@ module arda_mlse_tb;
         bench_error($sformatf("stream generator differs from the model at cycle %0d: %025h against %025h",
                               cyc, lane_hist[SHADOW][rx_cyc_shadow % HIST], want));
     end
-    mvec_port = -1;
-    for (int j = 0; j < n_lanes; j++)
-      for (int k = 0; k < n_frames; k++)
-        mvec_valid[j][k] = 1'b0;
+    clear_heads();
+  endtask
+
+  // WORKLOAD EVENTS
+  // Every port gets one entry of each kind, on output lanes whose heads start
+  // at each bit offset of a group. Frame 1 is the first head that is tagged.
+  // Two replaces act on an MFAS of FF, so that a clear lost at any bit shows,
+  // and two XORs flip every bit.
+  localparam int WL_EVENTS = 8;
+  logic [31:0] wl_event [PORTS][WL_EVENTS];
+
+  function automatic logic [55:0] apply_events(int p, int j, logic [55:0] head);
+    logic [55:0] h;
+    logic [31:0] w;
+    logic [7:0]  key;
+    int          b;
+    h = head;
+    for (int e = 0; e < WL_EVENTS; e++) begin
+      w = wl_event[p][e];
+      key = w[23] ? head[7:0] : head[15:8];
+      b = int'(w[22:20]);
+      if (w[31] && int'(w[28:24]) == j && b != 7 && w[15:8] == key) begin
+        if (w[19])
+          h[55 - 8 * b -: 8] = h[55 - 8 * b -: 8] ^ w[7:0];
+        else
+          h[55 - 8 * b -: 8] = w[7:0];
+      end
+    end
+    return h;
+  endfunction
+
+  task automatic plan_events(int p);
+    bit          used [LANES];
+    int          j;
+    int          k;
+    int          src;
+    int          start;
+    int          lane_of_e5;
+    int          byte_sel;
+    bit          xor_op;
+    bit          key_mfas;
+    logic [55:0] head;
+    logic [7:0]  value;
+    for (int i = 0; i < n_lanes; i++)
+      used[i] = 1'b0;
+    start = rnd_range(0, LANES - 1);
+    lane_of_e5 = 0;
+    for (int e = 0; e < WL_EVENTS; e++) begin
+      case (e)
+        0:       begin byte_sel = 1; xor_op = 0; key_mfas = 0; end
+        1:       begin byte_sel = 5; xor_op = 1; key_mfas = 1; end
+        2:       begin byte_sel = 6; xor_op = 0; key_mfas = 0; end
+        3:       begin byte_sel = 0; xor_op = 1; key_mfas = 0; end
+        4:       begin byte_sel = 3; xor_op = 0; key_mfas = 1; end
+        5:       begin byte_sel = 6; xor_op = 0; key_mfas = 0; end
+        6:       begin byte_sel = 4; xor_op = 1; key_mfas = 1; end
+        default: begin byte_sel = 6; xor_op = 1; key_mfas = 0; end
+      endcase
+
+      // entry 7 stacks an XOR on the replace of entry 5
+      j = -1;
+      if (e == 7)
+        j = lane_of_e5;
+      for (int n = 0; n < n_lanes && j < 0; n++) begin
+        k = (start + n) % LANES;
+        src = cfg_xsel[p][k];
+        if (!used[k] && (lane_f0[p][src] + cfg_dly[p][src]) % 5 == (e + p) % 5)
+          j = k;
+      end
+      for (int n = 0; n < n_lanes && j < 0; n++)
+        if (!used[(start + n) % LANES])
+          j = (start + n) % LANES;
+      used[j] = 1'b1;
+      if (e == 5)
+        lane_of_e5 = j;
+
+      src = cfg_xsel[p][j];
+      if (e == 2 || e == 5)
+        lane_mfas0[p][src] = 8'hEB;
+      head = lane_marker(p, src, 1);
+      value = (e == 3 || e == 6) ? 8'hFF : 8'(rnd());
+      if (!xor_op && value == head[55 - 8 * byte_sel -: 8])
+        value = ~value;
+      if (xor_op && value == 8'h00)
+        value = 8'h5A;
+      wl_event[p][e] = {1'b1, 2'b00, 5'(j), key_mfas, 3'(byte_sel), xor_op, 3'b000,
+                        key_mfas ? head[7:0] : head[15:8], value};
+      apb_write(port_reg(p, R_EVENT + 4 * e), wl_event[p][e]);
+    end
+    for (int i = 0; i < n_lanes; i++)
+      if (used[i]) begin
+        mvec[p][i][1] = apply_events(p, i, lane_marker(p, cfg_xsel[p][i], 1));
+        mvec_valid[p][i][1] = 1'b1;
+      end
+    mvec_on[p] = 1'b1;
   endtask
 
   // RUNS
@@ -1433,11 +1567,16 @@ module arda_mlse_tb;
     real t0;
     real t1;
     longint total;
+    logic [55:0] head;
     for (int p = 0; p < n_ports; p++) begin
       default_stream(p, p);
       stream_wanted[p] = 1'b1;
     end
     startup_reset();
+
+    // configure with the lane clocks parked
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = 1'b1;
     for (int p = 0; p < n_ports; p++) begin
       for (int j = 0; j < n_lanes; j++)
         perm[j] = j;
@@ -1459,7 +1598,10 @@ module arda_mlse_tb;
       for (int j = 0; j < n_lanes; j++)
         if (perm[j] != j)
           set_xsel(p, j, perm[j]);
+      plan_events(p);
     end
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = 1'b0;
     set_enable(8'hFF);
     wait_settled(8'hFF, 3000, "workload start");
     wait_core(1100);
@@ -1484,6 +1626,28 @@ module arda_mlse_tb;
       bench_error($sformatf("throughput %.1f Gb/s below 894", real'(total) / (t1 - t0)));
     for (int p = 0; p < n_ports; p++)
       apb_expect(port_reg(p, R_PARITY_COUNT), 0, 32'hFFFF, "no parity error in traffic");
+
+    // run on until the rewritten heads of frame 1 have left every port
+    for (int p = 0; p < n_ports; p++)
+      while (rx_cyc[p] < stream_start[p] + (FRAME_BITS + 480 + 56 + MAX_DELAY) / 5 + 100)
+        @(posedge core_clk);
+
+    // A disabled port's datapath clock is stopped, so its aligners keep the
+    // state of frame 1 and the status can be read with the lane clocks parked.
+    set_enable(8'h00);
+    wait_core(80);
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = 1'b1;
+    for (int p = 0; p < n_ports; p++) begin
+      apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "every lane in frame after frame 1");
+      apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "no loss after frame 1");
+      apb_expect(port_reg(p, R_MARKER_ERROR), 32'h0, 32'hFFFFFFFF, "no marker error after frame 1");
+      for (int i = 0; i < n_lanes; i++) begin
+        head = lane_marker(p, i, 1);
+        apb_expect(port_reg(p, R_LANE_INFO + 4 * i), {8'h00, head[7:0], head[15:8], 8'h02}, 32'hFFFFFFFF,
+                   "LANE_INFO after frame 1");
+      end
+    end
   endtask
 
   task automatic run_idle();
@@ -1647,12 +1811,20 @@ module arda_mlse_tb;
     startup_reset();
 
     // configure while disabled, then enable every port
+    // Most lanes take Q >= 1 and R >= 1, so a tail that survives a restart would show in the first word.
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = 1'b1;
     for (int p = 0; p < n_ports; p++) begin
-      set_delay(p, p, 100 * p + 7, 0);
-      set_delay(p, 19 - p, MAX_DELAY, 0);
+      for (int i = 0; i < n_lanes; i++)
+        if (i == 19 - p)
+          set_delay(p, i, MAX_DELAY, 0);
+        else if ((i + p) % 5 != 0)
+          set_delay(p, i, 100 * rnd_range(1, 47) + rnd_range(1, 99), 0);
       set_xsel(p, 0, 19);
       set_xsel(p, 19, 0);
     end
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = 1'b0;
     apb_expect(R_PORT_STATE, 0, 32'hFFFF, "ports disabled before enable");
     set_enable(8'hFF);
     wait_core(40);
@@ -1693,13 +1865,21 @@ module arda_mlse_tb;
     bit aborted;
     int cycles;
     int served;
+    int lane;
     for (int p = 0; p < n_ports; p++) begin
       default_stream(p, p);
       stream_wanted[p] = 1'b1;
     end
     startup_reset();
+
+    // every lane at least one word late, so the first reads after the core reset below change Q
     for (int p = 0; p < n_ports; p++)
-      set_delay(p, rnd_range(0, LANES - 1), rnd_range(0, 600), 0);
+      parked[p] = 1'b1;
+    for (int p = 0; p < n_ports; p++)
+      for (int i = 0; i < n_lanes; i++)
+        set_delay(p, i, rnd_range(100, 700), 0);
+    for (int p = 0; p < n_ports; p++)
+      parked[p] = 1'b0;
     apb_write(R_SCRATCH, 32'hA5A5_0001);
     set_enable(8'hFF);
     wait_settled(8'hFF, 3000, "resets start");
@@ -1712,6 +1892,8 @@ module arda_mlse_tb;
         bench_error($sformatf("access after rx reset of port %0d: PSLVERR %0d in cycle %0d", p, err, cycles));
       wait_settled(8'hFF, 3000, "after rx reset");
       apb_expect(port_reg(p, R_PORT_STATUS), 32'h7C, 32'h7F, "status after rx reset");
+      apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "no loss after rx reset");
+      apb_expect(port_reg((p + 4) % PORTS, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "no loss on another port");
     end
 
     // each transmit reset alone
@@ -1721,6 +1903,22 @@ module arda_mlse_tb;
       if (err || cycles != 7 || rd != 32'(cfg_xsel[p][3]))
         bench_error($sformatf("access after tx reset of port %0d: PSLVERR %0d cycle %0d data %08h", p, err, cycles, rd));
       wait_settled(8'hFF, 3000, "after tx reset");
+      apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "no loss after tx reset");
+      apb_expect(port_reg(p, R_MARKER_ERROR), 32'h0, 32'hFFFFFFFF, "no marker error after tx reset");
+    end
+
+    // one lane of each bank raised by two words and a remainder in traffic
+    // The new delay reads words that the lane has read once already, so a read
+    // that disturbs its row shows in the tail.
+    for (int p = 0; p < n_ports; p++)
+      for (int b = 0; b < 4; b++) begin
+        lane = 5 * b + p % 5;
+        set_delay(p, lane, 100 * (cfg_dly[p][lane] / 100 + 2) + 37, 1);
+      end
+    wait_settled(8'hFF, 3000, "after the delay steps");
+    for (int p = 0; p < n_ports; p++) begin
+      apb_expect(port_reg(p, R_PARITY_COUNT), 32'h0, 32'hFFFF, "no parity error after the delay steps");
+      apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "no loss after the delay steps");
     end
 
     // APB reset alone: traffic goes on untouched
@@ -1730,6 +1928,8 @@ module arda_mlse_tb;
       bench_error($sformatf("first access after APB reset: PSLVERR %0d data %08h", err, rd));
     wait_core(200);
     wait_settled(8'hFF, 10, "after APB reset");
+    for (int p = 0; p < n_ports; p++)
+      apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "no loss after APB reset");
 
     // core reset alone, then the ports stay disabled
     pulse_core_reset(rnd_range(64, 100));
@@ -1906,9 +2106,7 @@ module arda_mlse_tb;
         replay_from[p][j] = 0;
       end
     end
-    for (int j = 0; j < n_lanes; j++)
-      for (int k = 0; k < n_frames; k++)
-        mvec_valid[j][k] = 1'b0;
+    clear_heads();
   endfunction
 
   // MAIN
@@ -1931,7 +2129,7 @@ module arda_mlse_tb;
     choose_phases();
     reset_checker_config();
     case (test_name)
-      "workload":    watchdog_ns = 60000;
+      "workload":    watchdog_ns = 120000;
       "idle":        watchdog_ns = 20000;
       "align":       watchdog_ns = 200000;
       "xbar_events": watchdog_ns = 150000;
