@@ -29,7 +29,7 @@ The RTL is frozen at commit 952f1e2, with the partition outline at 191.70 x 95.8
 | static IR drop per rail | 3% in all (1.0% partition, 2.0% top) | partition 0.145%; top not yet measured | `runs/port_signoff.rst` |
 | cells a partition (plan 28,000) | sign-off size bar 84,000 | 55,340 synthesized, 61,282 placed | `runs/port_synth.rst`, `runs/port_signoff.rst` |
 | lines and branches covered | at least 90% | 99.4%, 99.1% | partition sign-off |
-| mutants caught, all and control | 85%, 70% | 56.7%, 65% at the top; 80%, 70% in the partition | CI, partition sign-off (open) |
+| mutants caught, all and control | 85%, 70% | 86.7%, 85% at the top (commit 50b7abe); 80%, 70% in the partition's own draw, before that commit | CI; partition sign-off (open) |
 
 ## Closed and open
 
@@ -41,7 +41,7 @@ Closed:
 - The project's own checks: scan shift through every chain, the four-state reset check, the floorplan and SLVT shares, the per-region clock report.
 
 Open (each with its figure in `signoff/pending` where the sign-off judges it):
-- The mutant bars: 56.7% of 30 over all modules and 65% of 20 in control logic at the top, 80% and 70% in the partition, against 85% and 70%. Survivors need better tests.
+- The partition's own mutant draw: 80% of 30 over all modules (bar 85%) in its last whole sign-off, which ran before the bench caught more at the top. Its survivors need better tests, or a new run on the current bench.
 - Shift-mode hold, flat across both levels: -77.1 ps at SS (scan inputs into the first register of each chain) and -59.6 ps at FF (the partitions' `tx_data` outputs). The flow repairs hold in functional mode only.
 - In the top's own shift-mode timing, `rx_data` into each partition misses setup by 642 ps at SS, because the 5 ns shift input budget leaves nothing before the falling edge that captures it.
 - The idle-to-full-load power ratio (at most 15%) has no script yet. The testbench's idle runs exist and print their measurement window.
