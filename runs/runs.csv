@@ -1,0 +1,29 @@
+level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+arda_port,port_synth_e16,synthesis,3,0,,,,10114
+arda_port,port_place_e16,global placement,-12.3,-12.3,22.0,0.100,,11618
+arda_port,port_synth_e8,synthesis,0,0,,,,8240
+arda_port,port_place_e8,global placement,54.5,0,21.5,0.100,,9622
+arda_port,port_cts,clock tree,48.8,0,10.0,,,9745
+arda_port,port_route,detailed route,42.3,0,9.2,0,0,9780
+arda_port,port_eco,eco,42.3,0,14.0,0,0,9834
+arda_port,port_signoff_routed,sign-off,51.3,0,8.7,,0,9724
+arda_port,port_signoff_eco,sign-off,51.3,0,13.6,,0,9779
+arda_mlse,top_synth_e16,synthesis,,,,,,1960
+arda_mlse,top_place_1_fence,placement,-141.9,-244.7,,,,2623
+arda_mlse,top_place_2_narrow_fence,placement,47.4,0.0,10.3,,,2615
+arda_mlse,top_place_3_port_abstract,placement,-537.9,-4307.5,10.3,,,
+arda_mlse,top_place_4_scan_pins,placement,10.8,0.0,8.2,,,
+arda_mlse,top_place_5_e8,placement,47.7,0.0,8.2,,,4011
+arda_mlse,top_place_6_wire_m6m7,placement,48.4,0.0,10.3,,,
+arda_mlse,top_cts_5_trunk,clock tree,-166.1,-1008.8,-88.0,,,
+arda_mlse,top_repair_5,timing repair,54.9,0.0,6.4,,,
+arda_mlse,top_groute_5,global route,59.8,0.0,8.3,0,,
+arda_mlse,top_route_1_taper,detailed route,47.1,0.0,2.6,0,0,
+arda_mlse,top_route_5,detailed route,53.5,0.0,5.0,0,1,
+arda_mlse,top_route_6_wide_trunk,detailed route,,,,,2236,
+arda_mlse,top_route_7_wide_0416,detailed route,,,,0,280,
+arda_mlse,top_final_8_min_width_200um,final,31.2,0.0,3.3,0,0,
+arda_mlse,top_final_9_150um_slvt,final,52.1,0.0,3.7,0,0,
+arda_mlse,top_final_10_latest_balance,final,70.8,0.0,1.6,0,0,
+arda_mlse,top_final_11_hold_margin,final,116.4,0.0,2.2,0,0,
+arda_mlse,top_final_12_scan_chain,final,92.6,0.0,2.7,0,0,
