@@ -1580,8 +1580,9 @@ module arda_mlse_tb;
     for (int p = 0; p < n_ports; p++) begin
       for (int j = 0; j < n_lanes; j++)
         perm[j] = j;
+      // one cycle through all lanes, so every XBAR_SEL is written
       for (int j = LANES - 1; j > 0; j--) begin
-        swap = rnd_range(0, j);
+        swap = rnd_range(0, j - 1);
         tmp = perm[j];
         perm[j] = perm[swap];
         perm[swap] = tmp;
