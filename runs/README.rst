@@ -17,7 +17,7 @@ not measured in that run. Each decisive run has a record beside it:
        ``port_route.rst``, ``port_signoff.rst``
    * - top ``arda_mlse``
      - ``top_synth.rst``, ``top_floorplan.rst``, ``top_place.rst``, ``top_cts.rst``,
-       ``top_route.rst``, ``top_clock2.rst``
+       ``top_route.rst``, ``top_clock2.rst``, ``top_signoff.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each level, which the sign-off's
 record check compares with later runs. Figures on bank paths rest on the bank's typical-only

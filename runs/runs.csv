@@ -27,3 +27,4 @@ arda_mlse,top_final_9_150um_slvt,final,52.1,0.0,3.7,0,0,
 arda_mlse,top_final_10_latest_balance,final,70.8,0.0,1.6,0,0,
 arda_mlse,top_final_11_hold_margin,final,116.4,0.0,2.2,0,0,
 arda_mlse,top_final_12_scan_chain,final,92.6,0.0,2.7,0,0,
+arda_mlse,top_signoff_1,sign-off stopped by memory,,,,0,0,

@@ -1,1 +1,0 @@
-top_signoff_1,sign-off stopped by memory,,,,0,0,
