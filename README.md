@@ -8,7 +8,7 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Not signed off.** Both levels reach a routed layout and a GDS. The partition's whole sign-off on the frozen RTL passed every check but the mutant bar. The top's whole sign-off has not finished yet. What is open stands below and in `signoff/pending`. The figures come from the runs that each row names, on the RTL of commit 952f1e2, and were recorded at commits 9278631 (the top's clock and timing records) and 40020e9 (the partition's sign-off). Figures on bank paths rest on the bank's typical-only timing view and are estimates.
+**Not signed off.** Both levels reach a routed layout and a GDS. The partition's whole sign-off on the frozen RTL passed every check but the mutant bar. The top's whole sign-off was stopped by the machine's memory limit at 35 GB after 68 minutes, with no verdict (`runs/top_signoff.rst`). Of the checks that ended, every functional-mode timing item passed at SS, TT and FF, and shift-mode timing, electrical, scan equivalence and crossings failed. What is open stands below and in `signoff/pending`. The figures come from the runs that each row names, on the RTL of commit 952f1e2, and were recorded at commits 9278631 (the top's clock and timing records) and 40020e9 (the partition's sign-off). Figures on bank paths rest on the bank's typical-only timing view and are estimates.
 
 The RTL is frozen at commit 952f1e2, with the partition outline at 191.70 x 95.85 um (2:1, 52.0% at the start of placement, from the first synthesis at 8 event entries) and the die at 818.724 x 416.580 um.
 
@@ -45,7 +45,7 @@ Open (each with its figure in `signoff/pending` where the sign-off judges it):
 - Shift-mode hold, flat across both levels: -77.1 ps at SS (scan inputs into the first register of each chain) and -59.6 ps at FF (the partitions' `tx_data` outputs). The flow repairs hold in functional mode only.
 - In the top's own shift-mode timing, `rx_data` into each partition misses setup by 642 ps at SS, because the 5 ns shift input budget leaves nothing before the falling edge that captures it.
 - The idle-to-full-load power ratio (at most 15%) has no script yet. The testbench's idle runs exist and print their measurement window.
-- The top's whole sign-off, and with it the top's static IR drop and the sum of both levels' drops (`make check-targets`).
+- The top's whole sign-off: it needs more memory than the machine gave it, or its checks run in groups. Routing, DRC, clocks, constraints, exceptions, levels and record did not run, and power and IR drop found no workload (the configuration named the run wrongly and now takes the default). The top's electrical misses (scan_en slew 430 ps at the hub's `cfg_wdata` flops, 884 ports without a buffer), the partitions' `scan_in` pins in the equivalence checks, and 101 crossings without an entry are listed in `signoff/pending`.
 - A partition holds about twice the planned cells (section "Design" of the specification says why), which the outline and the die follow.
 
 ## Use
