@@ -29,7 +29,7 @@ signoff-function-port:
 
 # CI
 .PHONY: ci
-ci: model-test signoff-function-top signoff-function-port port-place port-check port-eqcheck port-early top-early
+ci: model-test signoff-function-top signoff-function-port port-place port-check port-equivalence port-early top-early
 
 # SIGN-OFF
 # Each level is rebuilt to GDS, the partition first because the top reads its views. A whole sign-off run

@@ -8,7 +8,7 @@ PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 PORT_FUNC_SDC := constraints/arda_port_func.sdc
 PORT_SHIFT_SDC := constraints/arda_port_shift.sdc
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-eco port-final port-views port-check port-eqcheck \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-eco port-final port-views port-check port-equivalence \
 	port-early FORCE
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/floorplan.odb
@@ -185,7 +185,7 @@ $(PORT_BUILD)/equivalence.pass: $(PORT_BUILD)/equivalence.key
 	$(call equivalence,$(PORT_EQUIVALENCE),job.yaml,$@.new)
 	mv $@.new $@
 
-port-eqcheck: $(PORT_BUILD)/equivalence.pass
+port-equivalence: $(PORT_BUILD)/equivalence.pass
 
 # EARLY SIGN-OFF
 port-early: $(PORT_BUILD)/placed.def
