@@ -50,3 +50,9 @@ reason = "scan chains are stitched by location after the first global placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts where a chain changes clock domain"
+
+# POWER
+# Power is taken over the throughput window of the workload, not its fill and the idle tail after it.
+[power]
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"

@@ -106,3 +106,9 @@ reason = "scan chains are stitched by location after the first global placement"
 what = "unread_input"
 names = ["cfg_wdata[29]", "cfg_wdata[30]"]
 reason = "no port register has bits 29 and 30 (interface specification, port register map), so synthesis removes their boundary flops"
+
+# POWER
+# Power is taken over the throughput window of the workload, not its fill and the idle tail after it.
+[power]
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
