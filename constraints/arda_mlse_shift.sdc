@@ -1,6 +1,6 @@
 # CLOCKS
 # In shift mode scan_clk reaches every register through the test clock muxes, and the other clocks stop at them.
-# The APB side of the register hub keeps apb_clk.
+# The APB side of the register hub takes scan_clk through its own test mux too, so apb_clk reaches no register.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 foreach n {0 1 2 3 4 5 6 7} {
@@ -31,39 +31,40 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 5 [all_inputs]
 
-# SCAN, RECEIVE AND TRANSMIT
+# SCAN
 source /opt/signoff/sdc.tcl
-set scan_inputs [get_ports {scan_in* rx_data*}]
-set scan_outputs [get_ports {scan_out* tx_data*}]
+set scan_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 5000 $scan_inputs
 set_input_delay {*}$scan_outside -min 0 $scan_inputs
 set_output_delay {*}$scan_outside -max 5000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
+# RECEIVE AND TRANSMIT
+# The partition's timing view holds its receive and transmit arcs against its rx_clk and tx_clk pins, where
+# rx_data is captured on the falling edge. In shift mode rx_data and tx_data keep the functional windows against
+# those pins, as in the partition's own shift constraints.
+foreach n {0 1 2 3 4 5 6 7} {
+    set_input_delay -clock rx_clk$n -max 313 [get_ports rx_data$n*]
+    set_input_delay -clock rx_clk$n -min 30 [get_ports rx_data$n*]
+    set_output_delay -clock tx_clk$n -max 313 [get_ports tx_data$n*]
+    set_output_delay -clock tx_clk$n -min -20 [get_ports tx_data$n*]
+}
+
 # APB
+# The register hub's APB side runs on scan_clk here, through its own test mux, so the APB ports count from scan_clk.
 set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set apb_outside [at_mean_arrival apb_clk]
+set apb_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# APB CROSSINGS
-# The request level and the command held beside it cross from apb_clk into the core side, which runs on scan_clk
-# here. One period bounds their skew, and hold has no meaning across the domains.
-set apb_to_core [get_cells {u_reg_hub.u_core_sync.meta* u_reg_hub.core_addr* u_reg_hub.core_wdata* u_reg_hub.core_write*}]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to $apb_to_core
-# Same crossing as above: no hold relation between apb_clk and scan_clk. The scan inputs of these flops keep theirs.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_pins -of_objects $apb_to_core -filter "name == D"]
-
-# The acknowledge, active and core_ready levels and the held result cross back into apb_clk.
-# One period bounds their skew, and hold has no meaning across the domains.
-set core_to_apb [get_cells {u_reg_hub.u_apb_sync.meta* u_reg_hub.apb_prdata* u_reg_hub.apb_pslverr*}]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to $core_to_apb
-# Same crossing as above: no hold relation between scan_clk and apb_clk. The scan inputs of these flops keep theirs.
-set_false_path -hold -from [get_clocks scan_clk] -to [get_pins -of_objects $core_to_apb -filter "name == D"]
+# REGISTER HUB
+# Both sides of the register hub run on scan_clk here, so its request and result paths are timed as paths within
+# one clock, setup and hold, and need no exception.
 
 # RESETS
 # core_rst_n is asynchronous and enters the two-flop reset synchronizer of the root region.
