@@ -87,13 +87,13 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
 TOP_LAYOUT := $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/grid.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/placed.def
-$(TOP_LAYOUT): export PLATFORM_DIR = $(TOP_PLATFORM)
-$(TOP_LAYOUT): export TOP_PORT_LEF := $(TOP_PORT_LEF)
-$(TOP_LAYOUT): export TOP_LIBS := $(TOP_LIBS)
-$(TOP_LAYOUT): export TOP_NETLIST = $(TOP_BUILD)/synth.v
-$(TOP_LAYOUT): export TOP_SDC = $(TOP_FUNC_SDC)
-$(TOP_LAYOUT): export TOP_OUT = $(TOP_BUILD)
-$(TOP_LAYOUT): export THREADS := $(THREADS)
+$(TOP_LAYOUT): private export PLATFORM_DIR = $(TOP_PLATFORM)
+$(TOP_LAYOUT): private export TOP_PORT_LEF := $(TOP_PORT_LEF)
+$(TOP_LAYOUT): private export TOP_LIBS := $(TOP_LIBS)
+$(TOP_LAYOUT): private export TOP_NETLIST = $(TOP_BUILD)/synth.v
+$(TOP_LAYOUT): private export TOP_SDC = $(TOP_FUNC_SDC)
+$(TOP_LAYOUT): private export TOP_OUT = $(TOP_BUILD)
+$(TOP_LAYOUT): private export THREADS := $(THREADS)
 top_layout = $(call layout,flow/top/$(1).tcl) > $(TOP_BUILD)/$(1).log 2>&1
 TOP_LAYOUT_SETTINGS := TOP_LIBS TOP_PORT_LEF THREADS
 
@@ -130,9 +130,9 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.key
 # PICTURES
 # Cells show only at 0.25 um a pixel or finer, so the picture is drawn there and scaled down for the record.
 TOP_PICTURES := $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
-$(TOP_PICTURES): export PLATFORM_DIR = $(TOP_PLATFORM)
-$(TOP_PICTURES): export TOP_PORT_LEF := $(TOP_PORT_LEF)
-$(TOP_PICTURES): export QT_QPA_PLATFORM = offscreen
+$(TOP_PICTURES): private export PLATFORM_DIR = $(TOP_PLATFORM)
+$(TOP_PICTURES): private export TOP_PORT_LEF := $(TOP_PORT_LEF)
+$(TOP_PICTURES): private export QT_QPA_PLATFORM = offscreen
 top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2).full.png PICTURE_UM_PER_PIXEL=0.25 \
 	openroad -no_init -exit flow/top/picture.tcl > $(2).log 2>&1 && \
 	magick $(2).full.png -resize 1000x -colors 64 $(2)
@@ -181,23 +181,29 @@ top_fast_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz
 TOP_TREE_LIBS := $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TREE_LIB_SS)
 TOP_FAST_LIBS := $(call top_fast_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TREE_LIB_FF)
 TOP_BACK := $(TOP_BUILD)/cts.odb $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/routed.odb \
-	$(TOP_BUILD)/balanced.odb $(TOP_BUILD)/final.def
-$(TOP_BACK): export PLATFORM_DIR = $(TOP_PLATFORM)
-$(TOP_BACK): export TOP_PORT_LEF := $(TOP_PORT_LEF)
-$(TOP_BACK): export TOP_LIBS := $(TOP_TREE_LIBS)
-$(TOP_BACK): export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
-$(TOP_BACK): export TOP_SDC = $(TOP_FUNC_SDC)
-$(TOP_BACK): export TOP_OUT = $(TOP_BUILD)
-$(TOP_BACK): export THREADS := $(THREADS)
-$(TOP_BACK): export TOP_PORT_VIEW := $(TOP_TREE_LIB_SS)
+	$(TOP_BUILD)/balanced.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.def
+$(TOP_BACK): private export PLATFORM_DIR = $(TOP_PLATFORM)
+$(TOP_BACK): private export TOP_PORT_LEF := $(TOP_PORT_LEF)
+$(TOP_BACK): private export TOP_LIBS := $(TOP_TREE_LIBS)
+$(TOP_BACK): private export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
+$(TOP_BACK): private export TOP_SDC = $(TOP_FUNC_SDC)
+$(TOP_BACK): private export TOP_OUT = $(TOP_BUILD)
+$(TOP_BACK): private export THREADS := $(THREADS)
+$(TOP_BACK): private export TOP_PORT_VIEW := $(TOP_TREE_LIB_SS)
 TOP_BACK_SETTINGS := TOP_TREE_LIBS TOP_FAST_LIBS TOP_PORT_LEF THREADS TOP_PORT_TREE_SS
 
-.PHONY: top-cts top-repair top-groute top-route top-balance top-final
+# Repair, repair on global routes, the ECO and the final report time both modes, each at SS and FF. Settings of a stage are
+# private to it, so that a stage built as another's prerequisite runs as it does alone.
+TOP_BOTH_MODES := $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.def
+$(TOP_BOTH_MODES): private export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
+
+.PHONY: top-cts top-repair top-groute top-route top-balance top-eco top-final
 top-cts: $(TOP_BUILD)/cts.odb
 top-repair: $(TOP_BUILD)/repaired.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-balance: $(TOP_BUILD)/balanced.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.def
 
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/placed.def flow/top/read.tcl flow/top/cts.tcl flow/top/trunk.tcl flow/top/taps.tcl \
@@ -209,14 +215,14 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 	@grep -E '^(root cells|[0-9]+ (bank|delay)|pad delay|tree)' $(TOP_BUILD)/cts.log
 
 $(TOP_BUILD)/repair.key: $(TOP_BUILD)/cts.odb flow/top/read.tcl flow/top/timing.tcl flow/top/repair.tcl top-force
-	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
 	$(call top_layout,repair)
 	@grep -E '^(tree|repair) ' $(TOP_BUILD)/repair.log
 
 $(TOP_BUILD)/groute.key: $(TOP_BUILD)/repaired.odb flow/top/read.tcl flow/top/timing.tcl flow/top/groute.tcl top-force
-	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
 	$(call top_layout,groute)
@@ -231,7 +237,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 
 # The taps are balanced again on extracted wires, and the touched nets routed again.
 $(TOP_BUILD)/balance.key: $(TOP_BUILD)/routed.odb flow/top/read.tcl flow/top/timing.tcl flow/top/taps.tcl \
-		flow/top/balance_plan.tcl flow/top/balance.tcl top-force
+		flow/top/balance_plan.tcl flow/top/balance.tcl flow/top/reroute.tcl top-force
 	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balance.key
@@ -239,9 +245,18 @@ $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balance.key
 	$(call top_layout,balance)
 	@grep -E '^(balance|[0-9]+ markers)' $(TOP_BUILD)/balance_plan.log $(TOP_BUILD)/balance.log
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/balanced.odb flow/top/read.tcl flow/top/timing.tcl flow/top/taps.tcl \
+# Hold is repaired once more on the extracted layout, in both modes, and the top routed again.
+$(TOP_BUILD)/eco.key: $(TOP_BUILD)/balanced.odb flow/top/read.tcl flow/top/timing.tcl flow/top/eco.tcl \
+		flow/top/reroute.tcl top-force
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_BACK_SETTINGS))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
+	$(call top_layout,eco)
+	@grep -E '^(eco|[0-9]+ markers)' $(TOP_BUILD)/eco.log
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/eco.odb flow/top/read.tcl flow/top/timing.tcl flow/top/taps.tcl \
 		flow/top/final.tcl top-force
-	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC),$(TOP_BACK_SETTINGS))
+	$(call top_key,$(filter-out top-force,$^) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_BACK_SETTINGS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
 	$(call top_layout,final)

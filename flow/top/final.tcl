@@ -1,5 +1,5 @@
 source [file dirname [info script]]/read.tcl
-read_db $::env(TOP_OUT)/balanced.odb
+read_db $::env(TOP_OUT)/eco.odb
 source [file dirname [info script]]/timing.tcl
 
 # FILL
@@ -16,8 +16,13 @@ write_verilog $::env(TOP_OUT)/final.v
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(TOP_OUT)/final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(TOP_OUT)/final.spef
+if {[info exists ::env(TOP_SHIFT_SDC)]} {
+    # Scenes of both modes: one reading annotates every scene.
+    read_spef $::env(TOP_OUT)/final.spef
+} else {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(TOP_OUT)/final.spef
+    }
 }
 report_stage final
 

@@ -18,6 +18,7 @@ report_stage groute
 # margin stays just under zero: at 2 ps the repair also padded every end that met hold narrowly, 3,337 cells for a
 # worst slack that moved from 2.0 to 3.2 ps.
 global_route -start_incremental
+repair_design -case_ports -slew_margin 25
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin -0.1 -max_buffer_percent 30

@@ -14,7 +14,12 @@ read_lef $::env(TOP_PORT_LEF)
 # TIMING VIEWS
 # The kit's cells come first, since the first library sets the units (ps, fF). From the clock tree on, the fast
 # corner is loaded beside the slow one, so that hold is repaired at both.
-if {[info exists ::env(TOP_FAST_LIBS)]} {
+if {[info exists ::env(TOP_SHIFT_SDC)]} {
+    # Stages that repair in both modes read each library once; each scene of a mode and a corner names its own.
+    foreach lib [concat $::env(TOP_LIBS) $::env(TOP_FAST_LIBS)] {
+        read_liberty $lib
+    }
+} elseif {[info exists ::env(TOP_FAST_LIBS)]} {
     define_corners ss ff
     foreach lib $::env(TOP_LIBS) {
         read_liberty -corner ss $lib
