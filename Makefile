@@ -41,8 +41,17 @@ signoff-port: port-final port-views
 signoff-top: top-gds
 	signoff run signoff/arda_mlse.toml
 
+# Each level's power on the idle run, with every port disabled, for the idle-to-full-load ratio (check-power-ratio).
+.PHONY: signoff-power-idle
+IDLE_POWER := -D power_run=test=idle,seed=2 -D power_from=idle_start_ns -D power_to=idle_end_ns
+signoff-power-idle:
+	signoff run signoff/arda_port.toml --only power $(IDLE_POWER) -j $(THREADS) --out $(BUILD)/signoff/port_power_idle
+	signoff run signoff/arda_mlse.toml --only power $(IDLE_POWER) -j $(THREADS) --out $(BUILD)/signoff/top_power_idle
+
 signoff:
 	$(MAKE) signoff-port
 	$(MAKE) signoff-top
+	$(MAKE) signoff-power-idle
 	$(MAKE) top-clock-report
+	$(MAKE) top-flat-timing
 	$(MAKE) checks

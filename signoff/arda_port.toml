@@ -1,7 +1,14 @@
 include = "signoff/arda_port.limits.toml"
 design = "designs/arda_port.json"
+
 # The whole run at 61,000 cells takes longer than the tools' default time-outs allow.
 patience = 2
+
+# The power check's run and window; see POWER below.
+[vars]
+power_run = "test=workload,seed=1"
+power_from = "measure_start_ns"
+power_to = "measure_end_ns"
 
 [files]
 synth = "build/port/synth.v"
@@ -108,7 +115,10 @@ names = ["cfg_wdata[29]", "cfg_wdata[30]"]
 reason = "no port register has bits 29 and 30 (interface specification, port register map), so synthesis removes their boundary flops"
 
 # POWER
-# Power is taken over the throughput window of the workload, not its fill and the idle tail after it.
+# Power is taken over the throughput window of the workload, not its fill and the idle tail after it. The idle-to-
+# full-load ratio takes the idle run's window by -D power_run=test=idle,seed=2 -D power_from=idle_start_ns
+# -D power_to=idle_end_ns.
 [power]
-from_ns = "measure_start_ns"
-to_ns = "measure_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

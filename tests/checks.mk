@@ -3,8 +3,8 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECKS_THREADS := 2
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks check-scan check-scan-port check-scan-top check-xprop check-targets checks-force
-checks: check-scan check-xprop check-targets
+.PHONY: checks check-scan check-scan-port check-scan-top check-xprop check-targets check-power-ratio checks-force
+checks: check-scan check-xprop check-targets check-power-ratio
 check-scan: check-scan-port check-scan-top
 checks-force: ;
 
@@ -104,3 +104,11 @@ check-targets:
 		--top-def $(BUILD)/top/final.def $(addprefix --lef ,$(TARGETS_LEFS)) \
 		--port-report $(BUILD)/signoff/arda_port/report.json --top-report $(BUILD)/signoff/arda_mlse/report.json \
 		--port-limits signoff/arda_port.limits.toml --top-limits signoff/arda_mlse.limits.toml
+
+# IDLE POWER
+# The chip's standard-cell power on the idle run against the sustained workload's, from the power figures of each
+# level's whole sign-off and of its power run on the idle run (make signoff-power-idle).
+check-power-ratio:
+	python3 flow/power_ratio.py --port-full $(BUILD)/signoff/arda_port/report.json \
+		--port-idle $(BUILD)/signoff/port_power_idle/report.json --top-full $(BUILD)/signoff/arda_mlse/report.json \
+		--top-idle $(BUILD)/signoff/top_power_idle/report.json --full-run test=workload,seed=1 --idle-run test=idle,seed=2
