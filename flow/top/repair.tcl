@@ -40,6 +40,19 @@ foreach bterm [$block getBTerms] {
         -net_name port_net
     incr port_buffers
 }
+# The buffer or inverter at each such pin, and the wire between them, are kept from the later repairs: a setup
+# repair had taken the buffer of core_rst_n out again.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [regexp {^(core_clk|apb_clk|scan_clk|rx_clk\d|tx_clk\d)$} [$bterm getName]]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        [[lindex $iterms 0] getInst] setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+}
 puts "repair: $port_buffers port buffers"
 
 # SHIFT-MODE BALANCE OF THE REGISTER HUB'S APB SIDE
