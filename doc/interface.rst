@@ -139,6 +139,10 @@ In the table n runs from 0 to 7. Budgets are at the die pins.
        c of partition p
      - 5.0 ns each way in shift mode
 
+In shift mode (``test_mode`` high) every register of the block runs on ``scan_clk``, the register hub's
+APB side included. The APB ports then keep their 5.0 ns windows, counted from ``scan_clk``, and
+``rx_data``\ n and ``tx_data``\ n keep their functional windows against ``rx_clk``\ n and ``tx_clk``\ n.
+
 Integration requirements
 ------------------------
 
