@@ -164,3 +164,41 @@ Every layout, timing, equivalence, crossing and deck check passed, as did the be
 gate simulation. The one failure is the mutant bar over all modules, which stands in
 ``signoff/pending`` with its figure. The figures above are in
 ``runs/signoff.csv``.
+
+Whole run on the current bench
+------------------------------
+
+The same layout (RTL of commit 952f1e2) was signed off again with the bench of commit dc3b271, which
+checks rewritten frame heads on every port, delays every lane in its enable and reset runs and writes
+every lane's crossbar select in traffic. Power is now taken over the workload's throughput window.
+The first whole run failed only on its pending row: ``nothing fails under the pending row
+arda_port:mutants: remove the row``. With the row gone, one whole run with ``--record`` (six threads,
+31 min) ended::
+
+   SIGNOFF PASS arda_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, functional
+     - +68.8 ps (``g_lane[13].u_align.al_pos[0]`` to ``u_scatter.tag_offset[41]``)
+   * - hold slack, SS and FF
+     - +38.6 ps, +14.0 ps
+   * - mutants caught, all and control (bars 85% and 70%)
+     - 86.7% (26 of 30), 70% (14 of 20)
+   * - lines and branches covered
+     - 99.4%, 99.1%
+   * - power on the workload's throughput window, TT
+     - 37.12 mW (33,106 to 34,894 ns)
+   * - static IR drop, VDD and VSS (limit 1.0%)
+     - 0.456%, 0.420%
+   * - clock pin slew at TT (limit 60 ps), port skew at SS (limit 44.7 ps)
+     - 33.6 ps, 10.1 ps
+
+A power run of the same layout on the idle run, every port disabled (``make signoff-power-idle``,
+``--only power``), gave 0.218 mW over 1,241 to 3,923 ns. Among the mutant draw's survivors are a
+stuck bit of the transmit FIFO's last Gray pointer, the datapath gate's test enable inverted, and
+aligner conditions in single lanes (``lane_align.sv`` lines 139, 146, 156, 184 and 201) and the
+rewrite key's scan step (``marker_rewrite.sv`` lines 85 and 86); they stand for tests still to write.

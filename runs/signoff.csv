@@ -1,10 +1,10 @@
 name,figure,value
-arda_port,bench_cycles,32611
+arda_port,bench_cycles,81828
 arda_port,bench_idle_end_ns,3923
 arda_port,bench_idle_start_ns,1241.3
 arda_port,bench_locks,8
-arda_port,bench_measure_end_ns,28414.1
-arda_port,bench_measure_start_ns,26626.1
+arda_port,bench_measure_end_ns,34893.8
+arda_port,bench_measure_start_ns,33105.8
 arda_port,bench_throughput_gbps,894.9
 arda_port,cell_area_um2,9789.8
 arda_port,core_area_um2,17768.1
@@ -14,7 +14,7 @@ arda_port,exceptions,20
 arda_port,hold_slack_ns,0.013978
 arda_port,max_delays_ns,0.894
 arda_port,period_ns,0.894
-arda_port,power_mw,4.95324
+arda_port,power_mw,37.1164
 arda_port,setup_slack_ns,0.068796
 arda_port,synth_cells,55340
 arda_port,timed_endpoints,55472
