@@ -49,7 +49,10 @@ puts [format "balance: taps %.1f to %.1f ps on extracted wires, pad delay %.1f p
     [tcl::mathfunc::min {*}[dict values $arrival]] [tcl::mathfunc::max {*}[dict values $arrival]] $pad_delay $target]
 
 # PLAN
-# A scan_clk tap follows its partition's core_clk pin, which moves with the pads planned for that tap.
+# A scan_clk tap follows its partition's core_clk pin, which moves with the pads planned for that tap. Its count rounds
+# down, so that the scan_clk pin comes no later than the core_clk pin: in each partition the lockup latch that ends
+# the core side of chain 0 feeds the falling-edge rx_capture flop on the same edge, and flat timing at FF missed
+# that hold by 24.2 ps with the scan_clk pin 12.3 ps after the core_clk pin.
 set counts {}
 dict for {name value} $arrival {
     dict set counts $name [expr {int(floor(($target - $guard - $value) / $pad_delay))}]
@@ -57,7 +60,7 @@ dict for {name value} $arrival {
 dict for {name offset} [scan_offsets] {
     regexp {(\d)$} $name -> n
     set offset [expr {$offset + [dict get $counts port$n] * $pad_delay}]
-    dict set counts $name [expr {int(floor($offset / $pad_delay + 0.5))}]
+    dict set counts $name [expr {int(floor($offset / $pad_delay))}]
 }
 set plan [open $::env(TOP_OUT)/balance_plan.txt w]
 dict for {name count} $counts {
