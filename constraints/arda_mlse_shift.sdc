@@ -44,12 +44,15 @@ set_output_delay {*}$scan_outside -min 0 $scan_outputs
 # RECEIVE AND TRANSMIT
 # The partition's timing view holds its receive and transmit arcs against its rx_clk and tx_clk pins, where
 # rx_data is captured on the falling edge. In shift mode rx_data and tx_data keep the functional windows against
-# those pins, as in the partition's own shift constraints.
+# rx_clk n and tx_clk n, as in the partition's own shift constraints. No register of the top runs on those clocks,
+# so their mean arrival is their pin's.
 foreach n {0 1 2 3 4 5 6 7} {
-    set_input_delay -clock rx_clk$n -max 313 [get_ports rx_data$n*]
-    set_input_delay -clock rx_clk$n -min 30 [get_ports rx_data$n*]
-    set_output_delay -clock tx_clk$n -max 313 [get_ports tx_data$n*]
-    set_output_delay -clock tx_clk$n -min -20 [get_ports tx_data$n*]
+    set rx_outside [at_mean_arrival rx_clk$n]
+    set tx_outside [at_mean_arrival tx_clk$n]
+    set_input_delay {*}$rx_outside -max 313 [get_ports rx_data$n*]
+    set_input_delay {*}$rx_outside -min 30 [get_ports rx_data$n*]
+    set_output_delay {*}$tx_outside -max 313 [get_ports tx_data$n*]
+    set_output_delay {*}$tx_outside -min -20 [get_ports tx_data$n*]
 }
 
 # APB

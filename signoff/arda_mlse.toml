@@ -31,19 +31,18 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # The partition's timing view holds its receive and transmit arcs against its rx_clk and tx_clk pins, where rx_data is
-# captured on the falling edge. In shift mode rx_data and tx_data keep their functional windows against those pins,
-# as in the partition's own shift constraints.
+# captured on the falling edge. In shift mode rx_data and tx_data keep their functional windows against rx_clk n and
+# tx_clk n, as in the partition's own shift constraints. No register of the top runs on those clocks, so their mean
+# arrival is their pin's.
 [[timing.port]]
 name = ["rx_data*"]
 modes = ["shift"]
 input_ns = [0.030, 0.313]
-against = "pin"
 
 [[timing.port]]
 name = ["tx_data*"]
 modes = ["shift"]
 output_ns = [-0.020, 0.313]
-against = "pin"
 
 # Scan outputs also switch in func mode, where the tester does not sample them.
 [[timing.port]]
