@@ -5,7 +5,8 @@ Runs
 reached, setup WNS and TNS at SS, the worst hold slack, global-route overflow, router or DRC
 markers and cell area. Setup and hold are in ps, at SS with 5% derates and 27 ps of setup
 uncertainty, and hold is the worse of SS and FF once the fast corner is timed. An empty field was
-not measured in that run. Each decisive run has a record beside it:
+not measured in that run. From ``top_final_13_both_modes`` on, the top's flow times shift mode too, and its
+hold figure is the worst of both modes. Each decisive run has a record beside it:
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ not measured in that run. Each decisive run has a record beside it:
        ``port_route.rst``, ``port_signoff.rst``
    * - top ``arda_mlse``
      - ``top_synth.rst``, ``top_floorplan.rst``, ``top_place.rst``, ``top_cts.rst``,
-       ``top_route.rst``, ``top_clock2.rst``, ``top_signoff.rst``
+       ``top_route.rst``, ``top_clock2.rst``, ``top_modes.rst``, ``top_signoff.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each level, which the sign-off's
 record check compares with later runs. Figures on bank paths rest on the bank's typical-only

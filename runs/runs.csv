@@ -28,3 +28,7 @@ arda_mlse,top_final_10_latest_balance,final,70.8,0.0,1.6,0,0,
 arda_mlse,top_final_11_hold_margin,final,116.4,0.0,2.2,0,0,
 arda_mlse,top_final_12_scan_chain,final,92.6,0.0,2.7,0,0,
 arda_mlse,top_signoff_1,sign-off stopped by memory,,,,0,0,
+arda_port,port_signoff_bench_dc3b271,sign-off,68.8,0,14.0,,0,9790
+arda_mlse,top_final_13_both_modes,final,98.0,0.0,13.1,0,0,
+arda_mlse,top_final_14_port_buffers_kept,final,104.9,0.0,13.7,0,0,
+arda_mlse,top_final_15_scan_taps_down,final,104.3,0.0,13.7,0,0,
