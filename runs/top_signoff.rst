@@ -1,72 +1,83 @@
 Sign-off of the top
 ===================
 
-We ran ``signoff run signoff/arda_mlse.toml -j 3`` whole on the layout of the second trunk design
-(``build/top/final.def`` and ``final.gds``, with the partition's routed LEF, Liberty and GDS), after
-the partition's own run had ended. The configuration's file paths already matched the build and were
-left as they are.
+Whole run on the layout in both modes
+-------------------------------------
 
-The run gave no verdict. Its main process grew to 35 GB while it timed the flat layout, and the
-machine's out-of-memory killer stopped it after 68 minutes, once ``power`` and ``ir`` had ended. An
-earlier attempt was stopped the same way after 10 minutes, with 18.7 GB in the main process, while
-other jobs shared the machine. The checks that had ended are below; ``routing``, ``drc``, ``clocks``,
-``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record`` did not run.
+``signoff run signoff/arda_mlse.toml -j 5 --record`` ran whole on the layout built at commit 8d283d7
+(``build/top/final.def`` and ``final.gds``, with the partition's routed LEF, Liberty views and GDS,
+and the partition's own whole run ended ``SIGNOFF PASS``). It took about 2 h 5 min. The machine's 47 GB
+were not enough for its main process and two of its proof jobs together (45 GB in use at the
+mutant proofs), so a 24 GB swap file on ``/var/cache`` was added while it ran; at most 2 GB of it was
+used. The run ended::
+
+   SIGNOFF FAIL arda_mlse (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, size, design, coverage, bench, grid, placement, gatesim, macros, parasitics, corners, lvs
+   * - lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, placement, power,
+       mutants, grid, parasitics, electrical, corners, slack, clocks, constrained, exceptions, sdc,
+       lvs, macros, crossings, routing, drc, levels, goals
      - pass
-   * - slack
-     - fail: 27 of 36 items pass; every functional item passes at SS, TT and FF, and every shift item
-       fails
-   * - electrical
-     - fail: slew at the SE pins of the register hub's ``cfg_wdata`` flops, and ports without a buffer
-   * - structure
-     - fail: the lockup latch ``scan_lockup_0`` is not listed as allowed
-   * - equiv, rtl
-     - fail: the partitions' 16 ``scan_in`` pins differ from the synthesized netlist and the RTL
-   * - crossings
-     - fail: 101 crossings without an entry
-   * - mutants
-     - fail: a pending row under which nothing fails any more
-   * - power, ir
-     - error: the workload is not found among the bench's runs
+   * - ir
+     - fail: ``drop/VDD: 2.7831 % (at most 2), 19.5 mV at u_port5 (307.53, 54.473)`` and
+       ``drop/VSS: 2.713 % (at most 2), 19 mV at u_port0 (103.866, 361.723)``
 
-Failing items
--------------
+Figures from the report:
 
-Lines from the run::
+.. list-table::
+   :header-rows: 1
 
-    fail setup/shift/SS: -0.52544 ns (at least 0), rx_data5[14] to u_port5/rx_data[14]; 800 of 15436 endpoints miss
-    fail output_hold/shift/SS: -0.23728 ns (at least 0), u_port2/tx_data[67] to tx_data2[67]; 800 of 850 endpoints miss
-    fail hold/shift/SS: -0.37256 ns (at least 0), u_reg_hub.apb_req$_DFFE_PP_/QN to u_reg_hub.u_core_sync.meta$_DFF_P_/D; 115 of 15384 endpoints miss
-    fail slew/func/SS: 6 pins over; worst u_reg_hub.cfg_wdata[226]$_DFF_P_/SE 0.4304 ns (at most 0.32)
-    fail port_buffers: 884 ports meet logic with no buffer or pad between: apb_paddr[0], apb_paddr[10], ...
-    fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_0
-    fail macros: 16 of 6576 macro inputs differ from the synthesised netlist: u_port7/scan_in[0], ...
-    fail unlisted/func: 101 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_clock_root.u_core_reset_sync.meta (core_clk), ...
+   * - figure
+     - value
+   * - setup slack, func, SS (``u_port7/cfg_rdata[12]`` to ``u_reg_hub.return_rdata_q[236]``)
+     - +99.6 ps
+   * - hold slack, func and shift, FF (``u_bank_group6.wr_data_q[4]`` to a bank's ``wd_in[4]``)
+     - +13.0 ps
+   * - setup slack, shift, SS; output hold, shift, SS (``tx_data``)
+     - +3,770.9 ps; +225.9 ps
+   * - slew, SS; clock pin slew, TT (limit 60 ps)
+     - at most 189.3 ps (limit 320); 25.9 ps
+   * - port skew of ``scan_clk`` in shift mode, SS (limit 500 ps)
+     - 197.6 ps
+   * - mutants caught, all and control (bars 85% and 70%)
+     - 86.7% (26 of 30), 85% (17 of 20)
+   * - lines and branches covered
+     - 99.5%, 99.0%
+   * - power on the workload's throughput window, TT
+     - 589.6 mW, of which 557.9 mW in macros (each partition at the 37.12 mW of its own run, the
+       banks at 5 mW each while active) and 31.7 mW in the top's own cells
+   * - routing
+     - 0 opens of 40,853 signal nets, 0 shorts, 0 rule violations
+   * - cells (buffers and ties aside)
+     - 11,062
+   * - throughput on the sign-off bench
+     - 894.9 Gb/s (goal at least 894)
 
-- Shift setup: ``rx_data`` is captured on the falling edge inside the partition, and the 5 ns shift
-  input budget leaves nothing before it. This is a budget of the constraints, not of the layout.
-- Shift output hold on ``tx_data`` and shift hold into the register hub's core side: the flow
-  repairs hold in func mode only. In shift mode the hub's APB side runs on ``scan_clk`` through its
-  own mux, 460 ps ahead of the core side. The record "Core clock trunk of the top, second design"
-  gives the two trials made and why they were taken out.
-- SE slew: ``scan_en`` reaches the far end of the hub's ``cfg_wdata`` spine with a slew of 430 ps at
-  SS against 320 ps; its tree needs one more level there.
-- Port buffers: 884 top ports drive or are driven by logic directly.
-- Structure, equivalence and crossings come from the scan stitching (lockup latch, the partitions'
-  ``scan_in`` pins joined to the top's chain segments) and the reset and clock crossings, which the
-  configuration does not list yet. None of them bears on the clock trunk.
+The DRC deck ran on 689 of the die's 3,444 windows and judged no marker; 336,696 markers lie in 17
+rules that stock blocks break too, which it does not judge. LVS traced the GDS's metal and vias to
+the cells' pins and the partitions' pins, since the kit has no LVS deck. Slack through the partitions
+comes from their Liberty views, not flat; the project's flat timing is in the record "Top level in
+both modes". Figures on bank paths rest on the bank's typical-only view and are estimates.
 
-Not checked
------------
+IR drop
+-------
 
-- Router markers and DRC of the merged GDS, the clock checks, the SDC and exception checks, and the
-  ``levels`` check against the partition's run (which had ended in FAIL on ``mutants``), since the
-  run was stopped before them. The router itself reported no marker, and the flat clock report and
-  flat timing stand in for the clock and timing figures in the record of the trunk.
-- A run with more memory free, or with the timing checks apart from the rest, is still to be made.
+The top's grid is fed over the 38 M9 straps of each rail. The worst drop lies at the partitions,
+where the top's mesh meets each partition's supply pins, with 0.59 W drawn in all. It stands in
+``signoff/pending``. Added to a partition's own 0.456%, the two levels give 3.2% on VDD against the
+3% that the specification allows per rail. More connection points into each partition (straps over
+its pins and vias down to them) are the next step.
+
+Earlier attempt
+---------------
+
+The first whole run, on the trunk's second design before the top's flow timed shift mode, was
+stopped by the out-of-memory killer after 68 minutes with no verdict, while other jobs shared the
+machine. Of the checks that had ended then, shift-mode timing, scan-enable slew, port buffers, the
+partitions' ``scan_in`` pins in the equivalence checks and 101 unlisted crossings failed. Each is
+mended in the layout or the configuration now (record "Top level in both modes"), and each passes
+in the run above.
