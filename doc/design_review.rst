@@ -173,3 +173,16 @@ and clock rows by the run record that will carry their figures.
        spine.
      - partition synthesis and floorplan run records, top clock tree run
        records (insertion 537 to 587 ps, skew 49.5 ps)
+   * - 17
+     - In shift mode the register hub's APB side takes ``scan_clk`` through
+       its own test mux, nearly straight from the pin, while its core side
+       takes it through the root mux and the core trunk, about 600 ps later.
+       Hold between the two sides could not be met with data delay, which
+       functional mode bounds to one core period.
+     - medium
+     - Delay buffers ahead of the hub mux's ``scan_clk`` input bring the APB
+       side to the core side in shift mode; functional mode holds
+       ``scan_clk`` low there. The APB ports count from ``scan_clk`` in shift
+       mode.
+     - top run record "Top level in both modes" (shift hold +41.5 ps at SS,
+       +13.7 ps at FF in the top's own timing)
