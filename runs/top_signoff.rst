@@ -81,3 +81,27 @@ machine. Of the checks that had ended then, shift-mode timing, scan-enable slew,
 partitions' ``scan_in`` pins in the equivalence checks and 101 unlisted crossings failed. Each is
 mended in the layout or the configuration now (record "Top level in both modes"), and each passes
 in the run above.
+
+Idle power
+----------
+
+Each level's power run on the idle run, every port disabled (``make signoff-power-idle``, ``--only
+power`` with the idle run and its window), beside the whole runs on the workload, and the chip's
+ratio from ``make check-power-ratio``::
+
+    partition full     37.116 mW standard cells (37.12 mW on the run test=workload,seed=1, mode func, corner TT)
+    partition idle      0.218 mW standard cells (0.2177 mW on the run test=idle,seed=2, mode func, corner TT)
+    top full           31.670 mW standard cells (589.6 mW on the run test=workload,seed=1, mode func, corner TT)
+    top idle            1.330 mW standard cells (462.4 mW on the run test=idle,seed=2, mode func, corner TT)
+    partition ratio      0.59 %
+    top ratio            4.20 %
+    chip            idle 3.072 mW, full load 328.601 mW (top plus 8 partitions)
+    PASS idle-to-full-load standard-cell power 0.93 % (at most 15)
+
+The top's figures count each partition as a macro at the power of its own whole run, so the check
+takes the top's own cells as its power less its macros, and adds the partition's figure of each run
+eight times. Activity comes from runs without cell delays, so glitch power is left out, and the
+banks count at 5 mW each while active, so these are estimates. The check failed as it should with
+the top's reports missing (``FAIL build/signoff/arda_mlse/report.json: missing``, exit 2) and with the
+workload's report given as the idle one (``FAIL idle-to-full-load standard-cell power 100.00 % (at
+most 15)``, exit 1).
