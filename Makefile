@@ -2,6 +2,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export TMPDIR ?= /tmp
+# The flow scripts' platforms, where the machine's environment does not name them.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 BUILD := build
 THREADS ?= 4
