@@ -44,7 +44,9 @@ Figures from the report:
    * - port skew of ``scan_clk`` in shift mode, SS (limit 500 ps)
      - 197.6 ps
    * - mutants caught, all and control (bars 85% and 70%)
-     - 86.7% (26 of 30), 85% (17 of 20)
+     - 86.7% (26 of 30), 85% (17 of 20); survivors include a crossbar select bit stuck at 0, the
+       loss-clear address decode inverted, rewrite group-clear and tag-offset bits, the rewrite key's
+       scan step, and the top gate's enable stuck at 1
    * - lines and branches covered
      - 99.5%, 99.0%
    * - power on the workload's throughput window, TT

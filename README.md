@@ -45,7 +45,8 @@ Open (each sign-off item with its figure in `signoff/pending`):
 - Static IR drop at the top: 2.78% on VDD at partition 5 and 2.71% on VSS at partition 0, against 2.0%, at 0.59 W fed over the M9 straps; with the partition's 0.456%, 3.24% against 3% per rail. The drop gathers where the top's grid meets each partition's supply pins.
 - Flat shift-mode hold at FF: -25.2 ps inside partitions 3 and 7, from the lockup latch that ends the core side of chain 0 to the falling-edge flop `u_rx_fifo.rx_capture[99]`, because the `scan_clk` chain reaches those two partitions' pins 18 to 20 ps after their `core_clk` pins.
 - A partition holds about twice the planned cells (section "Design" of the specification says why), which the outline and the die follow.
-- Survivors of the partition's mutant draw in the aligner and the marker rewrite stand for tests still to write (`runs/port_signoff.rst`).
+- Survivors of both levels' mutant draws (the aligner, the marker rewrite, a crossbar select bit, the loss-clear decode and the top gate's enable) stand for tests still to write (`runs/port_signoff.rst`, `runs/top_signoff.rst`), though both draws pass their bars.
+- Capture at test speed is no mode of the specification and is not timed; the hub's two sides are balanced for shift, which also serves it.
 
 ## Use
 
