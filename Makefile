@@ -20,6 +20,7 @@ THREADS ?= 4
 help:
 	@echo "make ci        what CI runs: function checks, partition flow to global placement, checks, early sign-off"
 	@echo "make signoff   every level rebuilt and signed off"
+	@echo "make release   the same from a clean checkout, under the release bars"
 
 model-test:
 	python3 model/arda_model.py --self-test $(foreach case,$(wildcard tests/cases/*.hex),--case $(case))
@@ -38,12 +39,14 @@ ci: model-test signoff-function-top signoff-function-port port-place port-check 
 # SIGN-OFF
 # Each level is rebuilt to GDS, the partition first because the top reads its views. A whole sign-off run
 # takes tens of gigabytes, so the levels are judged one after the other, and the project's own checks follow.
-.PHONY: signoff signoff-port signoff-top
+.PHONY: signoff signoff-port signoff-top release
+SIGNOFF_JOBS ?= 5
+SIGNOFF_FLAGS ?=
 signoff-port: port-final port-views
-	signoff run signoff/arda_port.toml
+	signoff run signoff/arda_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds
-	signoff run signoff/arda_mlse.toml
+	signoff run signoff/arda_mlse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Each level's power on the idle run, with every port disabled, for the idle-to-full-load ratio (check-power-ratio).
 .PHONY: signoff-power-idle
@@ -68,3 +71,8 @@ signoff:
 	$(MAKE) top-flat-timing
 	$(MAKE) top-capture-report
 	$(MAKE) checks
+
+# A release is the same rebuild from a clean checkout, each level's whole run under the release bars. These
+# fail on any open item and hold the figures to runs/signoff.csv, so the rebuild must reproduce the recorded layouts.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
