@@ -40,6 +40,15 @@ Checks
   ``FAIL partition arda_port: lockup latch scan_lockup_0_0 drives the scan input of the falling-edge flop u_rx_fifo.rx_capture[99]$_DFF_N_``.
   The top has no falling-edge flop, and its chains' junctions are checked the same way, including a
   top latch ahead of a partition's first flop.
+- The layout check (``flow/check_layout.py``, CI's ``make port-check``) fails the same junction on
+  the placed partition. It was run once on a bad input, a placement of the present floorplan
+  stitched by the scan stitching script of commit 42799a4 (the one before the fix), and failed with
+  exit code 2::
+
+     scan chain 0: 6865 flops from scan_in[0] to scan_out[0]
+     FAIL scan: chain 0 has a lockup latch ahead of the falling-edge flop u_rx_fifo.rx_capture[99]$_DFF_N_
+     layout check: 1 failures
+
 - The shift simulation now expects each chain back after its shift cycles, counting half a cycle
   for each link between a rising-edge and a falling-edge flop. On the rebuilt partition::
 

@@ -46,7 +46,6 @@ Closed:
 
 Open (each sign-off item with its figure in `signoff/pending`):
 - A whole top run that ends `SIGNOFF PASS`: the last one failed the ir check only on the stale pending row for the IR drop that it measured within its limit. The idle-to-full-load ratios and `make check-targets` have not been run on its report yet.
-- The layout check's new branch (a lockup latch ahead of a falling-edge flop fails) has not yet been seen failing on a bad input; the scan check's has.
 - Two mutants of the last draws stay uncaught: the top gate's enable stuck at 1 changes no output (the registers behind it reload their own values), and the sign-off refuses a bench that looks inside the design, so the gate cannot be observed; the transmit FIFO's `wgray_last[1]` stuck at 0 delays the reader's start by at most one cycle, which the reader's idle reload hides at the specified clocks.
 - Capture with `scan_clk` is no mode of the specification and is reported only (`make top-capture-report`): at FF, hold misses by up to 27.5 ps on the transmit FIFO's core-to-tx crossings of partitions 3 and 7, which test pattern generation must mask (`runs/top_closure.rst`, `doc/integration.rst`).
 - Partition chain 0 shifts one cycle fewer than its 6,865 flops, since its falling-edge flops follow a rising-edge one with no latch; test pattern generation must model it.
