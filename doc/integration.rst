@@ -358,12 +358,13 @@ M9 straps themselves. The top's grid is built by ``flow/top/grid.tcl``:
 
 Each rail has 38 M9 straps over the full die height, and a few shorter ones
 over the partition rows (die pin table). The top's whole sign-off drew
-589.6 mW at TT over the workload's throughput window, 557.9 mW of it in the
-partitions and banks and 31.7 mW in the top's own cells (record "Sign-off of
-the top", whole run on commit 8d283d7). At the TT supply of 0.7 V that is
-0.84 A on each of VDD and VSS, about 22 mA on each full-height strap. One
-partition draws 37.54 mW (54 mA) on the workload (record "Scan junction into
-the falling-edge capture flops", ``port_signoff_scan_junction_50b0192``), and
+593.7 mW at TT over the workload's throughput window, 561.3 mW of it in the
+partitions and banks and 32.4 mW in the top's own cells (record "Sign-off of
+the top", whole run on the layout of commit d98fbff). At the TT supply of
+0.7 V that is 0.85 A on each of VDD and VSS, about 22 mA on each full-height
+strap. One partition draws 37.54 mW (54 mA) on the workload (record "Scan
+junction into the falling-edge capture flops",
+``port_signoff_scan_junction_50b0192``), and
 each active bank is taken at 5 mW.
 
 Static IR drop is limited to 3% per rail in all, 1.0% inside a partition and

@@ -812,6 +812,9 @@ Test
 ----
 
 Scan chain 2p + c passes a segment of the top's flops near bank group p and
-then chain c of partition p, 16 chains in all. Each partition chain holds
-about 5,300 flops. A chain that changes clock domain gets a lockup latch at
-the change.
+then chain c of partition p, 16 chains in all. Partition chain 0 holds
+6,865 flops and chain 1 holds 6,866. A lockup latch stands where a chain
+passes from a rising-edge flop of one clock to a rising-edge flop of another.
+Where a rising-edge flop feeds a falling-edge flop, or the reverse, the two
+are stitched directly, because launch and capture are already half a shift
+cycle apart. Such a chain shifts half a cycle fewer at each of these links.
