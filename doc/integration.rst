@@ -9,10 +9,12 @@ in eight bank groups, the register hub and the root clock region. The
 functions, registers and derived sizes are in the specification and the
 interface specification.
 
-The partition is signed off on its layout of commit 50b0192 (record "Scan
-junction into the falling-edge capture flops"). The top's whole sign-off of
-its layout of commit d98fbff passed every check's items (record "Sign-off of
-the top"). What stays open is listed at the end.
+Both levels are signed off in both modes. Release 1.0 (commit 526c442) was
+rebuilt from a clean checkout, and each level's whole sign-off passed under
+the release bars (record "Release 1.0"). Its layouts equal the partition's of
+commit 50b0192 (record "Scan junction into the falling-edge capture flops")
+and the top's of commit d98fbff (record "Sign-off of the top"). What stays
+open is listed at the end.
 
 Each figure names its record and, where the run table has one, its run. The
 pin tables, scan chains, clock insertion and IR drop are read from the top's
@@ -600,11 +602,7 @@ bank clock.
 Open
 ====
 
-- The top's last whole sign-off (layout of commit d98fbff) passed every
-  check's items but ended ``SIGNOFF FAIL`` on a stale pending row for the IR
-  drop, which it measured within its limit. A whole run that ends
-  ``SIGNOFF PASS`` is still to be made.
-- Two mutants of the last draws are caught by no run, the top gate held open
+- Two mutants of the draws are caught by no run, the top gate held open
   and the transmit reader missing one Gray step, since no stimulus within the
   specification's clocks shows them (record "Mutant tests"). The other
   survivors are caught by the runs added for them.

@@ -36,3 +36,6 @@ arda_port,port_signoff_scan_junction_50b0192,sign-off,85.6,0,13.5,,0,9794
 arda_mlse,top_final_16_partition_grid_m8_2um,final,109.6,0.0,13.8,,276,
 arda_mlse,top_final_17_partition_grid_m8_1u7,final,95.4,0.0,13.2,,1,
 arda_mlse,top_final_18_marker_neighbours_moved,final,104.4,0.0,13.4,,0,
+arda_mlse,top_signoff_grid_d98fbff,sign-off (ir failed on a stale pending row),85.8,0,11.8,,0,4553
+arda_port,release_1_0_port_526c442,sign-off release,85.6,0,13.5,,0,9794
+arda_mlse,release_1_0_top_526c442,sign-off release,85.8,0,11.8,,0,4553

@@ -1,6 +1,14 @@
 Sign-off of the top
 ===================
 
+Release run
+-----------
+
+The same layout, rebuilt from a clean clone of commit 526c442, ran whole under the release bars with
+``signoff/pending`` empty and ended ``SIGNOFF PASS arda_mlse: 29 passed; not applicable: lock, frozen,
+antenna, rebuilt, faults`` in 2 h 35 min, every recorded figure inside 2% of the run below (record
+"Release 1.0"). The ir check passed at 1.584% on VDD and 0.838% on VSS.
+
 Whole run on the layout with the partition grid
 -----------------------------------------------
 
