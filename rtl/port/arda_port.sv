@@ -120,6 +120,7 @@ module arda_port
       .clk             (dp_clk),
       .clear           (dp_clear),
       .restart         (rx_restart),
+      .scan_en         (scan_en),
       .group_in        (split[GROUP_BITS*i +: GROUP_BITS]),
       .al_pos          (al_pos[i]),
       .al_in_frame     (al_in_frame[i]),
@@ -136,6 +137,7 @@ module arda_port
   logic [4:0]             inject_lane;
   logic                   inject_done;
   logic [4:0]             slot;
+  logic [LANES-1:0]       slot_onehot;
   logic [5:0]             round_words;
   logic [5:0]             round_ring;
 
@@ -145,11 +147,13 @@ module arda_port
     .core_clk      (core_clk),
     .port_enable_q (port_enable_q),
     .dp_active     (dp_active),
+    .scan_en       (scan_en),
     .split         (split),
     .inject_arm    (inject_arm),
     .inject_lane   (inject_lane),
     .inject_done   (inject_done),
     .slot          (slot),
+    .slot_onehot   (slot_onehot),
     .round_words   (round_words),
     .round_ring    (round_ring),
     .bank_wr_en    (bank_wr_en),
@@ -173,7 +177,9 @@ module arda_port
     .core_clk      (core_clk),
     .port_enable_q (port_enable_q),
     .dp_active     (dp_active),
+    .scan_en       (scan_en),
     .slot          (slot),
+    .slot_onehot   (slot_onehot),
     .round_words   (round_words),
     .round_ring    (round_ring),
     .lane_delay    (lane_delay),
@@ -199,8 +205,6 @@ module arda_port
   logic [LANES-1:0]       xb_empty;
   logic [LANES-1:0]       xb_tag;
   logic [LANES-1:0][2:0]  xb_tag_off;
-  logic [LANES-1:0][7:0]  xb_llm;
-  logic [LANES-1:0][7:0]  xb_mfas;
 
   lane_xbar u_xbar (
     .clk        (dp_clk),
@@ -209,14 +213,10 @@ module arda_port
     .sc_empty   (sc_empty),
     .sc_tag     (sc_tag),
     .sc_tag_off (sc_tag_off),
-    .sc_llm     (sc_llm),
-    .sc_mfas    (sc_mfas),
     .xb_data    (xb_data),
     .xb_empty   (xb_empty),
     .xb_tag     (xb_tag),
-    .xb_tag_off (xb_tag_off),
-    .xb_llm     (xb_llm),
-    .xb_mfas    (xb_mfas)
+    .xb_tag_off (xb_tag_off)
   );
 
   // MARKER REWRITER
@@ -228,11 +228,13 @@ module arda_port
   ) u_rewrite (
     .clk         (dp_clk),
     .clear       (dp_clear),
+    .scan_en     (scan_en),
     .xb_data     (xb_data),
     .xb_tag      (xb_tag),
     .xb_tag_off  (xb_tag_off),
-    .xb_llm      (xb_llm),
-    .xb_mfas     (xb_mfas),
+    .xbar_sel    (xbar_sel),
+    .sc_llm      (sc_llm),
+    .sc_mfas     (sc_mfas),
     .event_table (event_table),
     .rw_data     (rw_data)
   );

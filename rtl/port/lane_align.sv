@@ -5,6 +5,7 @@ module lane_align
   input  logic                      clk,
   input  logic                      clear,
   input  logic                      restart,
+  input  logic                      scan_en,
   input  logic [GROUP_BITS-1:0]     group_in,
   output logic [FRAME_POS_BITS-1:0] al_pos,
   output logic                      al_in_frame,
@@ -32,6 +33,7 @@ module lane_align
   localparam int MARKER_STEP = 20;
 
   logic        flush;
+  logic [43:0] history_store;         // history with the groups of HISTORY_INVERTED held inverted
   logic [43:0] history;               // history[0] is the oldest bit
   logic [3:0]  warm_count;
   logic [4:0]  armed;
@@ -62,9 +64,15 @@ module lane_align
   // HISTORY AND WARM-UP
   // Matches wait until the history holds only groups taken after the last clear, so no stale or unknown bit
   // can start a lock.
+  // Every other group of the history is held inverted, so that each step of the shift reads the
+  // inverted output of the flop above it and needs no inverter behind the kit's flops.
+  localparam logic [43:0] HISTORY_INVERTED = 44'hF83E0F83E0F;
+
   always_ff @(posedge clk) begin
-    history <= {group_in, history[43:5]};
+    history_store <= ~{group_in, history_store[43:5]};
   end
+
+  assign history = history_store ^ HISTORY_INVERTED;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -218,14 +226,18 @@ module lane_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      al_llm  <= '0;
-      al_mfas <= '0;
-    end else if (capture_valid[2]) begin
-      al_llm  <= capture_bytes[15:8];
-      al_mfas <= capture_bytes[7:0];
-    end
+  logic marker_clk;
+
+  clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (flush || capture_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    al_llm  <= flush ? '0 : capture_bytes[15:8];
+    al_mfas <= flush ? '0 : capture_bytes[7:0];
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module lane_gather
   input  logic                 core_clk,       // free partition clock
   input  logic                 port_enable_q,
   input  logic                 dp_active,      // dp_clk delivered the edge that started this cycle
+  input  logic                 scan_en,
 
   // LANE GROUPS
   input  logic [WORD_BITS-1:0] split,
@@ -18,6 +19,7 @@ module lane_gather
 
   // SCHEDULE TO THE READ SIDE
   output logic [4:0]           slot,
+  output logic [LANES-1:0]     slot_onehot,
   output logic [5:0]           round_words,    // words each lane held at the start of this round
   output logic [5:0]           round_ring,     // ring index written in this round
 
@@ -31,7 +33,6 @@ module lane_gather
   localparam logic [5:0] FILL_LIMIT = 6'd63;
 
   // SLOT COUNTER
-  logic [LANES-1:0] slot_onehot;
   logic             round_end;
 
   assign round_end = slot == 5'(SLOTS - 1);
@@ -55,19 +56,30 @@ module lane_gather
   // GATHER BUFFERS
   // Group c of lane i is written in slot (i + c) mod 20, so lane i is complete in slot i.
   // The clear writes zeros into every group, so the first word after a clear carries no stale bits.
+  // Each slot clocks its twenty groups through a gate of its own instead of a hold multiplexer.
+  // The buffers hold the complement of the lane bits, because the kit's flops give only the
+  // inverted output and the write mux then reads it directly.
   logic [LANES-1:0]     group_enable;
-  logic [WORD_BITS-1:0] split_clean;
-  logic [WORD_BITS-1:0] buffer [LANES];
+  logic [LANES-1:0]     group_clk;
+  logic [WORD_BITS-1:0] split_clean_n;
+  logic [WORD_BITS-1:0] buffer_n [LANES];    // complement of the gathered bits
 
   assign group_enable = slot_onehot | {LANES{dp_clear}};
-  assign split_clean = split & {WORD_BITS{~dp_clear}};
+  assign split_clean_n = ~split | {WORD_BITS{dp_clear}};
+
+  for (genvar k = 0; k < LANES; k++) begin : g_slot
+    clock_gate u_group_gate (
+      .clk         (dp_clk),
+      .enable      (group_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[k])
+    );
+  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     for (genvar c = 0; c < GROUPS; c++) begin : g_group
-      always_ff @(posedge dp_clk) begin
-        if (group_enable[(i + c) % LANES]) begin
-          buffer[i][GROUP_BITS*c +: GROUP_BITS] <= split_clean[GROUP_BITS*i +: GROUP_BITS];
-        end
+      always_ff @(posedge group_clk[(i + c) % LANES]) begin
+        buffer_n[i][GROUP_BITS*c +: GROUP_BITS] <= split_clean_n[GROUP_BITS*i +: GROUP_BITS];
       end
     end
   end
@@ -78,7 +90,7 @@ module lane_gather
   always_comb begin
     write_word = '0;
     for (int i = 0; i < LANES; i++) begin
-      write_word = write_word | (buffer[i] & {WORD_BITS{slot_onehot[i]}});
+      write_word = write_word | (~buffer_n[i] & {WORD_BITS{slot_onehot[i]}});
     end
   end
 
@@ -108,7 +120,7 @@ module lane_gather
   logic [1:0]           w1_bank;
   logic [7:0]           w1_base;
   logic [5:0]           w1_ring;
-  logic [WORD_BITS-1:0] w1_data;
+  logic [WORD_BITS-1:0] w1_data_n;    // complement of the write word
 
   always_ff @(posedge dp_clk) begin
     w1_valid <= ~dp_clear;
@@ -116,7 +128,7 @@ module lane_gather
     w1_bank <= slot_bank;
     w1_base <= slot_base;
     w1_ring <= round_ring;
-    w1_data <= write_word;
+    w1_data_n <= ~write_word;
   end
 
   // PARITY AND INJECTION
@@ -125,7 +137,7 @@ module lane_gather
 
   always_comb begin
     for (int g = 0; g < PARITY_BITS; g++) begin
-      parity[g] = ^w1_data[10*g +: 10];
+      parity[g] = ^(~w1_data_n[10*g +: 10]);
     end
   end
 
@@ -134,7 +146,7 @@ module lane_gather
   // STAGE W2
   always_ff @(posedge dp_clk) begin
     bank_wr_addr <= {w1_bank, w1_base + 8'(w1_ring)};
-    bank_wr_data <= {parity[PARITY_BITS-1:1], parity[0] ^ inject_hit, w1_data};
+    bank_wr_data <= {parity[PARITY_BITS-1:1], parity[0] ^ inject_hit, ~w1_data_n};
   end
 
   // Both flops run on the free clock, so they fall with port_enable_q even when dp_clk has stopped.

@@ -7,9 +7,11 @@ module lane_scatter
   input  logic                                 core_clk,        // free partition clock
   input  logic                                 port_enable_q,
   input  logic                                 dp_active,       // dp_clk delivered the edge that started this cycle
+  input  logic                                 scan_en,
 
   // SCHEDULE FROM THE WRITE SIDE
   input  logic [4:0]                           slot,
+  input  logic [LANES-1:0]                     slot_onehot,
   input  logic [5:0]                           round_words,
   input  logic [5:0]                           round_ring,
 
@@ -193,12 +195,17 @@ module lane_scatter
   assign ring_read = ring_back[6] ? 6'(ring_back + 7'(RING_WORDS)) : ring_back[5:0];
 
   for (genvar l = 0; l < LANES; l++) begin : g_last
-    always_ff @(posedge dp_clk) begin
-      if (dp_clear) begin
-        last_words[l] <= '0;
-      end else if (x4_valid && x4_lane == 5'(l)) begin
-        last_words[l] <= x4_words;
-      end
+    logic last_clk;
+
+    clock_gate u_last_gate (
+      .clk         (dp_clk),
+      .enable      (dp_clear || (x4_valid && x4_lane == 5'(l))),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+      last_words[l] <= dp_clear ? '0 : x4_words;
     end
   end
 
@@ -290,7 +297,7 @@ module lane_scatter
 
   // READ DATA REGISTER AND TAIL MUX
   logic [BANK_BITS-1:0] rd_q;
-  logic [WORD_BITS-1:0] tail [LANES];
+  logic [WORD_BITS-1:0] tail_n [LANES];    // complement of each lane's last word
   logic [LANES-1:0]     tail_ok;
   logic [WORD_BITS-1:0] tail_pick;
   logic [WORD_BITS-1:0] tail_next;
@@ -298,7 +305,7 @@ module lane_scatter
   always_comb begin
     tail_next = '0;
     for (int l = 0; l < LANES; l++) begin
-      tail_next = tail_next | (tail[l] & {WORD_BITS{tail_select[l] & tail_ok[l]}});
+      tail_next = tail_next | (~tail_n[l] & {WORD_BITS{tail_select[l] & tail_ok[l]}});
     end
   end
 
@@ -324,15 +331,24 @@ module lane_scatter
   end
 
   // TAILS
+  // Each tail is clocked through a gate of its own and holds the complement, so that neither a
+  // hold multiplexer nor an inverter behind the kit's inverted-output flops is needed.
   logic tail_write;
 
   assign tail_write = read_valid[BANK_STAGES] && !read_short[BANK_STAGES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_tail
-    always_ff @(posedge dp_clk) begin
-      if (tail_write && read_onehot[l]) begin
-        tail[l] <= rd_q[WORD_BITS-1:0];
-      end
+    logic tail_clk;
+
+    clock_gate u_tail_gate (
+      .clk         (dp_clk),
+      .enable      (tail_write && read_onehot[l]),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_n[l] <= ~rd_q[WORD_BITS-1:0];
     end
 
     always_ff @(posedge dp_clk) begin
@@ -370,7 +386,13 @@ module lane_scatter
   end
 
   // LANE OUTPUT WORDS
-  logic [WORD_BITS-1:0]  out_word [LANES];
+  // Each output word is loaded once a round through a gate of its own and stays still, and a
+  // group select steps through it. Lane l loads in the cycle before slot (l + 18) mod 20, so it
+  // gives group t while slot_onehot stands at (l + 18 + t) mod 20. Before the first load after a
+  // clear the lane is empty, and from then on it loads every round.
+  localparam int LOAD_SLOT = 18;
+
+  logic [WORD_BITS-1:0]  out_word_n [LANES];    // complement of the output word
   logic [LANES-1:0]      out_empty;
   logic [12:0]           tag_window [LANES];
   logic [LANES-1:0]      tag_empty;
@@ -381,11 +403,29 @@ module lane_scatter
   assign read_ready = read_valid[BANK_STAGES] && !dp_clear;
 
   for (genvar l = 0; l < LANES; l++) begin : g_out
-    always_ff @(posedge dp_clk) begin
-      if (load_onehot[l]) begin
-        out_word[l] <= f_data;
-      end else begin
-        out_word[l] <= {{GROUP_BITS{1'b0}}, out_word[l][WORD_BITS-1:GROUP_BITS]};
+    logic                  out_clk;
+    logic [LANES-1:0]      group_select;
+    logic [GROUP_BITS-1:0] group_bits;
+
+    clock_gate u_out_gate (
+      .clk         (dp_clk),
+      .enable      (load_onehot[l]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_word_n[l] <= ~f_data;
+    end
+
+    for (genvar t = 0; t < LANES; t++) begin : g_group
+      assign group_select[t] = slot_onehot[(l + LOAD_SLOT + t) % LANES];
+    end
+
+    always_comb begin
+      group_bits = '0;
+      for (int t = 0; t < LANES; t++) begin
+        group_bits = group_bits | (~out_word_n[l][GROUP_BITS*t +: GROUP_BITS] & {GROUP_BITS{group_select[t]}});
       end
     end
 
@@ -401,10 +441,17 @@ module lane_scatter
     // The tag is computed one cycle ahead from al_pos, which steps by 5 every cycle while the lane is in
     // frame. Its window and empty flag are taken from the read data stage, so that in every cycle they
     // belong to the word that the output register holds in the next cycle.
-    always_ff @(posedge dp_clk) begin
-      if (read_ready && read_onehot[l]) begin
-        tag_window[l] <= read_window[BANK_STAGES];
-      end
+    logic tag_clk;
+
+    clock_gate u_tag_gate (
+      .clk         (dp_clk),
+      .enable      (read_ready && read_onehot[l]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_window[l] <= read_window[BANK_STAGES];
     end
 
     always_ff @(posedge dp_clk) begin
@@ -426,7 +473,7 @@ module lane_scatter
       tag_offset[l] <= next_hit ? 3'd4 - distance[2:0] : '0;
     end
 
-    assign sc_data[GROUP_BITS*l +: GROUP_BITS] = out_word[l][GROUP_BITS-1:0] & {GROUP_BITS{~out_empty[l]}};
+    assign sc_data[GROUP_BITS*l +: GROUP_BITS] = group_bits & {GROUP_BITS{~out_empty[l]}};
   end
 
   assign sc_empty = out_empty;

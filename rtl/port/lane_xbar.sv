@@ -8,17 +8,13 @@ module lane_xbar
   input  logic [LANES-1:0]              sc_empty,
   input  logic [LANES-1:0]              sc_tag,
   input  logic [LANES-1:0][2:0]         sc_tag_off,
-  input  logic [LANES-1:0][7:0]         sc_llm,
-  input  logic [LANES-1:0][7:0]         sc_mfas,
   output logic [LANES*GROUP_BITS-1:0]   xb_data,
   output logic [LANES-1:0]              xb_empty,
   output logic [LANES-1:0]              xb_tag,
-  output logic [LANES-1:0][2:0]         xb_tag_off,
-  output logic [LANES-1:0][7:0]         xb_llm,
-  output logic [LANES-1:0][7:0]         xb_mfas
+  output logic [LANES-1:0][2:0]         xb_tag_off
 );
 
-  localparam int LANE_BITS = GROUP_BITS + 1 + 1 + 3 + 8 + 8;
+  localparam int LANE_BITS = GROUP_BITS + 1 + 1 + 3;
 
   logic [LANES-1:0][LANE_BITS-1:0] source_lane;
   logic [LANES-1:0][LANES-1:0]     source_select;   // one-hot, zero for an unused select value
@@ -27,8 +23,7 @@ module lane_xbar
   // INPUT BUNDLES
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      source_lane[i] = {sc_mfas[i], sc_llm[i], sc_tag_off[i], sc_tag[i], sc_empty[i],
-                        sc_data[GROUP_BITS*i +: GROUP_BITS]};
+      source_lane[i] = {sc_tag_off[i], sc_tag[i], sc_empty[i], sc_data[GROUP_BITS*i +: GROUP_BITS]};
     end
   end
 
@@ -54,8 +49,7 @@ module lane_xbar
   // X REGISTER
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      {xb_mfas[j], xb_llm[j], xb_tag_off[j], xb_tag[j], xb_empty[j],
-       xb_data[GROUP_BITS*j +: GROUP_BITS]} <= output_lane[j];
+      {xb_tag_off[j], xb_tag[j], xb_empty[j], xb_data[GROUP_BITS*j +: GROUP_BITS]} <= output_lane[j];
     end
   end
 

@@ -6,11 +6,13 @@ module marker_rewrite
 ) (
   input  logic                                  clk,
   input  logic                                  clear,
+  input  logic                                  scan_en,
   input  logic [LANES*GROUP_BITS-1:0]           xb_data,
   input  logic [LANES-1:0]                      xb_tag,
   input  logic [LANES-1:0][2:0]                 xb_tag_off,
-  input  logic [LANES-1:0][7:0]                 xb_llm,
-  input  logic [LANES-1:0][7:0]                 xb_mfas,
+  input  logic [LANES-1:0][4:0]                 xbar_sel,
+  input  logic [LANES-1:0][7:0]                 sc_llm,         // aligner bytes ahead of the crossbar
+  input  logic [LANES-1:0][7:0]                 sc_mfas,
   input  logic [EVENT_ENTRIES-1:0][31:0]        event_table,
   output logic [LANES*GROUP_BITS-1:0]           rw_data
 );
@@ -47,28 +49,47 @@ module marker_rewrite
   localparam int SCAN_STEPS = LANES / SCAN_LANES;
 
   logic [3:0]                               scan_step;
+  logic [3:0]                               scan_next;
+  logic [SCAN_LANES-1:0][4:0]               pick_sel;
+  logic [SCAN_LANES-1:0][7:0]               pick_llm;
+  logic [SCAN_LANES-1:0][7:0]               pick_mfas;
   logic [SCAN_LANES-1:0][7:0]               scan_llm;
   logic [SCAN_LANES-1:0][7:0]               scan_mfas;
   logic [EVENT_ENTRIES-1:0][SCAN_LANES-1:0] scan_hit;
   logic [EVENT_ENTRIES-1:0][LANES-1:0]      key_hit;
 
+  assign scan_next = (clear || scan_step == 4'(SCAN_STEPS - 1)) ? '0 : scan_step + 4'd1;
+
   always_ff @(posedge clk) begin
-    if (clear || scan_step == 4'(SCAN_STEPS - 1)) begin
-      scan_step <= '0;
-    end else begin
-      scan_step <= scan_step + 4'd1;
+    scan_step <= scan_next;
+  end
+
+  // Only the two output lanes of the next step are taken through the crossbar's select, a cycle
+  // ahead, so that scan_llm and scan_mfas hold what the crossbar's output register would hold for
+  // them. A select value without a lane gives zero, as in the crossbar.
+  always_comb begin
+    pick_sel = '0;
+    for (int p = 0; p < SCAN_STEPS; p++) begin
+      for (int l = 0; l < SCAN_LANES; l++) begin
+        pick_sel[l] = pick_sel[l] | ({5{scan_next == 4'(p)}} & xbar_sel[SCAN_LANES * p + l]);
+      end
     end
   end
 
   always_comb begin
-    scan_llm  = '0;
-    scan_mfas = '0;
-    for (int p = 0; p < SCAN_STEPS; p++) begin
-      for (int l = 0; l < SCAN_LANES; l++) begin
-        scan_llm[l]  = scan_llm[l] | ({8{scan_step == 4'(p)}} & xb_llm[SCAN_LANES * p + l]);
-        scan_mfas[l] = scan_mfas[l] | ({8{scan_step == 4'(p)}} & xb_mfas[SCAN_LANES * p + l]);
+    pick_llm  = '0;
+    pick_mfas = '0;
+    for (int l = 0; l < SCAN_LANES; l++) begin
+      for (int i = 0; i < LANES; i++) begin
+        pick_llm[l]  = pick_llm[l] | ({8{pick_sel[l] == 5'(i)}} & sc_llm[i]);
+        pick_mfas[l] = pick_mfas[l] | ({8{pick_sel[l] == 5'(i)}} & sc_mfas[i]);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_llm  <= pick_llm;
+    scan_mfas <= pick_mfas;
   end
 
   always_comb begin
@@ -79,11 +100,21 @@ module marker_rewrite
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < EVENT_ENTRIES; e++) begin
-      for (int j = 0; j < LANES; j++) begin
-        if (scan_step == 4'(j / SCAN_LANES)) begin
-          key_hit[e][j] <= scan_hit[e][j % SCAN_LANES];
+  // Each scan step clocks the results of its two lanes through a gate of its own.
+  for (genvar p = 0; p < SCAN_STEPS; p++) begin : g_step
+    logic step_clk;
+
+    clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (scan_step == 4'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      for (int e = 0; e < EVENT_ENTRIES; e++) begin
+        for (int l = 0; l < SCAN_LANES; l++) begin
+          key_hit[e][SCAN_LANES * p + l] <= scan_hit[e][l];
         end
       end
     end
