@@ -75,7 +75,7 @@ PORT_CORNER_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
 PORT_CTS_SETTINGS := CTS_BUF_CELLS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN $(PORT_CORNER_SETTINGS)
 PORT_TIMED_SCRIPTS := flow/port/common.tcl flow/port/clock_report.tcl flow/port/timing_report.tcl \
 	$(PORT_FUNC_SDC) $(PORT_SHIFT_SDC)
-$(PORT_BUILD)/cts.key: $(PORT_BUILD)/placed.def flow/port/cts.tcl $(PORT_TIMED_SCRIPTS) FORCE
+$(PORT_BUILD)/cts.key: $(PORT_BUILD)/placed.def flow/port/cts.tcl flow/port/gate_report.tcl $(PORT_TIMED_SCRIPTS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS))
 
 $(PORT_BUILD)/cts.odb: $(PORT_BUILD)/cts.key
