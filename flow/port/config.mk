@@ -24,8 +24,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SD
 
 # FLOORPLAN
 # The 2:1 outline is sized from the synthesis so that the cells fill 52% of the core at start.
-export DIE_AREA = 0 0 191.7 95.85
-export CORE_AREA = 1.026 1.08 190.674 94.77
+export DIE_AREA = 0 0 176.58 88.29
+export CORE_AREA = 1.026 1.08 175.554 87.21
 export CORE_UTILIZATION = 52
 export PLACE_SITE = asap7sc7p5t
 
