@@ -12,6 +12,9 @@ PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DLL|DHL)")
+# Kinds for --kinds, in the order they are tried
+KINDS = (("hold cells", r"^HB"), ("buffers", r"^BUF"), ("inverters", r"^INV"), ("clock gates", r"^ICG"),
+         ("AO32", r"^AO32x"), ("flops", r"^(DFF|SDF|ASYNC_DFF)"), ("latches", r"^(DLL|DHL)"))
 
 
 class Unreadable(Exception):
@@ -47,6 +50,7 @@ def count(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("defs", nargs="+", type=Path)
+    parser.add_argument("--kinds", action="store_true", help="also count the placed cells by kind")
     args = parser.parse_args()
 
     try:
@@ -71,6 +75,13 @@ def main():
             print(f"  placed cells {groups['cells']} (flops {groups['flops']}, latches {groups['latches']})")
             print("  left out: " + ", ".join(f"{name} {groups[name]}" for name in PHYSICAL)
                   + "".join(f", {name} {number}" for name, number in sorted(macros.items())))
+            if args.kinds:
+                kinds = Counter()
+                for master, number in masters.items():
+                    if KIT_CELL.search(master) and not master.startswith(PHYSICAL):
+                        kind = next((name for name, pattern in KINDS if re.match(pattern, master)), "other logic")
+                        kinds[kind] += number
+                print("  by kind: " + ", ".join(f"{name} {kinds[name]}" for name, _ in KINDS + (("other logic", ""),)))
     except Unreadable as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 2

@@ -41,6 +41,34 @@ proc serpentine {flops} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# The flops of each clock gate inside the datapath follow each other, in the order in which the
+# serpentine meets the gate's first flop, so that a scan link joins two flops on one branch of the
+# tree. A link between two gates' branches carries their skew with no logic to cover it, and the
+# words of different gates lie interleaved.
+proc gate_of {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clocking.* [$gate getName]]} {
+        return ""
+    }
+    return [$gate getName]
+}
+
+proc by_gate {flops} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [gate_of $inst] $inst
+    }
+    set ordered {}
+    dict for {gate members} $groups {
+        lappend ordered {*}$members
+    }
+    return $ordered
+}
+
 # DOMAINS
 set core {}
 set side(0) {}
@@ -65,8 +93,8 @@ foreach inst [$block getInsts] {
 set total [expr {[llength $core] + [llength $side(0)] + [llength $side(1)]}]
 set west [expr {$total / 2 - [llength $side(0)]}]
 set by_x [lmap entry [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
-set core_part(0) [serpentine [lrange $by_x 0 [expr {$west - 1}]]]
-set core_part(1) [serpentine [lrange $by_x $west end]]
+set core_part(0) [by_gate [serpentine [lrange $by_x 0 [expr {$west - 1}]]]]
+set core_part(1) [by_gate [serpentine [lrange $by_x $west end]]]
 
 # The flop of the list nearest a port's pin, passing over names that match skip and flops whose
 # output has less than 100 ps of setup slack, which the wire to the pin would take.
