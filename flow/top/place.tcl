@@ -16,8 +16,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
 # GLOBAL PLACEMENT
+# The placer weights nets by timing but keeps none of its own buffers, and every repair gives slack beyond the
+# target back for area: the placer's buffering for slew and load had put about 1,400 um2 of buffers on nets with
+# hundreds of ps to spare, such as the request register's write data to its four banks.
+set_opt_config -spend_slack 1
 set start [clock seconds]
-global_placement -timing_driven -density 0.60 -random_seed 1
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -random_seed 1
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 source [file dirname [info script]]/scan_stitch.tcl
