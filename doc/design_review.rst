@@ -2,11 +2,13 @@
 Design review
 =====================
 
-The plan was reviewed twice, each time by working concrete cases through
+The plan was reviewed three times, each time by working concrete cases through
 it. Every finding below held, and the design was changed as its
 row says. Rows 1 to 9 come from the first review and rows 10 to 14 from the
-second. Rows 15 and 16 record later changes, each with the case that called for it. Bench runs are named by their ``+test=`` argument, and area, timing
-and clock rows by the run record that will carry their figures.
+second. Rows 15 to 17 record later changes, each with the case that called for it. Rows 18 to 22 come from
+a review of the plan of release 1.1, the area and power recovery, against the records of release 1.0. Bench
+runs are named by their ``+test=`` argument, and area, timing and clock rows by the run record that carries
+their figures.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,51 @@ and clock rows by the run record that will carry their figures.
        mode.
      - top run record "Top level in both modes" (shift hold +41.5 ps at SS,
        +13.7 ps at FF in the top's own timing)
+   * - 18
+     - Clock gates on the partition's registers with an enable: release 1.0
+       reached 564.7 ps of the 590 ps ``core_clk`` insertion, the partition's
+       tree used its share, and a gate takes 35 to 53 ps from CLK to GCLK at
+       SS, so a gate added as a level of its own breaks insertion.
+     - high
+     - Each gate takes the place of a buffer level and passes the edge about
+       as fast: the layout moves the gates to SLVT ICGx4 or ICGx8DC before
+       the tree. Gated sinks and each enable's slack were read on placed
+       trials before the RTL changed. The port registers and the FIFO
+       crossings get no gate.
+     - partition run record "Clock gates in the port partition" (insertion
+       180.7 to 235.9 ps on the final layout), ``make top-clock-report``
+   * - 19
+     - Registers that hold their complement, or synthesis without its
+       same-polarity rule and register policy, to save polarity inverters:
+       the equivalence proof and the sign-off's register check then fail.
+     - high
+     - Synthesis keeps both. A register holds the complement only where the
+       RTL declares and resets it so, and inversions fold into the reader.
+     - partition run record "Register polarity in the port partition", the
+       partition's equivalence proof
+   * - 20
+     - The top's hold cells, planned from the first trunk's 8,647, are 4,713
+       in release 1.0, and the second trunk's record gives two causes: the
+       derates on about 480 ps of separate partition and bank chains, and a
+       bank side about 35 ps late at FF.
+     - medium
+     - Both causes worked on after the partition's tree was settled, with
+       the counts taken from the final DEFs.
+     - top run record "Hold cells at the top"
+   * - 21
+     - An aim on the die area alone is met before any work (release 1.0 is
+       at 341,064 um2 against 341,065), and an outline drawn from the final
+       cell area would not follow the 52% rule.
+     - medium
+     - The aims are on the synthesized area with scan flops; the outline
+       follows 52% of it, and the die follows the outline.
+     - ``make check-targets``, partition run record "Clock gates in the port
+       partition"
+   * - 22
+     - An RTL assertion to catch the top gate's enable stuck at 1: mutants
+       are drawn from the RTL without assertions, and an assertion that the
+       gate stays shut while a port is disabled fires in the bench runs that
+       program a disabled port.
+     - medium
+     - Not built. The mutant stays listed as uncaught, with its reason.
+     - README, open items

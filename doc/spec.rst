@@ -225,9 +225,12 @@ Crossbar and rewriter
 ---------------------
 
 The crossbar register (stage X) gives output lane j the data group, empty
-flag, FAS tag, tag offset and the aligner's LLM and MFAS of input lane
-``XBAR_SEL[j]``. A value of 20 or more gives a zero lane with no tag. A change
-of ``XBAR_SEL`` takes effect between two groups.
+flag, FAS tag and tag offset of input lane ``XBAR_SEL[j]``. A value of 20 or
+more gives a zero lane with no tag. A change of ``XBAR_SEL`` takes effect
+between two groups. The LLM and MFAS that the rewriter keys on are not
+carried through the crossbar. The rewriter's key scan visits two output lanes
+a cycle and takes their aligner bytes through ``XBAR_SEL`` a cycle ahead, so
+that it reads the values that stage X would hold for those lanes.
 
 The scatter output marks the group that holds the first bit of FAS byte 1,
 with the bit's offset in the group. A tag is given only on a non-empty word

@@ -15,11 +15,12 @@ hold figure is the worst of both modes. Each decisive run has a record beside it
      - records
    * - partition ``arda_port``
      - ``port_synth.rst``, ``port_floorplan.rst``, ``port_place.rst``, ``port_cts.rst``,
-       ``port_route.rst``, ``port_signoff.rst``, ``port_scan_junction.rst``
+       ``port_route.rst``, ``port_signoff.rst``, ``port_scan_junction.rst``, ``port_clock_gates.rst``,
+       ``port_polarity.rst``, ``port_marker_scan.rst``
    * - top ``arda_mlse``
      - ``top_synth.rst``, ``top_floorplan.rst``, ``top_place.rst``, ``top_cts.rst``,
        ``top_route.rst``, ``top_clock2.rst``, ``top_modes.rst``, ``top_signoff.rst``,
-       ``top_grid_ir.rst``, ``top_closure.rst``
+       ``top_grid_ir.rst``, ``top_closure.rst``, ``top_buffers.rst``, ``top_hold_cells.rst``
    * - both levels
      - ``mutant_tests.rst``, ``release_1_0.rst``
 
