@@ -62,7 +62,7 @@ module lane_gather
   logic [LANES-1:0]     group_enable;
   logic [LANES-1:0]     group_clk;
   logic [WORD_BITS-1:0] split_clean_n;
-  logic [WORD_BITS-1:0] buffer_n [LANES];    // complement of the gathered bits
+  logic [LANES-1:0][WORD_BITS-1:0] buffer_n;    // complement of the gathered bits
 
   assign group_enable = slot_onehot | {LANES{dp_clear}};
   assign split_clean_n = ~split | {WORD_BITS{dp_clear}};

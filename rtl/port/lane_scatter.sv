@@ -50,7 +50,7 @@ module lane_scatter
   logic [4:0] pick_lane;
   logic [5:0] pick_count;
   logic [5:0] pick_ring;
-  logic [5:0] last_words [LANES];
+  logic [LANES-1:0][5:0] last_words;
 
   assign pick_written = slot >= 5'd5;
   assign pick_lane = pick_written ? slot - 5'd5 : slot + 5'd15;
@@ -297,7 +297,7 @@ module lane_scatter
 
   // READ DATA REGISTER AND TAIL MUX
   logic [BANK_BITS-1:0] rd_q;
-  logic [WORD_BITS-1:0] tail_n [LANES];    // complement of each lane's last word
+  logic [LANES-1:0][WORD_BITS-1:0] tail_n;    // complement of each lane's last word
   logic [LANES-1:0]     tail_ok;
   logic [WORD_BITS-1:0] tail_pick;
   logic [WORD_BITS-1:0] tail_next;
@@ -392,9 +392,9 @@ module lane_scatter
   // clear the lane is empty, and from then on it loads every round.
   localparam int LOAD_SLOT = 18;
 
-  logic [WORD_BITS-1:0]  out_word_n [LANES];    // complement of the output word
+  logic [LANES-1:0][WORD_BITS-1:0] out_word_n;    // complement of the output word
   logic [LANES-1:0]      out_empty;
-  logic [12:0]           tag_window [LANES];
+  logic [LANES-1:0][12:0] tag_window;
   logic [LANES-1:0]      tag_empty;
   logic [LANES-1:0]      tag_hit;
   logic [LANES-1:0][2:0] tag_offset;
