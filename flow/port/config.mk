@@ -67,7 +67,9 @@ export CTS_BUF_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L B
 export CTS_MAX_SKEW = 30
 
 # TIMING REPAIR
-export SETUP_MARGIN = 10
+# Setup is repaired to 60 ps in hand. The datapath gate's faster cell brings the datapath's flops up to 41 ps
+# ahead of the port registers, whose paths into the rewriter's flip windows kept 29 ps at a 10 ps margin.
+export SETUP_MARGIN = 60
 export HOLD_MARGIN = 10
 
 # ROUTING
