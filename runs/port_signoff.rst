@@ -202,3 +202,72 @@ A power run of the same layout on the idle run, every port disabled (``make sign
 stuck bit of the transmit FIFO's last Gray pointer, the datapath gate's test enable inverted, and
 aligner conditions in single lanes (``lane_align.sv`` lines 139, 146, 156, 184 and 201) and the
 rewrite key's scan step (``marker_rewrite.sv`` lines 85 and 86); they stand for tests still to write.
+
+Whole runs on the smaller outline
+---------------------------------
+
+The partition with its clock gates, held complements and marker scan (records "Clock gates in the
+port partition", "Register polarity in the port partition" and "Marker scan of the port partition")
+was rebuilt on its new outline, 176.58 x 88.29 um, and signed off whole twice with ``--record``
+and five threads.
+
+The first run, on the layout of commit c60b1c0, ended ``SIGNOFF FAIL arda_port (not signed off): 26
+passed; failed: rtl`` after 49 min::
+
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+The gated word arrays were unpacked arrays with a gated clock for each word, which the check's
+reader built as a memory. Packed, they read as registers, and the synthesis gives the same cells
+and area. The run's flat setup slack had also fallen to +35.9 ps (record "Clock gates in the port
+partition"), so the setup repair margin went from 10 to 60 ps. The second run, on the layout of
+commit 794b9c1, took 53 min and ended::
+
+    SIGNOFF PASS arda_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (50b0192)
+     - 794b9c1
+   * - setup slack, SS, functional
+     - +85.6 ps
+     - +90.4 ps (``g_lane[6].u_align.al_pos[0]`` to ``u_scatter.tag_offset[19]``)
+   * - hold slack, SS and FF
+     - +27.4 ps, +13.5 ps
+     - +25.6 ps, +13.1 ps
+   * - power on the workload's throughput window, TT
+     - 37.54 mW
+     - 26.21 mW (clock 5.59 mW, sequential 14.58 mW)
+   * - standard-cell area, die area
+     - 9,794 um2, 18,374 um2
+     - 8,315 um2, 15,590 um2
+   * - static IR drop, VDD and VSS (limit 1.0%)
+     - 0.405%, 0.384%
+     - 0.587%, 0.476% (at ``clkbuf_leaf_7__13444_``)
+   * - mutants caught, all and control (bars 85% and 70%)
+     - 96.7%, 100%
+     - 93.3% (28 of 30, one proved equivalent), 90% (18 of 20)
+   * - lines and branches covered
+     - 99.4%, 99.1%
+     - 99.4%, 99.0%
+   * - clock pin slew at TT (limit 60 ps), port skew at SS (limit 44.7 ps)
+     -
+     - 33.7 ps, 6.9 ps
+
+The IR drop, the hold slack and the control mutants are worse than in release 1.0. The drop sits at
+a clock leaf buffer, where the tree has twice the buffers of release 1.0 (645 against 341) on an
+outline 15% smaller with the same grid pitch. It stays inside the partition's 1.0% share. The
+mutant draws are new, since the RTL changed, and the bench is locked, so the survivors get no new
+test:
+
+- ``u_tx_fifo.wgray_last[1]`` stuck at 0, as in release 1.0: one cycle of the reader's start,
+  hidden by its idle reload.
+- ``u_rewrite.key_hit[3]`` stuck at 1: entry 0 matches every key on output lane 3, and no locked
+  run enables entry 0 there with another key.
+- ``scan_step == 9`` stuck at 0 in ``scan_next`` (control): the key scan takes 16 steps instead of
+  10, and its results are still fresh at every tag, since the aligner captures the bytes well over
+  16 cycles ahead.
+- A ``search_hit`` condition of ``miss_count`` inverted in lane 0 (control): the count is then
+  cleared on every searching cycle without a hit, so it differs only when a FAS is found in the
+  first cycle after a loss of frame, which no locked run makes.

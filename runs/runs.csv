@@ -39,3 +39,19 @@ arda_mlse,top_final_18_marker_neighbours_moved,final,104.4,0.0,13.4,,0,
 arda_mlse,top_signoff_grid_d98fbff,sign-off (ir failed on a stale pending row),85.8,0,11.8,,0,4553
 arda_port,release_1_0_port_526c442,sign-off release,85.6,0,13.5,,0,9794
 arda_mlse,release_1_0_top_526c442,sign-off release,85.8,0,11.8,,0,4553
+arda_port,port_gates_trial_1,clock tree,66.6,0,10.0,,,
+arda_port,port_gates_trial_a,clock tree,32.8,0,9.7,,,
+arda_port,port_gates_trial_b,clock tree,47.7,0,10.0,,,
+arda_port,port_gates_trial_c,clock tree,31.0,0,10.0,,,
+arda_port,port_gates_trial_d,clock tree,28.4,0,10.0,,,
+arda_port,port_synth_gates_c60b1c0,synthesis,,,,,,6833
+arda_port,port_signoff_gates_c60b1c0,sign-off (rtl could not read the gated arrays),40.7,0,13.5,,0,8315
+arda_mlse,top_final_new_die,final,73.9,0.0,12.9,,,4556
+arda_mlse,top_area_1_wirelength_placement,final,41.2,0.0,12.0,,,4423
+arda_mlse,top_area_2_spend_slack,final,88.2,0.0,12.8,,,4390
+arda_mlse,top_area_3_no_placer_buffers,final,76.3,0.0,13.7,,,4360
+arda_mlse,top_hold_4_rvt_pads,final,8.3,0.0,13.6,,,4441
+arda_mlse,top_hold_5_rvt_pads_margin_0,final,9.2,0.0,13.6,,,4464
+arda_mlse,top_hold_6_early_request_register,final,67.4,0.0,13.9,,,4443
+arda_port,port_signoff_gates_794b9c1,sign-off,90.4,0,13.1,,0,8315
+arda_mlse,top_final_794b9c1,final,104.1,0.0,12.9,,,4376

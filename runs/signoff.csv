@@ -19,23 +19,23 @@ arda_mlse,setup_slack_ns,0.085804
 arda_mlse,synth_cells,11061
 arda_mlse,timed_endpoints,32556
 arda_mlse,wire_length_um,670182
-arda_port,bench_cycles,81828
+arda_port,bench_cycles,82230
 arda_port,bench_idle_end_ns,3923
 arda_port,bench_idle_start_ns,1241.3
 arda_port,bench_locks,8
-arda_port,bench_measure_end_ns,34893.8
-arda_port,bench_measure_start_ns,33105.8
+arda_port,bench_measure_end_ns,35254.1
+arda_port,bench_measure_start_ns,33466.1
 arda_port,bench_throughput_gbps,894.9
-arda_port,cell_area_um2,9794.14
-arda_port,core_area_um2,17768.1
-arda_port,die_area_um2,18374.4
+arda_port,cell_area_um2,8315.27
+arda_port,core_area_um2,15032.1
+arda_port,die_area_um2,15590.2
 arda_port,excepted_endpoints,446
 arda_port,exceptions,20
-arda_port,hold_slack_ns,0.013484
+arda_port,hold_slack_ns,0.013141
 arda_port,max_delays_ns,0.894
 arda_port,period_ns,0.894
-arda_port,power_mw,37.5353
-arda_port,setup_slack_ns,0.085579
-arda_port,synth_cells,55340
-arda_port,timed_endpoints,55470
-arda_port,wire_length_um,377305
+arda_port,power_mw,26.2073
+arda_port,setup_slack_ns,0.090439
+arda_port,synth_cells,39519
+arda_port,timed_endpoints,54578
+arda_port,wire_length_um,309889
