@@ -128,6 +128,22 @@ only if the check fails every one with the expected finding:
 
 It ended ``5 passed, 0 failed`` after 3 min 43 s.
 
+Layouts of release 1.1
+----------------------
+
+On the layouts of commit 794b9c1 (partition 176.58 x 88.29 um, die 758.244 x 401.460 um),
+``make handoff check-handoff`` wrote the 20 files of the manifest and read them back in 1 min 6 s::
+
+    manifest: 20 files, 20 expected
+    manifest check PASS
+    PASS arda_port SS
+    PASS arda_port TT
+    PASS arda_port FF
+    PASS arda_mlse SS
+    PASS arda_mlse TT
+    PASS arda_mlse FF
+    handoff check PASS: build/handoff
+
 Open
 ----
 
