@@ -3,22 +3,22 @@ Arda-MLSE integration notes
 ==============================
 
 Arda-MLSE is handed over as one hard block, ``arda_mlse``, on a die of
-818.724 x 416.580 um in the ASAP7 kit. It holds eight copies of the hardened
-partition ``arda_port`` (191.70 x 95.85 um), 32 banks of ``fakeram_256x128``
+758.244 x 401.460 um in the ASAP7 kit. It holds eight copies of the hardened
+partition ``arda_port`` (176.58 x 88.29 um), 32 banks of ``fakeram_256x128``
 in eight bank groups, the register hub and the root clock region. The
 functions, registers and derived sizes are in the specification and the
 interface specification.
 
-Both levels are signed off in both modes. Release 1.0 (commit 526c442) was
-rebuilt from a clean checkout, and each level's whole sign-off passed under
-the release bars (record "Release 1.0"). Its layouts equal the partition's of
-commit 50b0192 (record "Scan junction into the falling-edge capture flops")
-and the top's of commit d98fbff (record "Sign-off of the top"). What stays
-open is listed at the end.
+Both levels are signed off in both modes on the layouts of commit 794b9c1,
+the area and power recovery of release 1.1, each by its whole sign-off
+(records "Sign-off of the port partition" and "Sign-off of the top"). Its
+clean-clone release run is still to be made. Release 1.0 (commit 526c442)
+stays as recorded in record "Release 1.0", on a die of 818.724 x 416.580 um
+with partitions of 191.70 x 95.85 um. What stays open is listed at the end.
 
 Each figure names its record and, where the run table has one, its run. The
-pin tables, scan chains, clock insertion and IR drop are read from the top's
-layout of commit d98fbff.
+pin tables, scan chains, clock insertion and IR drop are read from the
+layouts of commit 794b9c1.
 
 Pins
 ====
@@ -43,7 +43,7 @@ Partition
 In its own frame the partition's inner edge is the bottom edge (y = 0) and
 its outer edge the top. North copies stand R0 and south copies MX, so each
 inner edge faces the SRAM band. A pin at x in the partition's frame lies at
-x + 8.016 + 203.664 (n mod 4) um on the die in partition n. The supply pins
+x + 8.016 + 188.544 (n mod 4) um on the die in partition n. The supply pins
 are the M6 straps, which the top's M7 straps cross.
 
 The table is generated from the partition's LEF by ``flow/pin_table.py``.
@@ -68,23 +68,22 @@ phase may change at each start of the SerDes.
      - record and run
    * - ``core_clk``
      - 0.894 ns
-     - 515.0 to 564.7 ps to all 106,089 flops and bank clock pins of both
-       levels, skew 49.6 ps
+     - 511.7 to 563.6 ps to all 103,785 flops and bank clock pins of both
+       levels, skew 51.9 ps
      - 590 ps, skew 100 ps
-     - "Top after the partition grid and the scan junction", clock report
-       (``top_final_18_marker_neighbours_moved``)
+     - ``make top-clock-report`` on the layouts of commit 794b9c1
    * - ``rx_clk``\ n
      - 0.894 ns
-     - 168.6 to 178.7 ps to the partition's receive flops, at most 9.6 ps
+     - 170.1 to 175.5 ps to the partition's receive flops, at most 5.4 ps
        spread in a port
      - 350 ps, spread 80 ps
-     - "Top after the partition grid and the scan junction", clock report
+     - ``make top-clock-report`` on the layouts of commit 794b9c1
    * - ``tx_clk``\ n
      - 0.894 ns
-     - 140.3 to 149.9 ps to the transmit read side and output register, at
-       most 9.2 ps spread in a port
+     - 147.1 to 156.0 ps to the transmit read side and output register, at
+       most 8.8 ps spread in a port
      - 350 ps, spread 80 ps
-     - "Top after the partition grid and the scan junction", clock report
+     - ``make top-clock-report`` on the layouts of commit 794b9c1
    * - ``apb_clk``
      - 10 ns
      - not reported
@@ -97,12 +96,13 @@ phase may change at each start of the SerDes.
      - "Sign-off of the top", whole run on commit 8d283d7
 
 Inside the partition the clocks have their own trees behind the partition
-pins. At SS the mean arrivals are 215.8 ps on ``core_clk``, 149.6 ps on
-``rx_clk`` and 123.2 ps on ``tx_clk`` (record "Sign-off of the port
-partition", whole run on the settled RTL), and 202.4 ps on ``scan_clk`` in
-shift mode (same record, after the third ECO). The ``core_clk`` pins of the
-eight partitions are reached 336.9 to 361.0 ps after the die pin (record
-"Core clock trunk of the top, second design", run 4).
+pins. At SS the mean arrivals at the port registers are 201.8 ps on
+``core_clk``, 147.1 ps on ``rx_clk`` and 132.0 ps on ``tx_clk``, and 192.3 ps
+on ``scan_clk`` in shift mode (record "Sign-off of the port partition", whole
+run on the smaller outline). The ``core_clk`` pins of the eight partitions
+are reached 347.2 to 370.0 ps after the die pin, by the balance on extracted
+wires (``build/top/reports/balance_taps_after.txt``, layout of commit
+794b9c1).
 
 No record reports the insertion of ``apb_clk``. The APB windows count from
 its mean arrival at the hub's registers, which lies that insertion after the
@@ -358,16 +358,14 @@ M9 straps themselves. The top's grid is built by ``flow/top/grid.tcl``:
      - 21.6
      - everything, VDD and VSS straps 10.8 um apart, the supply pins
 
-Each rail has 38 M9 straps over the full die height, and a few shorter ones
-over the partition rows (die pin table). The top's whole sign-off drew
-593.7 mW at TT over the workload's throughput window, 561.3 mW of it in the
-partitions and banks and 32.4 mW in the top's own cells (record "Sign-off of
-the top", whole run on the layout of commit d98fbff). At the TT supply of
-0.7 V that is 0.85 A on each of VDD and VSS, about 22 mA on each full-height
-strap. One partition draws 37.54 mW (54 mA) on the workload (record "Scan
-junction into the falling-edge capture flops",
-``port_signoff_scan_junction_50b0192``), and
-each active bank is taken at 5 mW.
+Each rail has 41 supply pins on M9 (die pin table). The top's whole
+sign-off drew 501.0 mW at TT over the workload's throughput window,
+470.8 mW of it in the partitions and banks and 30.2 mW in the top's own
+cells (record "Sign-off of the top", whole run of release 1.1 on the layout
+of commit 794b9c1). At the TT supply of 0.7 V that is 0.72 A on each of VDD
+and VSS, about 17 mA a pin on average. One partition draws 26.21 mW (37 mA)
+on the workload (record "Sign-off of the port partition",
+``port_signoff_gates_794b9c1``), and each active bank is taken at 5 mW.
 
 Static IR drop is limited to 3% per rail in all, 1.0% inside a partition and
 2.0% at the top, because the two levels add.
@@ -381,19 +379,19 @@ Static IR drop is limited to 3% per rail in all, 1.0% inside a partition and
      - limit
      - record and run
    * - partition
-     - 0.405%
-     - 0.384%
+     - 0.587% (4.11 mV at a clock leaf buffer)
+     - 0.476% (3.33 mV)
      - 1.0%
-     - "Scan junction into the falling-edge capture flops"
-       (``port_signoff_scan_junction_50b0192``)
+     - "Sign-off of the port partition"
+       (``port_signoff_gates_794b9c1``)
    * - top
-     - 1.58% (11.1 mV at a bank clock buffer in the band)
-     - 0.84% (5.9 mV)
+     - 1.275% (8.93 mV at a bank clock buffer in the band)
+     - 1.146% (8.02 mV)
      - 2.0%
-     - "Sign-off of the top", whole run on commit d98fbff
+     - "Sign-off of the top", whole run of release 1.1 on commit 794b9c1
    * - both levels
-     - 1.99%
-     - 1.22%
+     - 1.86%
+     - 1.62%
      - 3%
      - the two rows above added
 
@@ -426,18 +424,18 @@ falling-edge flop.
      - lockup latches
      - shift cycles
    * - 0 (core, receive)
-     - 6,865
+     - 6,721
      - 1, receive to core (``scan_lockup_0_0``)
-     - 6,864
+     - 6,720
    * - 1 (core, transmit)
-     - 6,866
+     - 6,722
      - 2, core to transmit and back (``scan_lockup_1_1``,
        ``scan_lockup_1_2``)
-     - 6,866
+     - 6,722
 
 Partition chain 0 shifts one cycle fewer than it has flops. Its 100
 falling-edge receive capture flops (``u_rx_fifo.rx_capture``) follow the
-rising-edge flop ``u_regs.lane_delay[34]`` with no lockup latch, so a bit
+rising-edge flop ``g_lane[17].u_align.history_store[30]`` with no lockup latch, so a bit
 enters them half a shift cycle after it leaves that flop, and the
 rising-edge flop after them takes it half a cycle later. When a load ends,
 that flop holds the same bit as the last capture flop. ATPG must model the
@@ -448,9 +446,9 @@ capture flop samples and leave only the clock skew as hold margin (record
 
 The partition figures come from ``build/port/scan_chains.txt`` and the scan
 shift check (``make check-scan-port``) on the partition built at commit
-50b0192.
+794b9c1.
 
-The top's chains, as stitched in its layout of commit d98fbff (the stitching's
+The top's chains, as stitched in its layout of commit 794b9c1 (the stitching's
 report in ``build/top/place.log``), hold 4,757 top flops and 25 lockup
 latches in all. Each chain is the top segment followed by its partition
 chain, with no top flop after it. The scan shift check (``make check-scan``)
@@ -467,103 +465,103 @@ number of shift cycles below.
      - lockup latches
      - shift cycles
    * - 0
-     - 517
+     - 484
      - ``u_port0`` chain 0
-     - 7,382
+     - 7,205
      - 2
-     - 7,381
+     - 7,204
    * - 1
-     - 385
+     - 382
      - ``u_port0`` chain 1
-     - 7,251
+     - 7,104
      - 2
-     - 7,251
+     - 7,104
    * - 2
-     - 270
+     - 271
      - ``u_port1`` chain 0
-     - 7,135
+     - 6,992
      - 1
-     - 7,134
+     - 6,991
    * - 3
-     - 375
+     - 419
      - ``u_port1`` chain 1
-     - 7,241
+     - 7,141
      - 2
-     - 7,241
+     - 7,141
    * - 4
-     - 143
+     - 153
      - ``u_port2`` chain 0
-     - 7,008
+     - 6,874
      - 1
-     - 7,007
+     - 6,873
    * - 5
-     - 374
+     - 387
      - ``u_port2`` chain 1
-     - 7,240
+     - 7,109
      - 2
-     - 7,240
+     - 7,109
    * - 6
-     - 158
+     - 139
      - ``u_port3`` chain 0
-     - 7,023
+     - 6,860
      - 1
-     - 7,022
+     - 6,859
    * - 7
-     - 354
+     - 333
      - ``u_port3`` chain 1
-     - 7,220
+     - 7,055
      - 2
-     - 7,220
+     - 7,055
    * - 8
-     - 142
+     - 144
      - ``u_port4`` chain 0
-     - 7,007
+     - 6,865
      - 1
-     - 7,006
+     - 6,864
    * - 9
-     - 376
+     - 360
      - ``u_port4`` chain 1
-     - 7,242
+     - 7,082
      - 2
-     - 7,242
+     - 7,082
    * - 10
-     - 246
+     - 247
      - ``u_port5`` chain 0
-     - 7,111
+     - 6,968
      - 1
-     - 7,110
+     - 6,967
    * - 11
-     - 406
+     - 423
      - ``u_port5`` chain 1
-     - 7,272
+     - 7,145
      - 2
-     - 7,272
+     - 7,145
    * - 12
-     - 138
+     - 171
      - ``u_port6`` chain 0
-     - 7,003
+     - 6,892
      - 1
-     - 7,002
+     - 6,891
    * - 13
-     - 384
+     - 371
      - ``u_port6`` chain 1
-     - 7,250
+     - 7,093
      - 2
-     - 7,250
+     - 7,093
    * - 14
-     - 148
+     - 144
      - ``u_port7`` chain 0
-     - 7,013
+     - 6,865
      - 1
-     - 7,012
+     - 6,864
    * - 15
-     - 341
+     - 329
      - ``u_port7`` chain 1
-     - 7,207
+     - 7,051
      - 2
-     - 7,207
+     - 7,051
 
-A full load takes 7,381 shift cycles, 73.8 us at 100 MHz.
+A full load takes 7,204 shift cycles, 72.0 us at 100 MHz.
 
 Capture on scan_clk
 -------------------
@@ -571,16 +569,15 @@ Capture on scan_clk
 Capture with ``scan_clk`` (``test_mode`` 1, ``scan_en`` 0) is no mode of the
 specification. Its timing is reported only, flat at SS and FF
 (``make top-capture-report``), and is not signed off. The hub's two sides are
-balanced for shift, which also serves capture. On the layout of commit d98fbff
-(record "Top after the partition grid and the scan junction") setup is met
-at both corners and hold at SS (+11.2 ps). At FF hold misses by up to 27.5 ps
-(TNS -3,693.2 ps) in partitions 3 and 7, on the transmit FIFO's read
-registers and the first stages of its write-pointer synchronizer. These
-paths cross from ``core_clk`` to ``tx_clk`` in functional mode. In capture
-both are ``scan_clk``, and at the far end of the spine the partition's
-``tx_clk`` pin is reached later than its ``core_clk`` pin. Test pattern
-generation should mask these endpoints in capture, or capture one clock
-domain at a time.
+balanced for shift, which also serves capture. On the layout of commit 794b9c1
+setup is met at both corners and hold at SS (+12.5 ps). At FF hold misses by
+up to 11.0 ps (TNS -134.1 ps, 23 ends), most of them in partitions 3 and 7,
+on the transmit FIFO's read registers and the first stages of its
+write-pointer synchronizer. These paths cross from ``core_clk`` to ``tx_clk``
+in functional mode. In capture both are ``scan_clk``, and at the far end of
+the spine the partition's ``tx_clk`` pin is reached later than its
+``core_clk`` pin. Test pattern generation should mask these endpoints in
+capture, or capture one clock domain at a time.
 
 Banks
 =====
@@ -602,11 +599,11 @@ bank clock.
 Open
 ====
 
-- Two mutants of the draws are caught by no run, the top gate held open
-  and the transmit reader missing one Gray step, since no stimulus within the
-  specification's clocks shows them (record "Mutant tests"). The other
-  survivors are caught by the runs added for them.
+- The release run of release 1.1 from a clean checkout is still to be made.
+- The mutant draws of release 1.1 leave five survivors in the partition's
+  and the top's runs, the top gate held open among them, since no run of the
+  locked bench shows them (records "Sign-off of the port partition" and
+  "Sign-off of the top").
 - Capture on ``scan_clk`` is reported only, as above.
 - Every figure on a bank path is an estimate until the bank has views at
   every corner.
-

@@ -36,35 +36,42 @@ Size
 
 The plan gave each partition 28,000 cells at 16 event entries and the top's
 own logic 15,000, about 239,000 placed cells for the block with the hold
-cells. The block has 523,279 placed cells, 2.2 times the plan.
+cells. The block has 386,093 placed cells, 1.6 times the plan. Release 1.0
+had 523,279.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - plan
+     - synthesized, 1.0
+     - placed, 1.0
      - synthesized
      - placed
    * - partition ``arda_port``
      - 28,000
-     - 55,316
+     - 55,340
      - 61,203
+     - 39,519
+     - 44,398
    * - top's own logic
      - 15,000
      - 11,056
      - 33,655
+     - 11,107
+     - 30,909
    * - block, eight partitions and the top
      - 239,000
-     - 453,584
+     - 453,776
      - 523,279
+     - 327,259
+     - 386,093
 
-The synthesized counts are those of the partition synthesis run record (8
-entries, aligner and rewriter trimmed) and of the top's first synthesis run
-record at 8 entries. The sign-off counts 55,340 cells in the partition's
-netlist of the frozen RTL. The placed counts are the standard cells of each
-level's final DEF (``flow/placed_cells.py``), every component but fillers,
-taps, decaps, banks and partitions, on the partition's layout of commit
-50b0192 and the top's of commit d98fbff.
+The synthesized counts are those of each level's synthesis
+(``build/*/synth/results.txt``), and the placed counts the standard cells of
+each level's final DEF (``flow/placed_cells.py``), every component but
+fillers, taps, decaps, banks and partitions. Release 1.0 is commit 526c442;
+the other columns are the layouts of commit 794b9c1.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave
@@ -73,22 +80,23 @@ entries, the count nearest the plan. No setting in range reaches 28,000. The
 rest of the difference comes from the kit's cells and from units wider than
 planned:
 
-* The kit's flops have neither an enable pin nor a true output. Each register
-  keeps its polarity behind a QN-only flop with an inverter, and a register
-  with an enable holds its value through a multiplexer (AO32). The
-  synthesized partition has about 11,700 of these inverters and 9,800 of
-  these multiplexers, and the top's own logic about 2,650 of the inverters.
-* The synthesized partition holds 13,727 flops against the 10,600 on which
+* The kit's flops have neither an enable pin nor a true output. The wide
+  words that load once a round (gather buffers, scatter tails and output
+  words) are clocked through gates of their own, and a register that is read
+  inverted is held as its complement, so the synthesized partition keeps
+  3,039 hold multiplexers (AO32) and 3,162 polarity inverters, against
+  9,768 and 10,084 in release 1.0.
+* The synthesized partition holds 13,443 flops against the 10,600 on which
   the floorplan estimate rests. The 20 aligners hold 2,180 against 1,700,
   each with its 44-bit FAS history, its frame position and the expected LLM
   and MFAS of the +20 check. The gather holds 2,281 against the 2,000 of its
   buffers, with the write register W1 and the bank request registers. The
   scatter holds 5,282 against 4,000.
-* Layout adds buffers and hold cells, about 5,900 cells in a partition and
-  22,600 in the top. The top has 17,303 buffers, for the register bus and
+* Layout adds buffers and hold cells, about 4,900 cells in a partition and
+  19,800 in the top. The top has 14,841 buffers, for the register bus and
   bank nets across up to 760 um, the clock trunk and a buffer at every
-  switching port, and 4,713 hold cells, most of them on the partition to R1
-  paths.
+  switching port, and 4,418 hold cells, most of them on the partition to R1
+  and R1 to bank paths.
 
 Data path
 =========

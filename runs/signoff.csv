@@ -1,24 +1,24 @@
 name,figure,value
-arda_mlse,bench_cycles,81828
+arda_mlse,bench_cycles,82230
 arda_mlse,bench_idle_end_ns,3923
 arda_mlse,bench_idle_start_ns,1241.3
 arda_mlse,bench_locks,8
-arda_mlse,bench_measure_end_ns,34893.8
-arda_mlse,bench_measure_start_ns,33105.8
+arda_mlse,bench_measure_end_ns,35254.1
+arda_mlse,bench_measure_start_ns,33466.1
 arda_mlse,bench_throughput_gbps,894.9
-arda_mlse,cell_area_um2,4552.63
-arda_mlse,core_area_um2,338192
-arda_mlse,die_area_um2,341064
+arda_mlse,cell_area_um2,4376.04
+arda_mlse,core_area_um2,301711
+arda_mlse,die_area_um2,304405
 arda_mlse,excepted_endpoints,238
 arda_mlse,exceptions,18
-arda_mlse,hold_slack_ns,0.0118
+arda_mlse,hold_slack_ns,0.00206
 arda_mlse,max_delays_ns,10.894
 arda_mlse,period_ns,0.894
-arda_mlse,power_mw,593.682
-arda_mlse,setup_slack_ns,0.085804
-arda_mlse,synth_cells,11061
+arda_mlse,power_mw,501.037
+arda_mlse,setup_slack_ns,0.090466
+arda_mlse,synth_cells,11067
 arda_mlse,timed_endpoints,32556
-arda_mlse,wire_length_um,670182
+arda_mlse,wire_length_um,613623
 arda_port,bench_cycles,82230
 arda_port,bench_idle_end_ns,3923
 arda_port,bench_idle_start_ns,1241.3

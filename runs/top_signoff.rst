@@ -165,3 +165,71 @@ banks count at 5 mW each while active, so these are estimates. The check failed 
 the top's reports missing (``FAIL build/signoff/arda_mlse/report.json: missing``, exit 2) and with the
 workload's report given as the idle one (``FAIL idle-to-full-load standard-cell power 100.00 % (at
 most 15)``, exit 1).
+
+Whole run of release 1.1
+------------------------
+
+The top on the partition of release 1.1 and the smaller die, 758.244 x 401.460 um (records "Buffers at
+the top" and "Hold cells at the top"), was signed off whole with ``--record`` and five threads on the
+layout of commit 794b9c1. It took 2 h 23 min and ended::
+
+    SIGNOFF PASS arda_mlse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (d98fbff)
+     - 794b9c1
+   * - setup slack, SS, functional
+     - +85.8 ps
+     - +90.5 ps (``u_reg_hub.core_addr[7]`` to ``u_reg_hub.result_rdata[7]``)
+   * - hold slack, SS and FF, both modes
+     - +40.7 ps, +11.8 ps
+     - +39.6 ps, +2.1 ps (``u_clock_root.bank_rst_n[1]`` to ``u_bank_group1.wr_data_q[104]/SI``)
+   * - shift setup, SS
+     - +3,814 ps
+     - +4,088 ps
+   * - static IR drop, VDD and VSS (limit 2.0%)
+     - 1.584%, 0.838%
+     - 1.275%, 1.146% (at bank clock buffers in the band)
+   * - power on the workload's window, TT, and the top's own cells in it
+     - 593.7 mW, 32.4 mW
+     - 501.0 mW, 30.2 mW
+   * - top's own standard-cell area, die area
+     - 4,553 um2, 341,064 um2
+     - 4,376 um2, 304,405 um2
+   * - mutants caught, all and control (bars 85% and 70%)
+     - 100%, 95%
+     - 90% (27 of 30), 90% (18 of 20)
+   * - lines and branches covered
+     - 99.5%, 99.0%
+     - 99.5%, 99.0%
+
+The hold slack at FF now rests on one scan link in the top, from the reset pipeline's register into
+the first flop of a request register's segment. The flow's own timing on its extracted wires reads
+at least +12.9 ps at FF everywhere, and the sign-off reads this link at 2.1 ps; it passes, and it is
+worse than release 1.0. The idle and held-reset power
+runs and ``make check-power-ratio``::
+
+    partition full     26.207 mW standard cells (26.21 mW on the run test=workload,seed=1, mode func, corner TT)
+    partition idle      0.204 mW standard cells (0.2036 mW on the run test=idle,seed=2, mode func, corner TT)
+    top full           30.229 mW standard cells (501 mW on the run test=workload,seed=1, mode func, corner TT)
+    top idle            1.316 mW standard cells (375.1 mW on the run test=idle,seed=2, mode func, corner TT)
+    chip            idle 2.944 mW, full load 239.887 mW (top plus 8 partitions)
+    PASS idle-to-full-load standard-cell power 1.23 % (at most 15)
+
+With the resets held the chip draws 2.943 mW idle, also 1.23%. The chip's standard-cell power on the
+workload's window is 239.9 mW against 332.6 mW in release 1.0 (-27.9%); the banks count at 5 mW each
+while active and activity comes from runs without cell delays, so these figures are estimates.
+
+The mutant draw is new, since the partition's RTL changed, and the bench is locked. Its survivors:
+
+- A clock gate's input inverted at the tail gate of lane 3 in ``u_port0``: the tail loads half a
+  cycle early, from a read register that is stable for the whole cycle.
+- The key scan's wrap stuck at 0 in ``u_port6``, as in record "Sign-off of the port partition".
+- A bit of the rewriter's clear-window mask stuck at 1 in ``u_port1``, which only a clear entry at
+  one byte phase shows; no locked run programs one.
+- The top gate's enable stuck at 1 (control), as in release 1.0: no output differs.
+- An aligner's ``search_hit`` stuck at 1 in the miss count of one lane (control), as in record
+  "Sign-off of the port partition".

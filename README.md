@@ -8,51 +8,64 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Signed off, release 1.0 (commit 526c442).** A clean clone of commit 526c442 with an empty build folder was rebuilt by `make release`, which is `make signoff` with each level's whole run under the release bars. Both levels ended `SIGNOFF PASS` in both modes: `SIGNOFF PASS arda_port: 27 passed` and `SIGNOFF PASS arda_mlse: 29 passed`, each with its 22 recorded figures inside 2% of `runs/signoff.csv` (`runs/release_1_0.rst`). The rebuilt netlists, DEFs, abstracts and timing views equal those of the partition layout of commit 50b0192 and the top layout of commit d98fbff, byte for byte; the GDS files differ only in their time stamps. The project's flat timing meets both modes at SS, TT and FF, and every own check passes. `signoff/pending` is empty.
+**Release 1.0 (commit 526c442) is signed off. Release 1.1, the area and power recovery, is built, and both of its levels are signed off whole on the layouts of commit 794b9c1; its clean-clone release run is still to be made.** On the layouts of commit 794b9c1 the partition's whole sign-off with `--record` ended `SIGNOFF PASS arda_port: 27 passed` and the top's `SIGNOFF PASS arda_mlse: 29 passed`, in both modes. The project's flat timing meets both modes at SS, TT and FF, and every own check passes on those layouts. `signoff/pending` is empty.
 
-The RTL is frozen at commit 952f1e2, with the partition outline at 191.70 x 95.85 um (2:1, 52.0% at the start of placement, from the first synthesis at 8 event entries) and the die at 818.724 x 416.580 um. Figures on bank paths rest on the bank's typical-only timing view and are estimates.
+Release 1.1 keeps the function of 1.0: the testbench and its vectors are locked, and the twelve runs pass unchanged. The partition gates its wide words instead of holding them through multiplexers, holds registers as their complement where they are read inverted, reads its output words through a group select and takes the rewriter's key bytes through `XBAR_SEL` (`runs/port_clock_gates.rst`, `runs/port_polarity.rst`, `runs/port_marker_scan.rst`). Its synthesized area with scan flops fell from 9,231 to 7,813 um2, so the outline is 176.58 x 88.29 um and the die 758.244 x 401.460 um. Figures on bank paths rest on the bank's typical-only timing view and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload on all 8 ports | at least 894 Gb/s | 894.9 Gb/s | sign-off bench, `+test=workload` |
-| setup at SS, 5% OCV, 27 ps, partition | slack at least 0 | +85.6 ps | `runs/release_1_0.rst`, whole sign-off |
-| hold at SS and FF, partition | slack at least 0 | +27.4 ps SS, +13.5 ps FF | `runs/release_1_0.rst`, `runs/port_scan_junction.rst` |
-| setup and hold at the top, both modes | slack at least 0 | func +85.8 ps SS setup, +40.7 ps SS hold, +11.8 ps FF hold; shift +3,814 ps SS setup, +11.8 ps FF hold (whole sign-off, 36 of 36 slack items) | `runs/release_1_0.rst`, `runs/top_signoff.rst` |
-| flat timing across both levels, both modes, SS, TT, FF | slack at least 0 | func +79.6 ps SS setup, +13.4 ps FF hold; shift +4,256 ps SS setup, +13.4 ps FF hold | `runs/release_1_0.rst` (`make top-flat-timing`) |
-| core_clk insertion, every flop and macro, SS with derate | at most 590 ps | 515.0 to 564.7 ps | `runs/release_1_0.rst` (`make top-clock-report`, flat) |
-| core_clk skew across the block | at most 100 ps | 49.6 ps | `runs/release_1_0.rst` |
-| rx_clk, tx_clk insertion and skew | 350 ps, 80 ps | at most 178.7 ps, spread at most 9.6 ps | `runs/release_1_0.rst` |
-| idle standard-cell power, all ports disabled | at most 15% of full load | 0.94% (chip 3.137 mW idle against 332.6 mW; top 4.23%, partition 0.59%) | `runs/release_1_0.rst` (`make check-power-ratio`) |
-| idle power, all ports disabled, receive and transmit resets held | at most 15% of full load | 0.94% (chip 3.136 mW idle against 332.6 mW) | `runs/release_1_0.rst` (`make check-power-ratio-held`) |
-| SLVT share of cells | at most 28% | 1.98% (10,383 of 523,279 cells) | `make check-targets` |
-| partition outline and starting utilization | 2:1, 52% | 191.70 x 95.85 um, 52.01% | `runs/port_floorplan.rst` |
+| setup at SS, 5% OCV, 27 ps, partition | slack at least 0 | +90.4 ps | `runs/port_signoff.rst`, whole sign-off on 794b9c1 |
+| hold at SS and FF, partition | slack at least 0 | +25.6 ps SS, +13.1 ps FF | `runs/port_signoff.rst` |
+| setup and hold at the top, both modes | slack at least 0 | func +90.5 ps SS setup, +39.6 ps SS hold, +2.1 ps FF hold; shift +4,088 ps SS setup, +2.1 ps FF hold (whole sign-off, 36 of 36 slack items) | `runs/top_signoff.rst` |
+| flat timing across both levels, both modes, SS, TT, FF | slack at least 0 | func +86.8 ps SS setup, +12.9 ps FF hold; shift +4,410 ps SS setup, +12.9 ps FF hold | `make top-flat-timing` on 794b9c1 |
+| core_clk insertion, every flop and macro, SS with derate | at most 590 ps | 511.7 to 563.6 ps | `make top-clock-report` on 794b9c1, flat |
+| core_clk skew across the block | at most 100 ps | 51.9 ps | `make top-clock-report` |
+| rx_clk, tx_clk insertion and skew | 350 ps, 80 ps | at most 175.5 ps, spread at most 8.8 ps | `make top-clock-report` |
+| idle standard-cell power, all ports disabled | at most 15% of full load | 1.23% (chip 2.944 mW idle against 239.9 mW; top 4.35%, partition 0.78%) | `make check-power-ratio` |
+| idle power, all ports disabled, receive and transmit resets held | at most 15% of full load | 1.23% (chip 2.943 mW idle against 239.9 mW) | `make check-power-ratio-held` |
+| SLVT share of cells | at most 28% | 3.23% (12,458 of 386,093 cells) | `make check-targets` |
+| partition outline and starting utilization | 2:1, 52% | 176.58 x 88.29 um, 51.98% (7,813 of 15,032 um2) | `make check-targets`: the logic cells of the floorplan's DEF, scan flops in, over its rows |
 | top channels | at most 12 um | 11.96 um | `make check-targets` |
-| static IR drop per rail | 3% in all (1.0% partition, 2.0% top) | partition 0.405% VDD, 0.384% VSS; top 1.584% VDD, 0.838% VSS; 1.99% together | `runs/release_1_0.rst`, `make check-targets` |
-| lines and branches covered | at least 90% | partition 99.4%, 99.1%; top 99.5%, 99.0% | `runs/release_1_0.rst` |
-| mutants caught, all and control | 85%, 70% | partition 96.7% (29 of 30), 100% (20 of 20); top 100% (30 of 30), 95% (19 of 20) | `runs/release_1_0.rst`, `runs/mutant_tests.rst` |
+| static IR drop per rail | 3% in all (1.0% partition, 2.0% top) | partition 0.587% VDD, 0.476% VSS; top 1.275% VDD, 1.146% VSS; 1.86% VDD, 1.62% VSS together | `runs/port_signoff.rst`, `runs/top_signoff.rst`, `make check-targets` |
+| lines and branches covered | at least 90% | partition 99.4%, 99.0%; top 99.5%, 99.0% | `runs/port_signoff.rst`, `runs/top_signoff.rst` |
+| mutants caught, all and control | 85%, 70% | partition 93.3% (28 of 30), 90% (18 of 20); top 90% (27 of 30), 90% (18 of 20) | `runs/port_signoff.rst`, `runs/top_signoff.rst` |
 
-**Size.** The block has 523,279 placed standard cells, 2.2 times the first estimate of 239,000. Each partition has 61,203 against the planned 28,000, and the top's own logic 33,655 against 15,000; synthesis gave 55,316 and 11,056 (`runs/port_synth.rst`, `runs/top_synth.rst`). The placed counts come from the final DEFs by `flow/placed_cells.py`, leaving out fillers, taps, decaps and macros. The kit's flops have no enable pin and only an inverted output, so each register needs a polarity inverter and each register with an enable a hold multiplexer, about 11,700 and 9,800 in a partition. The aligners and the gather are also wider than planned, with 2,180 and 2,281 flops against 1,700 and 2,000, and the layout adds buffers and hold cells, most of them at the top. This is a finding, set out in the specification (section "Design", "Size"), and the outline and the die follow it.
+The aims of release 1.1, against release 1.0:
+
+| aim | 1.0 | 1.1 | run |
+|---|---|---|---|
+| partition synthesized area with scan flops, at least 10% less | 9,231 um2 | 7,813 um2 (-15.4%) | `runs/port_clock_gates.rst` |
+| top's own standard-cell area, at least 15% less | 4,553 um2 | 4,376 um2 (-3.9%), **missed**, three attempts in `runs/top_buffers.rst` | `runs/top_buffers.rst` |
+| chip standard-cell power on the workload's window, at least 5% less | 332.6 mW | 239.9 mW (-27.9%) | `make check-power-ratio` |
+| idle ratio at most 15%, with and without held resets | 0.94%, 0.94% | 1.23%, 1.23% | `make check-power-ratio`, `make check-power-ratio-held` |
+
+**Size.** The block has 386,093 placed standard cells, 1.6 times the first estimate of 239,000 (523,279 in release 1.0). Each partition has 44,398 against the planned 28,000, and the top's own logic 30,909 against 15,000; synthesis gave 39,519 and 11,107. The placed counts come from the final DEFs by `flow/placed_cells.py`, leaving out fillers, taps, decaps and macros. The kit's flops have no enable pin and only an inverted output; with the gates and the complements a partition keeps 3,039 hold multiplexers and 3,162 polarity inverters, against 9,768 and 10,084 in release 1.0. The aligners and the gather are also wider than planned, and the layout adds buffers and hold cells, most of them at the top: 14,841 buffers and 4,418 hold cells, on long bank and register-bus nets that the floorplan sets (`runs/top_buffers.rst`, `runs/top_hold_cells.rst`). This is a finding, set out in the specification (section "Design", "Size"), and the outline and the die follow it.
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`), with pin tables generated from the layouts.
+- Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`, with the review of release 1.1) and the integration notes (`doc/integration.rst`), with pin tables generated from the layouts.
 - The whole RTL at full size, the reference model (`model/`) and the self-checking top-level testbench with twelve runs (`tb/`, `tests/README.rst`).
 - Constraints by level and mode (`constraints/`), synthesis, floorplan, pins, macro placement, root-region fence, power grid, scan swap and stitching, and placement of both levels.
-- The partition's layout and whole sign-off, with its scan chain 0 stitched straight from a rising-edge flop into the falling-edge receive-capture flops, where a lockup latch had left only clock skew as hold (`runs/port_scan_junction.rst`).
-- The top's clock trunk, tree, routing and merged GDS; repair, repair on global routes and ECO in both modes; a buffer at every switching port; the register hub's APB side balanced to its core side in shift mode; the grid over the partitions rebuilt at the supply pins' pitch (`runs/top_grid_ir.rst`).
-- Both levels' whole sign-off, `SIGNOFF PASS` under the release bars from a clean rebuild, and release 1.0 (`runs/release_1_0.rst`).
-- The project's own checks: scan shift through every chain of both levels (which fails a lockup latch ahead of a falling-edge flop, as does the layout check), the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back (`runs/handoff.rst`).
-- Tests for the mutant survivors of both draws (`runs/mutant_tests.rst`).
+- The partition's layout and whole sign-off; its clock gates, each in place of a buffer level of the tree and swapped to a fast cell before the tree, with the scan stitch keeping each gate's flops together (`runs/port_clock_gates.rst`).
+- The top's clock trunk, tree, routing and merged GDS; repair, repair on global routes and ECO in both modes; a buffer at every switching port; the grid over the partitions at the supply pins' pitch (`runs/top_grid_ir.rst`); placement that keeps none of the placer's own buffers (`runs/top_buffers.rst`).
+- Release 1.0: both levels' whole sign-off, `SIGNOFF PASS` under the release bars from a clean rebuild (`runs/release_1_0.rst`).
+- Both levels' whole sign-off with `--record` on the layouts of release 1.1 (commit 794b9c1), the flat timing at SS, TT and FF, the per-region clock report, scan shift, the four-state check, `make check-targets`, both power ratios and the hand-off folder with its read-back (`runs/handoff.rst`).
+- The project's own checks: scan shift through every chain of both levels, the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back.
 
 Open or listed:
-- Two mutants of the draws stay uncaught. The top gate's enable stuck at 1 changes no output (the registers behind it reload their own values), and the sign-off refuses a bench that looks inside the design, so the gate cannot be observed. The transmit FIFO's `wgray_last[1]` stuck at 0 delays the reader's start by at most one cycle, which the reader's idle reload hides at the specified clocks. Both draws pass their bars.
-- Capture with `scan_clk` is no mode of the specification and is reported only (`make top-capture-report`): at FF, hold misses by up to 27.5 ps on the transmit FIFO's core-to-tx crossings of partitions 3 and 7, which test pattern generation must mask (`runs/top_closure.rst`, `doc/integration.rst`).
-- Partition chain 0 shifts one cycle fewer than its 6,865 flops, since its falling-edge flops follow a rising-edge one with no latch; test pattern generation must model it.
-- DRC ran on the sign-off's sample of windows (40 of 200 in the partition, 689 of 3,444 at the top), and the kit has no LVS deck, so LVS traced metal and vias to the pins.
+- Release 1.1 from a clean clone with an empty build folder by `make release` is still to be made and recorded.
+- The top's area aim of 15% is missed at 3.9%: the buffers and hold cells sit on bank and register-bus nets that the floorplan makes long (the request register at the band edge feeding four banks across the partition, the hub at the west end), and moving them changes the plan (`runs/top_buffers.rst`). The top's hold cells fell 6% (4,713 to 4,418); the trunk cannot share more chain between a partition and its bank group, and three attempts on the FF speed-up and the bank hold gave more cells (`runs/top_hold_cells.rst`).
+- Figures worse than in release 1.0: the top's hold slack at FF in its whole sign-off (+2.1 ps against +11.8 ps, on the scan link from `u_clock_root.bank_rst_n[1]` into `u_bank_group1.wr_data_q[104]`), the partition's IR drop (0.587% against 0.405% VDD, inside its 1.0% share) and the two levels' VSS drop (1.62% against 1.22%), the partition's hold slack (+13.1 ps against +13.5 ps at FF, +25.6 against +27.4 at SS), the flat FF hold (+12.9 against +13.4 ps), the idle ratio (1.23% against 0.94%, since the full load fell more than the idle power) and the mutant draws (partition control 90% against 100%, top 90% and 90% against 100% and 95%). The draws are new because the RTL changed, and the locked bench takes no new tests; each survivor and its reason are in `runs/port_signoff.rst` and `runs/top_signoff.rst`. The area and power they come with are set out in the aims above.
+- Mutants uncaught in the draws: the top gate's enable stuck at 1 (no output differs), the transmit FIFO's `wgray_last[1]` stuck at 0, an event entry's key hit stuck at 1 on one lane, the key scan's wrap stuck at 0 and an aligner's miss-count condition, each explained in the records above.
+- The simulator warns that `u_rewrite.key_hit` is written by several `always_ff` blocks, one for each scan step, each writing its own bits. Synthesis, the sign-off's RTL check and both simulators agree on the result; rewriting it with a variable for each block is left for after release 1.1.
+- Capture with `scan_clk` is no mode of the specification and is reported only (`make top-capture-report`): at FF, hold misses by up to 11.0 ps on the transmit FIFO's core-to-tx crossings, most in partitions 3 and 7, which test pattern generation must mask (`doc/integration.rst`).
+- Partition chain 0 shifts one cycle fewer than its 6,721 flops, since its falling-edge flops follow a rising-edge one with no latch; test pattern generation must model it.
+- DRC ran on the sign-off's sample of windows, and the kit has no LVS deck, so LVS traced metal and vias to the pins.
 - Figures on bank paths and the banks' power rest on the bank's typical-only view and are estimates.
 
-Figures come from release 1.0, commit 526c442 (layouts equal to those of commits 50b0192 and d98fbff), and the runs that each row names.
+Figures come from the layouts of commit 794b9c1 and the runs that each row names; the 1.0 columns from release 1.0, commit 526c442.
 
 ## Use
 
@@ -60,7 +73,7 @@ Figures come from release 1.0, commit 526c442 (layouts equal to those of commits
 |---|---|
 | `make ci` | what CI runs: the model's self-test, the sign-off's lock, design and bench checks of both levels, the partition flow through global placement with its layout check and equivalence proof, and the early sign-off of both levels |
 | `make signoff` | rebuilds the partition and the top to GDS, runs the sign-off on each level and each level's power runs on the idle run (with and without held resets), then the clock report, the flat timing, the capture report and the project's own checks |
-| `make release` | the same, with each level's whole run under the release bars; run it from a clean checkout |
+| `make release` | the same, with each level's whole run under the release bars; run it from a clean checkout. Release 1.0 is rebuilt by `make release` in a clean clone of commit 526c442 |
 | `make port-place`, `make top-place` | one level through placement; other stages are `-cts`, `-route`, `-final`, `-gds` |
 | `make top-ir-estimate` | the top grid's static drop under the partitions and banks alone, from its final DEF, for judging a grid change |
 | `make handoff` | gathers each level's GDS, abstract, timing views at SS, TT and FF, netlist, extracted wires and each mode's constraints from the final layouts into `build/handoff`, with a manifest (`runs/handoff.rst`) |
