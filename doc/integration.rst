@@ -11,8 +11,10 @@ interface specification.
 
 Both levels are signed off in both modes on the layouts of commit 794b9c1,
 the area and power recovery of release 1.1, each by its whole sign-off
-(records "Sign-off of the port partition" and "Sign-off of the top"). Its
-clean-clone release run is still to be made. Release 1.0 (commit 526c442)
+(records "Sign-off of the port partition" and "Sign-off of the top").
+Release 1.1 is commit b6164bc: a clean clone of it rebuilt those layouts
+unchanged by ``make release`` and passed both whole runs under the release
+bars (record "Release 1.1"). Release 1.0 (commit 526c442)
 stays as recorded in record "Release 1.0", on a die of 818.724 x 416.580 um
 with partitions of 191.70 x 95.85 um. What stays open is listed at the end.
 
@@ -599,7 +601,6 @@ bank clock.
 Open
 ====
 
-- The release run of release 1.1 from a clean checkout is still to be made.
 - The mutant draws of release 1.1 leave five survivors in the partition's
   and the top's runs, the top gate held open among them, since no run of the
   locked bench shows them (records "Sign-off of the port partition" and

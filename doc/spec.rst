@@ -56,22 +56,25 @@ had 523,279.
      - 44,398
    * - top's own logic
      - 15,000
-     - 11,056
+     - 11,061
      - 33,655
-     - 11,107
+     - 11,067
      - 30,909
    * - block, eight partitions and the top
      - 239,000
-     - 453,776
+     - 453,781
      - 523,279
-     - 327,259
+     - 327,219
      - 386,093
 
-The synthesized counts are those of each level's synthesis
-(``build/*/synth/results.txt``), and the placed counts the standard cells of
-each level's final DEF (``flow/placed_cells.py``), every component but
-fillers, taps, decaps, banks and partitions. Release 1.0 is commit 526c442;
-the other columns are the layouts of commit 794b9c1.
+The synthesized counts are the sign-off's count of each level's synthesis
+netlist (figure ``synth_cells`` in ``runs/signoff.csv``, for release 1.0
+as that file stood at its commit), which leaves out
+the top's 8 partitions and 32 banks, and the placed counts the standard
+cells of each level's final DEF (``flow/placed_cells.py``), every component
+but fillers, taps, decaps, banks and partitions. Release 1.0 is
+commit 526c442; the other columns are the layouts of commit 794b9c1, which
+release 1.1 (commit b6164bc) rebuilds unchanged.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave

@@ -271,3 +271,12 @@ test:
 - A ``search_hit`` condition of ``miss_count`` inverted in lane 0 (control): the count is then
   cleared on every searching cycle without a hit, so it differs only when a FAS is found in the
   first cycle after a loss of frame, which no locked run makes.
+
+Release run of release 1.1
+--------------------------
+
+The layout of commit 794b9c1, rebuilt from a clean clone of commit b6164bc, ran whole under the
+release bars with ``signoff/pending`` empty and the lock compared, and ended ``SIGNOFF PASS
+arda_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` in 57 min,
+with every recorded figure equal to that of the run with ``--record`` above and the same mutant
+survivors (record "Release 1.1").

@@ -1,6 +1,14 @@
 Sign-off of the top
 ===================
 
+Release run of release 1.1
+--------------------------
+
+The layout of commit 794b9c1, rebuilt from a clean clone of commit b6164bc, ran whole under the release
+bars with ``signoff/pending`` empty and the lock compared, and ended ``SIGNOFF PASS arda_mlse: 30 passed;
+not applicable: frozen, antenna, rebuilt, faults`` in 2 h 18 min, with every recorded figure equal to
+that of the whole run of release 1.1 below (record "Release 1.1").
+
 Release run
 -----------
 

@@ -8,7 +8,7 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Release 1.0 (commit 526c442) is signed off. Release 1.1, the area and power recovery, is built, and both of its levels are signed off whole on the layouts of commit 794b9c1; its clean-clone release run is still to be made.** On the layouts of commit 794b9c1 the partition's whole sign-off with `--record` ended `SIGNOFF PASS arda_port: 27 passed` and the top's `SIGNOFF PASS arda_mlse: 29 passed`, in both modes. The project's flat timing meets both modes at SS, TT and FF, and every own check passes on those layouts. `signoff/pending` is empty.
+**Releases 1.0 (commit 526c442) and 1.1 (commit b6164bc), the area and power recovery, are signed off.** Release 1.1 was rebuilt from a clean clone of b6164bc with an empty build folder by `make release`: its partition's whole run under the release bars ended `SIGNOFF PASS arda_port: 28 passed` and the top's `SIGNOFF PASS arda_mlse: 30 passed`, in both modes, with the lock compared, and the rebuild reproduced the layouts of commit 794b9c1, on which both levels were also signed off whole with `--record` (`runs/release_1_1.rst`). The project's flat timing meets both modes at SS, TT and FF, and every own check passes on those layouts. `signoff/pending` is empty.
 
 Release 1.1 keeps the function of 1.0: the testbench and its vectors are locked, and the twelve runs pass unchanged. The partition gates its wide words instead of holding them through multiplexers, holds registers as their complement where they are read inverted, reads its output words through a group select and takes the rewriter's key bytes through `XBAR_SEL` (`runs/port_clock_gates.rst`, `runs/port_polarity.rst`, `runs/port_marker_scan.rst`). Its synthesized area with scan flops fell from 9,231 to 7,813 um2, so the outline is 176.58 x 88.29 um and the die 758.244 x 401.460 um. Figures on bank paths rest on the bank's typical-only timing view and are estimates.
 
@@ -40,7 +40,7 @@ The aims of release 1.1, against release 1.0:
 | chip standard-cell power on the workload's window, at least 5% less | 332.6 mW | 239.9 mW (-27.9%) | `make check-power-ratio` |
 | idle ratio at most 15%, with and without held resets | 0.94%, 0.94% | 1.23%, 1.23% | `make check-power-ratio`, `make check-power-ratio-held` |
 
-**Size.** The block has 386,093 placed standard cells, 1.6 times the first estimate of 239,000 (523,279 in release 1.0). Each partition has 44,398 against the planned 28,000, and the top's own logic 30,909 against 15,000; synthesis gave 39,519 and 11,107. The placed counts come from the final DEFs by `flow/placed_cells.py`, leaving out fillers, taps, decaps and macros. The kit's flops have no enable pin and only an inverted output; with the gates and the complements a partition keeps 3,039 hold multiplexers and 3,162 polarity inverters, against 9,768 and 10,084 in release 1.0. The aligners and the gather are also wider than planned, and the layout adds buffers and hold cells, most of them at the top: 14,841 buffers and 4,418 hold cells, on long bank and register-bus nets that the floorplan sets (`runs/top_buffers.rst`, `runs/top_hold_cells.rst`). This is a finding, set out in the specification (section "Design", "Size"), and the outline and the die follow it.
+**Size.** The block has 386,093 placed standard cells, 1.6 times the first estimate of 239,000 (523,279 in release 1.0). Each partition has 44,398 against the planned 28,000, and the top's own logic 30,909 against 15,000; synthesis gave 39,519 and 11,067. The placed counts come from the final DEFs by `flow/placed_cells.py`, leaving out fillers, taps, decaps and macros. The kit's flops have no enable pin and only an inverted output; with the gates and the complements a partition keeps 3,039 hold multiplexers and 3,162 polarity inverters, against 9,768 and 10,084 in release 1.0. The aligners and the gather are also wider than planned, and the layout adds buffers and hold cells, most of them at the top: 14,841 buffers and 4,418 hold cells, on long bank and register-bus nets that the floorplan sets (`runs/top_buffers.rst`, `runs/top_hold_cells.rst`). This is a finding, set out in the specification (section "Design", "Size"), and the outline and the die follow it.
 
 ## Closed and open
 
@@ -51,11 +51,11 @@ Closed:
 - The partition's layout and whole sign-off; its clock gates, each in place of a buffer level of the tree and swapped to a fast cell before the tree, with the scan stitch keeping each gate's flops together (`runs/port_clock_gates.rst`).
 - The top's clock trunk, tree, routing and merged GDS; repair, repair on global routes and ECO in both modes; a buffer at every switching port; the grid over the partitions at the supply pins' pitch (`runs/top_grid_ir.rst`); placement that keeps none of the placer's own buffers (`runs/top_buffers.rst`).
 - Release 1.0: both levels' whole sign-off, `SIGNOFF PASS` under the release bars from a clean rebuild (`runs/release_1_0.rst`).
+- Release 1.1: the same from a clean clone of commit b6164bc, with the lock compared; the rebuild equals the layouts of commit 794b9c1 file for file, the GDS apart from time stamps (`runs/release_1_1.rst`).
 - Both levels' whole sign-off with `--record` on the layouts of release 1.1 (commit 794b9c1), the flat timing at SS, TT and FF, the per-region clock report, scan shift, the four-state check, `make check-targets`, both power ratios and the hand-off folder with its read-back (`runs/handoff.rst`).
 - The project's own checks: scan shift through every chain of both levels, the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back.
 
 Open or listed:
-- Release 1.1 from a clean clone with an empty build folder by `make release` is still to be made and recorded.
 - The top's area aim of 15% is missed at 3.9%: the buffers and hold cells sit on bank and register-bus nets that the floorplan makes long (the request register at the band edge feeding four banks across the partition, the hub at the west end), and moving them changes the plan (`runs/top_buffers.rst`). The top's hold cells fell 6% (4,713 to 4,418); the trunk cannot share more chain between a partition and its bank group, and three attempts on the FF speed-up and the bank hold gave more cells (`runs/top_hold_cells.rst`).
 - Figures worse than in release 1.0: the top's hold slack at FF in its whole sign-off (+2.1 ps against +11.8 ps, on the scan link from `u_clock_root.bank_rst_n[1]` into `u_bank_group1.wr_data_q[104]`), the partition's IR drop (0.587% against 0.405% VDD, inside its 1.0% share) and the two levels' VSS drop (1.62% against 1.22%), the partition's hold slack (+13.1 ps against +13.5 ps at FF, +25.6 against +27.4 at SS), the flat FF hold (+12.9 against +13.4 ps), the idle ratio (1.23% against 0.94%, since the full load fell more than the idle power) and the mutant draws (partition control 90% against 100%, top 90% and 90% against 100% and 95%). The draws are new because the RTL changed, and the locked bench takes no new tests; each survivor and its reason are in `runs/port_signoff.rst` and `runs/top_signoff.rst`. The area and power they come with are set out in the aims above.
 - Mutants uncaught in the draws: the top gate's enable stuck at 1 (no output differs), the transmit FIFO's `wgray_last[1]` stuck at 0, an event entry's key hit stuck at 1 on one lane, the key scan's wrap stuck at 0 and an aligner's miss-count condition, each explained in the records above.
@@ -65,7 +65,7 @@ Open or listed:
 - DRC ran on the sign-off's sample of windows, and the kit has no LVS deck, so LVS traced metal and vias to the pins.
 - Figures on bank paths and the banks' power rest on the bank's typical-only view and are estimates.
 
-Figures come from the layouts of commit 794b9c1 and the runs that each row names; the 1.0 columns from release 1.0, commit 526c442.
+Figures come from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged, and the runs that each row names; the 1.0 columns from release 1.0, commit 526c442.
 
 ## Use
 
@@ -73,7 +73,7 @@ Figures come from the layouts of commit 794b9c1 and the runs that each row names
 |---|---|
 | `make ci` | what CI runs: the model's self-test, the sign-off's lock, design and bench checks of both levels, the partition flow through global placement with its layout check and equivalence proof, and the early sign-off of both levels |
 | `make signoff` | rebuilds the partition and the top to GDS, runs the sign-off on each level and each level's power runs on the idle run (with and without held resets), then the clock report, the flat timing, the capture report and the project's own checks |
-| `make release` | the same, with each level's whole run under the release bars; run it from a clean checkout. Release 1.0 is rebuilt by `make release` in a clean clone of commit 526c442 |
+| `make release` | the same, with each level's whole run under the release bars; run it from a clean checkout. Release 1.0 is rebuilt by `make release` in a clean clone of commit 526c442, release 1.1 in one of commit b6164bc; the lock is compared only where the locked limits lie beside the clone as beside the working checkout |
 | `make port-place`, `make top-place` | one level through placement; other stages are `-cts`, `-route`, `-final`, `-gds` |
 | `make top-ir-estimate` | the top grid's static drop under the partitions and banks alone, from its final DEF, for judging a grid change |
 | `make handoff` | gathers each level's GDS, abstract, timing views at SS, TT and FF, netlist, extracted wires and each mode's constraints from the final layouts into `build/handoff`, with a manifest (`runs/handoff.rst`) |
