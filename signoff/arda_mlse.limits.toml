@@ -65,7 +65,7 @@ load_ff = 5.0
 figure = "bench_throughput_gbps"
 min = 894.0
 
-# The die at RTL freeze: 818.724 x 416.580 um, from the partition outline, the bank band and channels of at most 12 um.
+# The die of release 1.1: 758.244 x 401.460 um, from the partition outline, the bank band and channels of at most 12 um.
 [[goal]]
 figure = "die_area_um2"
-max = 341065.0
+max = 304405.0

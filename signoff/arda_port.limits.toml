@@ -29,7 +29,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# The partition outline at RTL freeze: 191.70 x 95.85 um, 2:1, 52% utilization at the start of placement.
+# The partition outline of release 1.1: 176.58 x 88.29 um, 2:1, 52% utilization at the start of placement.
 [[goal]]
 figure = "die_area_um2"
-max = 18375.0
+max = 15591.0
