@@ -67,3 +67,9 @@ proc repair_eco_timing {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin {*}$limits
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 1 {*}$limits
 }
+
+# Nets that an ECO changes keep their extracted wires only for the pins they had (STA-3192). The timer estimates
+# the rest until the route and a new extraction.
+proc allow_changed_parasitics {} {
+    check_run -allow STA-3192
+}
