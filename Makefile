@@ -14,6 +14,7 @@ THREADS ?= 4
 -include flow/top.mk
 -include flow/handoff.mk
 -include tests/checks.mk
+-include eco/hashes.mk
 
 # FUNCTION
 .PHONY: help model-test signoff-function-port signoff-function-top

@@ -132,7 +132,7 @@ def write(args):
 
 def check(args):
     entries = read_hashes(args.hashes)
-    failures = 0
+    failures = same = 0
     for name in FILES:
         if name not in entries:
             failures += 1
@@ -148,10 +148,11 @@ def check(args):
             failures += 1
             print(f"FAIL {name} ({kind}): {digest}, release 1.1 has {expected}")
         else:
+            same += 1
             print(f"same {name} ({kind})")
-    verdict = "FAIL" if failures else "pass"
-    print(f"release 1.1 hashes: {len(entries) - failures} of {len(entries)} files as released in {args.build}, "
-          f"{failures} failures: {verdict}")
+    total = len(set(FILES) | set(entries))
+    print(f"release 1.1 hashes: {same} of {total} files as released in {args.build}, {failures} failed: "
+          f"{'FAIL' if failures else 'pass'}")
     return 1 if failures else 0
 
 
