@@ -1,0 +1,247 @@
+--- a/tb/arda_mlse_tb.sv
++++ b/tb/arda_mlse_tb.sv
+@@ -2205,6 +2205,234 @@
+     end
+   endtask
+ 
++  // CONTINUOUS PARITY INJECTION
++  // A lane's word is written once a round of 20 core cycles, so a continuous injection that stands for a whole
++  // number of rounds inverts exactly that many of its words at any slot phase. The bench cannot see the slot
++  // counter, so it times a pair of PARITY_INJECT writes for a gap of whole rounds instead: each write crosses into
++  // the core side at the first core edge after the apb_clk edge that carries its request, and the gap is taken
++  // only where every edge of the first access cycles gives the same whole number of rounds, away from core edges.
++  localparam int APB_PS         = 10000;
++  localparam int EDGE_MARGIN_PS = 30;
++  localparam int WINDOWS_MAX    = 3;
++  longint window_edge   [WINDOWS_MAX + 1];
++  int     window_rounds [WINDOWS_MAX];
++
++  function automatic longint core_edge_after(longint t);
++    longint rel;
++    longint n;
++    longint ph;
++    rel = t - longint'(core_phase_ps);
++    n = rel / longint'(period_ps);
++    ph = rel - n * longint'(period_ps);
++    if (ph < EDGE_MARGIN_PS || ph > period_ps - EDGE_MARGIN_PS)
++      return -1;
++    return n + 1;
++  endfunction
++
++  // Core cycles between accesses started after apb_clk edges n0 and n1, or -1 where the edges disagree.
++  function automatic int write_gap(longint n0, longint n1);
++    longint e0;
++    longint e1;
++    int     gap;
++    gap = -1;
++    for (int m = 1; m <= 5; m++) begin
++      e0 = core_edge_after(longint'(apb_phase_ps) + (n0 + m) * APB_PS);
++      e1 = core_edge_after(longint'(apb_phase_ps) + (n1 + m) * APB_PS);
++      if (e0 < 0 || e1 < 0 || (m > 1 && int'(e1 - e0) != gap))
++        return -1;
++      gap = int'(e1 - e0);
++    end
++    return gap;
++  endfunction
++
++  function automatic bit plan_windows(longint from, int windows, int min_gap);
++    int  gap;
++    bit  found;
++    for (longint n0 = from; n0 < from + 400; n0++) begin
++      window_edge[0] = n0;
++      found = 1;
++      for (int w = 0; w < windows && found; w++) begin
++        found = 0;
++        for (int a = min_gap; a < min_gap + 100 && !found; a++) begin
++          gap = write_gap(window_edge[w], window_edge[w] + a);
++          if (gap > 0 && gap % 20 == 0) begin
++            window_edge[w + 1] = window_edge[w] + a;
++            window_rounds[w] = gap / 20;
++            found = 1;
++          end
++        end
++      end
++      if (found)
++        return 1;
++    end
++    return 0;
++  endfunction
++
++  // The write's access starts on the apb_clk edge after edge n.
++  task automatic write_after_edge(longint n, int addr, logic [31:0] data);
++    if (longint'(apb_cyc) > n + 1)
++      bench_error($sformatf("bench: timed write of %04h due after apb edge %0d started after edge %0d", addr, n, apb_cyc - 1));
++    while (longint'(apb_cyc) < n + 1)
++      @(posedge apb_clk);
++    #1ns;
++    apb_write(addr, data);
++  endtask
++
++  task automatic expect_count_between(int p, int lo, int hi, string what);
++    logic [31:0] rd;
++    apb_read(port_reg(p, R_PARITY_COUNT), rd);
++    if (int'(rd[15:0]) < lo || int'(rd[15:0]) > hi)
++      bench_error($sformatf("%s: PARITY_COUNT of port %0d reads %0d, expected %0d to %0d", what, p, rd[15:0], lo, hi));
++  endtask
++
++  // Port 3 alone. Lane 7 is at d = 0 and lane 18 at d = 4,800, and the lanes that differ from either in one bit of
++  // the lane number or one slot of the round are at d = 2,400, so that a word counted on the wrong lane comes back
++  // at another time.
++  task automatic run_parity_cont();
++    logic [31:0] rd;
++    bit          err;
++    bit          aborted;
++    int          cycles;
++    int          served;
++    int          p;
++    int          lane_a;
++    int          lane_b;
++    int          words;
++    int          due;
++    logic [19:0] neighbours;
++    logic [19:0] phases;
++    longint      origin;
++    longint      at_edge;
++    int          gap;
++    int          trials;
++    p = 3;
++    lane_a = 7;
++    lane_b = 18;
++    neighbours = 20'hB_816C;
++    for (int q = 0; q < n_ports; q++) begin
++      default_stream(q, q);
++      stream_wanted[q] = (q == p);
++    end
++    startup_reset();
++    for (int q = 0; q < n_ports; q++)
++      parked[q] = 1'b1;
++
++    // revision and reset values
++    apb_expect(R_CONFIG, {8'h00, 8'h01, 8'(event_entries), 8'h08}, 32'hFFFFFFFF, "CONFIG with revision 1");
++    apb_write(R_CONFIG, 32'hFFFFFFFF);
++    apb_expect(R_CONFIG, {8'h00, 8'h01, 8'(event_entries), 8'h08}, 32'hFFFFFFFF, "CONFIG ignores a write");
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h0, 32'hFFFFFFFF, "PARITY_INJECT after reset");
++    set_delay(p, lane_b, MAX_DELAY, 0);
++    for (int i = 0; i < n_lanes; i++)
++      if (neighbours[i])
++        set_delay(p, i, MAX_DELAY / 2, 0);
++    parked[p] = 1'b0;
++    set_enable(8'h1 << p);
++    wait_settled(8'h1 << p, 3000, "parity start");
++
++    // continuous without the arm, and all ones with no lane 31
++    apb_write(port_reg(p, R_PARITY_INJ), 32'h200 | lane_a);
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h200 | lane_a, 32'hFFFFFFFF, "continuous without the arm reads back");
++    wait_core(100);
++    apb_expect(port_reg(p, R_PARITY_COUNT), 32'h0, 32'hFFFF, "no injection without the arm");
++    apb_write(port_reg(p, R_PARITY_INJ), 32'hFFFFFFFF);
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h31F, 32'hFFFFFFFF, "PARITY_INJECT after a write of all ones");
++    wait_core(100);
++    apb_expect(port_reg(p, R_PARITY_COUNT), 32'h0, 32'hFFFF, "no injection on lane 31");
++
++    // single shot as in release 1.1
++    apb_write(port_reg(p, R_PARITY_INJ), 32'h100 | lane_a);
++    wait_core(100);
++    apb_expect(port_reg(p, R_PARITY_INJ), lane_a, 32'hFFFFFFFF, "single-shot arm clears once the word is written");
++    apb_expect(port_reg(p, R_PARITY_COUNT), 32'h1, 32'hFFFF, "one word from the single-shot arm");
++    apb_write(port_reg(p, R_PARITY_COUNT), 32'h0);
++
++    // continuous on lane 7, ended by clearing the arm
++    if (!plan_windows(longint'(apb_cyc) + 2, 1, 50))
++      bench_error("bench: no apb_clk edges give a window of whole rounds");
++    words = window_rounds[0];
++    write_after_edge(window_edge[0], port_reg(p, R_PARITY_INJ), 32'h300 | lane_a);
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h300 | lane_a, 32'hFFFFFFFF, "continuous arm stays set");
++    expect_count_between(p, 1, words - 1, "continuous injection counts while it stands");
++    write_after_edge(window_edge[1], port_reg(p, R_PARITY_INJ), 32'h200 | lane_a);
++    $display("PARITY continuous window of %0d rounds on lane %0d", words, lane_a);
++    apb_expect(port_reg(p, R_PARITY_COUNT), words, 32'hFFFF, "one count for each word of the continuous window");
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h200 | lane_a, 32'hFFFFFFFF, "arm cleared by software, continuous kept");
++    wait_core(200);
++    apb_expect(port_reg(p, R_PARITY_COUNT), words, 32'hFFFF, "no injection once the arm is cleared");
++    apb_write(port_reg(p, R_PARITY_COUNT), 32'h0);
++
++    // lane 7, then lane 18 while armed
++    if (!plan_windows(longint'(apb_cyc) + 2, 2, 50))
++      bench_error("bench: no apb_clk edges give two windows of whole rounds");
++    write_after_edge(window_edge[0], port_reg(p, R_PARITY_INJ), 32'h300 | lane_a);
++    write_after_edge(window_edge[1], port_reg(p, R_PARITY_INJ), 32'h300 | lane_b);
++    due = int'(core_edge_after(longint'(apb_phase_ps) + (window_edge[1] + 1) * APB_PS)) + 20 * 48;
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h300 | lane_b, 32'hFFFFFFFF, "lane changed while armed");
++    write_after_edge(window_edge[2], port_reg(p, R_PARITY_INJ), 32'h200 | lane_b);
++    $display("PARITY windows of %0d rounds on lane %0d and %0d rounds on lane %0d", window_rounds[0], lane_a,
++             window_rounds[1], lane_b);
++    apb_expect(port_reg(p, R_PARITY_COUNT), window_rounds[0], 32'hFFFF, "lane 7's words counted, lane 18's still in the ring");
++    if (core_cyc >= due)
++      bench_error("bench: the count of lane 7 alone was read after lane 18's first word came back");
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h200 | lane_b, 32'hFFFFFFFF, "arm cleared on lane 18");
++    wait_core(1100);
++    apb_expect(port_reg(p, R_PARITY_COUNT), window_rounds[0] + window_rounds[1], 32'hFFFF,
++               "both windows counted once read back at d = 4800");
++
++    // A single shot on lane 31, which names no lane, must stand while lane 7's words pass. It is written once in
++    // each core cycle of a round, counted from an apb_clk edge since the slot counter is not seen.
++    phases = '0;
++    origin = -1;
++    gap = 0;
++    trials = 0;
++    while (phases != 20'hFFFFF && trials < 60) begin
++      apb_write(port_reg(p, R_PARITY_INJ), 32'h300 | lane_a);
++      at_edge = longint'(apb_cyc) - 1;
++      for (int n = 0; n < 200; n++) begin
++        gap = write_gap(origin < 0 ? at_edge : origin, at_edge);
++        if (gap >= 0 && !phases[gap % 20])
++          break;
++        at_edge++;
++      end
++      if (gap < 0 || phases[gap % 20]) begin
++        bench_error("bench: no apb_clk edge in 200 gives a cycle of the round not yet taken");
++        break;
++      end
++      if (origin < 0)
++        origin = at_edge;
++      write_after_edge(at_edge, port_reg(p, R_PARITY_INJ), 32'h11F);
++      phases[gap % 20] = 1'b1;
++      trials++;
++      apb_expect(port_reg(p, R_PARITY_INJ), 32'h11F, 32'hFFFFFFFF,
++                 $sformatf("single shot on lane 31 written in cycle %0d of the round under continuous injection on lane 7",
++                           gap % 20));
++    end
++    $display("PARITY single shots on lane 31 in all 20 cycles of a round took %0d trials", trials);
++    if (phases != 20'hFFFFF)
++      bench_error($sformatf("bench: single shots reached only the cycles %05h of a round", phases));
++
++    // core reset while injecting, and an access in the first cycle after it
++    apb_write(port_reg(p, R_PARITY_COUNT), 32'h0);
++    apb_write(port_reg(p, R_PARITY_INJ), 32'h300 | lane_a);
++    wait_core(100);
++    expect_count_between(p, 2, 32'hFFFF, "continuous injection before the core reset");
++    pulse_core_reset(64);
++    apb_xfer(1'b0, port_reg(p, R_PARITY_INJ), '0, rd, err, cycles, aborted);
++    if (!err && (rd !== 32'h0 || cycles != 7))
++      bench_error($sformatf("PARITY_INJECT in the first access after a core reset: %08h in cycle %0d", rd, cycles));
++    if (err && cycles != 2)
++      bench_error($sformatf("access refused after a core reset in cycle %0d", cycles));
++    wait_core_ready(20, served);
++    apb_expect(port_reg(p, R_PARITY_INJ), 32'h0, 32'hFFFFFFFF, "PARITY_INJECT reset by the core reset");
++    apb_expect(port_reg(p, R_PARITY_COUNT), 32'h0, 32'hFFFF, "PARITY_COUNT reset by the core reset");
++    apb_expect(R_CONFIG, {8'h00, 8'h01, 8'(event_entries), 8'h08}, 32'hFFFFFFFF, "CONFIG after the core reset");
++    set_enable(8'h1 << p);
++    wait_settled(8'h1 << p, 3000, "parity after the core reset");
++    wait_core(200);
++    apb_expect(port_reg(p, R_PARITY_COUNT), 32'h0, 32'hFFFF, "no injection after the core reset");
++  endtask
++
+   // Every state array gets its value here, because gate-level runs fill
+   // uninitialized bench variables at random.
+   function automatic void clear_state();
+@@ -2287,7 +2515,8 @@
+       "frames":      run_frames();
+       "align":       run_directed("tests/cases/align.hex");
+       "xbar_events": run_directed("tests/cases/xbar_events.hex");
+-      "registers":   run_directed("tests/cases/registers.hex");
++      "registers":   run_directed("build/eco/src/tests/cases/registers.hex");
++      "parity_cont": run_parity_cont();
+       default:       bench_error($sformatf("unknown test %s", test_name));
+     endcase
+ 
