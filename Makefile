@@ -15,6 +15,7 @@ THREADS ?= 4
 -include flow/handoff.mk
 -include tests/checks.mk
 -include eco/hashes.mk
+-include eco/source.mk
 -include eco/vectors.mk
 
 # FUNCTION
