@@ -368,8 +368,9 @@ Global registers
 offset    name            access reset           fields
 ========= =============== ====== =============== ===========================================
 0x000     ``ID``          RO     0x4D4C5345      "MLSE"
-0x004     ``CONFIG``      RO     0x00000808      [7:0] ports (8), [15:8] ``EVENT_ENTRIES``
-                                                 (16 in the reset value shown)
+0x004     ``CONFIG``      RO     0x00010808      [7:0] ports (8), [15:8] ``EVENT_ENTRIES``
+                                                 (8 in the reset value shown), [23:16]
+                                                 revision, 0x01 in release 1.2
 0x010     ``PORT_ENABLE`` RW     0x00000000      [7:0] enable of port n
 0x014     ``PORT_STATE``  RO     0x00000000      [7:0] ``port_enable`` of port n, [15:8]
                                                  port n's gates open
@@ -412,7 +413,9 @@ crossbar (j = 0 to 19). Entries are e = 0 to ``EVENT_ENTRIES`` - 1.
      - ``PARITY_INJECT``
      - RW
      - 0
-     - [4:0] input lane, [8] arm, which clears itself when the word is written
+     - [4:0] input lane, [8] arm, [9] continuous. With [9] at 0 the arm clears
+       itself when the word is written, and with [9] at 1 it stays set until
+       software writes [8] to 0
    * - 0x00C
      - ``ALIGN_STATUS``
      - RO
@@ -457,6 +460,31 @@ and ignore writes. The receive and transmit bits of ``PORT_STATUS`` pass two
 synchronizer flops into the core domain. After a core reset, once the port's
 gates have closed, ``PORT_STATUS`` reads zero except for bits 0 and 1 while a
 receive or transmit reset is held.
+
+Parity injection
+----------------
+
+``PARITY_INJECT`` inverts parity bit 100 of chosen words of one input lane, so
+that software can test the parity check of the read side. The data bits of
+the word are unchanged.
+
+* Each input lane has one word on the bank write bus in every 20 cycles while
+  the port is enabled.
+* A word is checked against ``PARITY_INJECT`` in the cycle before the
+  partition drives it on the bank write bus, with the value that the register
+  holds in that cycle.
+* A write takes effect at the edge after the partition registers the request.
+  In the cycles of the register bus table, where ``cfg_ack`` is at the
+  partition pin in cycle 8, the word on the bank write bus in cycle 8 still
+  follows the old value and the word in cycle 9 follows the new one.
+* With [9] at 0 one word is inverted, and the arm clears at the end of the
+  cycle in which that word is on the bank write bus.
+* With [9] at 1 every word of the lane is inverted while [8] is set.
+* ``PARITY_COUNT`` counts each inverted word once, when the read side reads it
+  back after the lane's delay.
+
+The outcomes where a write meets a word of the lane are listed under "Where
+requests meet".
 
 Access timing
 -------------
@@ -611,12 +639,52 @@ Where requests meet
        one.
    * - several entries on one byte of one frame
      - Applied in ascending entry order (replace sets, XOR flips).
-   * - write of ``PARITY_INJECT`` with the arm set
-     - The next word written for the named input lane gets parity bit 100
-       inverted and the arm clears. The word's data is unchanged, and it is
-       counted once in ``PARITY_COUNT`` if it is read. A write that lands in
-       the cycle in which the arm clears takes precedence, so its arm stands
-       for the following word.
+   * - write of ``PARITY_INJECT`` with [8] set and [9] at 0
+     - The first word of the named input lane on the bank write bus after the
+       cycle of ``cfg_ack`` gets parity bit 100 inverted and the arm clears.
+       The word's data is unchanged, and it is counted once in
+       ``PARITY_COUNT`` if it is read. A write whose ``cfg_ack`` comes in the
+       cycle after that word lands in the cycle in which the arm clears and
+       takes precedence, so its arm stands for the following word.
+   * - write of ``PARITY_INJECT`` with [8] and [9] set
+     - Every word of the named input lane on the bank write bus after the
+       cycle of ``cfg_ack`` gets parity bit 100 inverted, one in every 20
+       cycles, until a write clears [8]. ``PARITY_COUNT`` rises by one for
+       each of them as it is read back, and saturates at 0xFFFF.
+   * - write of ``PARITY_INJECT`` while a word of the armed lane is on the
+       bank write bus in the cycle of ``cfg_ack``
+     - That word follows the old value, so it is inverted and counted once.
+       The new value applies from the next word of its lane, 20 cycles later.
+       The clear that the inverted word causes acts on the written value. With
+       the written [9] at 0 the written arm is cleared at the end of that cycle
+       and reads 0, so the write must be repeated to inject. With the written
+       [9] at 1 the arm stands.
+   * - write of a new lane into ``PARITY_INJECT[4:0]`` while [8] is set
+     - Words on the bank write bus up to and including the cycle of
+       ``cfg_ack`` are checked against the old lane, and words after it
+       against the new lane. In a continuous run, with [9] set before and
+       after the write, the old lane's last inverted word is its last word on
+       the bus up to that cycle, and the new lane's first inverted word is its
+       first word after it. With the written [9] at 0 the new lane's first word
+       after that cycle is inverted, unless the old lane's armed word is on the
+       bus in the cycle of ``cfg_ack``. That word is then inverted, and its
+       clear removes the new arm (row above). ``PARITY_COUNT`` counts every
+       inverted word of either lane once.
+   * - write of [8] to 0 while [8] and [9] are set
+     - The last inverted word is the lane's last word on the bank write bus up
+       to and including the cycle of ``cfg_ack``, and no later word is
+       inverted. ``PARITY_COUNT`` goes on rising until that word has been read
+       back, one lane delay later, and then holds. [9] reads as written.
+   * - write of ``PARITY_INJECT`` with [9] set and [8] at 0
+     - No word is inverted and ``PARITY_COUNT`` does not change. The register
+       reads back [9] and [4:0] as written, with [8] at 0. A write always
+       writes all bits, so a continuous run starts with one write of [8] and
+       [9] together.
+   * - core reset during an injection, with either value of [9]
+     - The reset clears ``PARITY_INJECT`` and ``PARITY_COUNT``, so both read 0
+       and no word is inverted after it. Words inverted before the reset stay
+       in the banks, where the cleared fill counts make them unreadable, so
+       they are never read back and never counted.
    * - write to ``PARITY_COUNT`` in the cycle of a parity error
      - The count is cleared and the error is counted, so it reads 1.
    * - W1C write in the cycle in which the same bit is set
