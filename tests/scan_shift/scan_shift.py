@@ -2,7 +2,9 @@
 """Trace the stitched scan chains of a netlist, write the shift patterns, and judge the simulated shift."""
 
 import argparse
+import fnmatch
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -14,7 +16,12 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d\w*_ASAP7_75t_(R|L|SL)$")
 LOCKUP = re.compile(r"^DLLx\d\w*_ASAP7_75t_(R|L|SL)$")
 FALLING_FLOP = re.compile(r"^SDFLx\d\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+TIE_LOW = re.compile(r"^TIELOx\w+_ASAP7_75t_(R|L|SL)$")
+TIE_HIGH = re.compile(r"^TIEHIx\w+_ASAP7_75t_(R|L|SL)$")
+SPARE = "spare_*"
 PARTITION = "arda_port"
+KIT_LEF = "platforms/asap7/lef/asap7sc7p5t_28_{}_1x_220121a.lef"
+SHOWN = 5                     # names shown of each list
 CHECKED_BITS = 256            # pattern bits compared after each chain's length
 TAIL_STEPS = 16
 
@@ -225,8 +232,91 @@ def flop_count(stages):
     return sum(1 for _, kind in stages if kind != "lockup")
 
 
+def is_spare(name):
+    return fnmatch.fnmatchcase(name, SPARE)
+
+
 def scan_flops(netlist):
-    return {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    return {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master) and not is_spare(name)}
+
+
+def shown(names):
+    return ", ".join(names[:SHOWN]) + (f" and {len(names) - SHOWN} more" if len(names) > SHOWN else "")
+
+
+# SPARE CELLS
+def cell_pins(paths):
+    """Direction of every signal pin of every cell in the kit's LEF."""
+    cells = {}
+    for path in paths:
+        if not Path(path).is_file():
+            raise Failure(f"{path}: missing, and the spare cells' pins are read from it")
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, flags=re.S | re.M):
+            cells[name] = {pin: direction for pin, direction in
+                           re.findall(r"PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", body, flags=re.S)
+                           if direction in ("INPUT", "OUTPUT")}
+    return cells
+
+
+def tie_level(netlist, net):
+    """low or high where a tie cell drives the net, else None."""
+    if net is None:
+        return None
+    for name in netlist.same_net(net):
+        for owner, pin in netlist.loads.get(name, []):
+            master = netlist.master(owner)
+            if TIE_LOW.match(master) and pin == "L":
+                return "low"
+            if TIE_HIGH.match(master) and pin == "H":
+                return "high"
+    return None
+
+
+def check_spares(netlist, lef_paths):
+    """The spare cells, which stay off the chains. Every input of one must hang on a tie cell, a spare flop's
+    SE and SI on a low one, and no output but a spare tie cell's may drive anything."""
+    spares = sorted(name for name in netlist.instances if is_spare(name))
+    problems = []
+    if not spares:
+        return spares, problems
+    pins_of = cell_pins(lef_paths)
+    for name in spares:
+        master, pins = netlist.instances[name]
+        if master not in pins_of:
+            problems.append(f"{netlist.module}: spare cell {name} is a {master}, a cell the kit's LEF does not hold")
+            continue
+        tie = TIE_LOW.match(master) or TIE_HIGH.match(master)
+        for pin, direction in sorted(pins_of[master].items()):
+            net = pins.get(pin)
+            if direction == "INPUT":
+                level = tie_level(netlist, net)
+                if level is None:
+                    problems.append(f"{netlist.module}: spare cell {name} ({master}) has input {pin} on "
+                                    f"{net if net else 'no net'}, not on a tie cell")
+                elif SCAN_FLOP.match(master) and pin in ("SE", "SI") and level != "low":
+                    problems.append(f"{netlist.module}: spare flop {name} has {pin} tied {level}, not low")
+                continue
+            if net is None:
+                continue
+            names = netlist.same_net(net)
+            loads = [(owner, other) for each in names for owner, other in netlist.loads.get(each, [])
+                     if (owner, other) != (name, pin)]
+            ports = [each for each in names if each.split("[")[0] in netlist.ports]
+            if tie:
+                loads = [(owner, other) for owner, other in loads if not is_spare(owner)]
+            if loads or ports:
+                where = f"{loads[0][0]} {loads[0][1]}" if loads else f"port {ports[0]}"
+                problems.append(f"{netlist.module}: spare cell {name} ({master}) drives {where} from {pin}"
+                                f"{', a spare tie may drive only spare cells' if tie else ''}")
+    return spares, problems
+
+
+def spare_summary(module, spares, problems):
+    if not spares:
+        return f"spare cells left out of the chains in {module}: 0"
+    return (f"spare cells left out of the chains in {module}: {len(spares)} ({shown(spares)}), "
+            f"{len(problems)} tie fault{'' if len(problems) == 1 else 's'}")
 
 
 # RECORDS OF THE STITCHING
@@ -277,6 +367,9 @@ def prepare(args):
     port = Netlist(args.port_netlist, out / "arda_port.v")
     port_chains, port_problems = trace_port(port, port_record(args.port_record))
     problems += [f"partition {problem}" for problem in port_problems]
+    spares, spare_problems = check_spares(port, args.cell_lef)
+    problems += spare_problems
+    summaries = [spare_summary(port.module, spares, spare_problems)]
     on_chain = sum(chain["flops"] for chain in port_chains)
     if on_chain != len(scan_flops(port)):
         problems.append(f"partition: {len(scan_flops(port))} scan flops, {on_chain} on the chains")
@@ -326,6 +419,9 @@ def prepare(args):
                                         f"{inner['flops']} flops", f"top {tail} flops"]})
         if top_members != len(scan_flops(top)):
             problems.append(f"top: {len(scan_flops(top))} scan flops, {top_members} on the chains")
+        spares, spare_problems = check_spares(top, args.cell_lef)
+        problems += spare_problems
+        summaries.append(spare_summary(top.module, spares, spare_problems))
         if len(partitions) != len(scan_in) // 2:
             problems.append(f"top: {len(partitions)} partitions for {len(scan_in)} chains")
         models |= {master for master, _ in top.instances.values() if CLOCK_GATE.match(master) or LOCKUP.match(master)}
@@ -351,11 +447,13 @@ def prepare(args):
     width = (len(chains) + 3) // 4
     (out / "patterns.hex").write_text("".join(f"{word:0{width}x}\n" for word in words))
     (out / "netlists.f").write_text("".join(f"{Path(path).resolve()}\n" for path in netlists))
-    json.dump({"level": args.level, "steps": steps, "chains": chains, "problems": problems},
+    json.dump({"level": args.level, "steps": steps, "chains": chains, "problems": problems, "spares": summaries},
               open(out / "chains.json", "w"), indent=1)
     for chain in chains:
         print(f"chain {chain['chain']:2d}: {chain['flops']} flops, {chain['cycles']} shift cycles, {chain['inversions']} inversions "
               f"({', '.join(chain['segments'])})")
+    for summary in summaries:
+        print(summary)
     print(f"patterns: {steps} shift cycles")
     return 0
 
@@ -370,6 +468,10 @@ def judge(args):
     captured = captured_path.read_text().split()
     if len(captured) != setup["steps"]:
         raise Failure(f"{captured_path}: {len(captured)} shift cycles captured, {setup['steps']} driven")
+    if "spares" not in setup:
+        raise Failure(f"{out / 'chains.json'}: no count of spare cells, prepare it again")
+    for summary in setup["spares"]:
+        print(summary)
     failures = len(setup["problems"])
     for problem in setup["problems"]:
         print(f"FAIL {problem}")
@@ -415,6 +517,8 @@ def main():
     setup.add_argument("--record", help="the top's placement log with its chain lines")
     setup.add_argument("--clock-gate-model", required=True)
     setup.add_argument("--lockup-model", required=True)
+    setup.add_argument("--cell-lef", action="append",
+                       help="the kit's cell LEF, for the spare cells' pins (default: the kit's three under $FLOW_HOME)")
     setup.add_argument("--out", required=True)
     verdict = commands.add_parser("judge")
     verdict.add_argument("--out", required=True)
@@ -423,6 +527,10 @@ def main():
         if args.command == "prepare":
             if args.level == "top" and not (args.netlist and args.record):
                 raise Failure("the top needs --netlist and --record")
+            if not args.cell_lef:
+                if not os.environ.get("FLOW_HOME"):
+                    raise Failure("no --cell-lef and no FLOW_HOME to find the kit's cell LEF")
+                args.cell_lef = [str(Path(os.environ["FLOW_HOME"]) / KIT_LEF.format(vt)) for vt in ("R", "L", "SL")]
             for path in (args.port_netlist, args.port_record, args.netlist, args.record, args.clock_gate_model,
                          args.lockup_model):
                 if path and not Path(path).is_file():
