@@ -20,6 +20,9 @@ LOCKUP = "DLL*"
 SYNCHRONIZER_FIRST_STAGE = "*meta*"
 PHYSICAL_CELLS = ("TAPCELL*", "FILLER*", "DECAP*")
 PASS_THROUGH = ("BUF*", "INV*", "HB*")
+SPARE = "spare_*"
+TIE_LOW = "TIELO*"
+TIE_HIGH = "TIEHI*"
 
 SHOWN = 5                     # failures shown of each kind
 
@@ -101,7 +104,9 @@ def read_def(path):
     for statement in section(text, "NETS").split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", statement, flags=re.S)
         if match:
-            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+            # The connections come before the first option; a routed net's wires follow with points in brackets.
+            connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     wire = r"(?:ROUTED|NEW)\s+(\w+)\s+\d+\s+\+\s+SHAPE\s+(?:STRIPE|FOLLOWPIN|RING)\s+\([^)]*\)\s+\([^)]*\)"
     supply_layers = set(re.findall(wire, section(text, "SPECIALNETS")))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
@@ -286,12 +291,14 @@ def check_scan(settings, macros, placed):
                     found.append((owner, pin))
         return found
 
-    scan_flops = {name for name, component in components.items() if matches(component["master"], [SCAN_FLOP])}
+    check_spares(macros, placed, net_of, loads, driver)
+    scan_flops = {name for name, component in components.items()
+                  if matches(component["master"], [SCAN_FLOP]) and not is_spare(name)}
     if not scan_flops:
         fail("scan: the placed partition holds no scan flops")
         return
     plain = [clean(name) for name, component in components.items()
-             if re.match(r"DFF[HL]QN", component["master"])]
+             if re.match(r"DFF[HL]QN", component["master"]) and not is_spare(name)]
     if plain:
         fail(f"scan: {len(plain)} flops were not swapped for scan flops, such as {plain[0]}")
 
@@ -345,6 +352,47 @@ def check_scan(settings, macros, placed):
     missing = scan_flops - set(on_chain)
     if missing:
         fail(f"scan: {len(missing)} scan flops are on no chain, such as {clean(sorted(missing)[0])}")
+
+
+# SPARE CELLS
+def is_spare(name):
+    return fnmatch.fnmatchcase(clean(name), SPARE)
+
+
+def check_spares(macros, placed, net_of, loads, driver):
+    """Spare cells stay off the chains. Every input of one must hang on a tie cell, a spare flop's SE and SI
+    on a low one, and no output but a spare tie cell's may drive anything."""
+    components = placed["components"]
+    spares = sorted(name for name in components if is_spare(name))
+    names = ", ".join(clean(name) for name in spares[:SHOWN])
+    more = f" and {len(spares) - SHOWN} more" if len(spares) > SHOWN else ""
+    print(f"spare cells left out of the scan checks: {len(spares)}" + (f" ({names}{more})" if spares else ""))
+
+    def tie_level(net):
+        owner, _ = driver.get(net, (None, None))
+        if owner is None or owner == "PIN":
+            return None
+        master = components[owner]["master"]
+        return "low" if matches(master, [TIE_LOW]) else "high" if matches(master, [TIE_HIGH]) else None
+
+    for name in spares:
+        master = components[name]["master"]
+        tie = matches(master, [TIE_LOW, TIE_HIGH])
+        for pin, direction in sorted(macros[master]["pins"].items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT":
+                level = tie_level(net) if net else None
+                if level is None:
+                    fail(f"spares: input {pin} of {clean(name)} ({master}) is on {clean(net) if net else 'no net'}, "
+                         f"not on a tie cell", "spare input")
+                elif matches(master, [SCAN_FLOP]) and pin in ("SE", "SI") and level != "low":
+                    fail(f"spares: {pin} of the spare flop {clean(name)} is tied {level}, not low", "spare flop")
+            elif direction == "OUTPUT" and net is not None:
+                driven = [(owner, other) for owner, other in loads.get(net, []) if not (tie and is_spare(owner))]
+                if driven:
+                    owner, other = driven[0]
+                    fail(f"spares: {clean(name)} ({master}) drives {clean(owner)} {clean(other)} from {pin}"
+                         + (", and a spare tie may drive only spare cells" if tie else ""), "spare output")
 
 
 def main():
