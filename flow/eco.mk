@@ -1,6 +1,7 @@
 # ECO of release 1.2 on the routed databases of release 1.1.
 ECO_BUILD := $(BUILD)/eco
 ECO_PORT_BUILD := $(ECO_BUILD)/port
+ECO_TOP_BUILD := $(ECO_BUILD)/top
 ECO_TRIAL_BUILD := $(ECO_BUILD)/port_trial
 SPARE_CELLS := SDFHx1_ASAP7_75t_R=1 INVx1_ASAP7_75t_R=2 NAND2x1_ASAP7_75t_R=2 NOR2x1_ASAP7_75t_R=2 \
 	AOI21x1_ASAP7_75t_R=1 OAI21x1_ASAP7_75t_R=1 AO22x1_ASAP7_75t_R=1 XOR2x1_ASAP7_75t_R=1 BUFx2_ASAP7_75t_R=1 \
@@ -15,9 +16,12 @@ SPARE_MIX := $(subst $(eco_space),$(eco_comma),$(strip $(SPARE_CELLS)))
 # SPARE SITES
 # Generated from release 1.1's final layouts and committed: every register of the partition within 30 um
 # of a group, and every register of the top within 60 um.
+ECO_TOP_REGIONS := hub=u_reg_hub root=u_clock_root $(foreach group,0 1 2 3 4 5 6 7,bank$(group)=u_bank_group$(group))
 eco-spare-sites:
 	python3 flow/eco/spare_sites.py --def $(PORT_BUILD)/final.def --distance 30 --mix $(SPARE_MIX) \
 		--out eco/spares_port.txt
+	python3 flow/eco/spare_sites.py --def $(TOP_BUILD)/final.def --distance 60 --pitch 4 --mix $(SPARE_MIX) \
+		$(foreach region,$(ECO_TOP_REGIONS),--region $(region)) --out eco/spares_top.txt
 
 # TRIAL
 # The spares alone on release 1.1's partition, to count the nets that adding cells reroutes.
@@ -87,3 +91,75 @@ eco-port-dry: $(ECO_PORT_BUILD)/patch.tcl
 	PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
 	$(call layout,flow/eco/port_eco.tcl) > $(ECO_BUILD)/port_dry/eco.log 2>&1
 	@grep -E '^eco' $(ECO_BUILD)/port_dry/eco.log
+
+# TOP ECO
+# The top takes the ECO'd partition's views and its own patch, the hub's read data bits of the revision.
+.PHONY: eco-top eco-top-dry
+eco-top: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds
+
+ECO_TOP_LEFS := $(SC_LEF) $(TOP_SRAM_LEF) $(ECO_PORT_BUILD)/arda_port.lef
+$(ECO_TOP_BUILD)/patch.tcl: $(ECO_TOP_BUILD)/synth.v eco/top_changes.txt flow/eco/cone_patch.py $(ECO_PORT_BUILD)/arda_port.lef
+	python3 flow/eco/cone_patch.py --netlist $< --changes eco/top_changes.txt \
+		$(foreach lef,$(ECO_TOP_LEFS),--lef $(lef)) --out $@ > $(ECO_TOP_BUILD)/patch.log
+	@cat $(ECO_TOP_BUILD)/patch.log
+
+# The partition's views at the top carry the tree's insertion, as release 1.1's do.
+ECO_TOP_TREE_LIB_SS := $(ECO_TOP_BUILD)/views/arda_port_SS.lib
+ECO_TOP_TREE_LIB_FF := $(ECO_TOP_BUILD)/views/arda_port_FF.lib
+$(ECO_TOP_TREE_LIB_SS): $(ECO_PORT_BUILD)/arda_port_SS.lib $(ECO_PORT_BUILD)/arda_port_FF.lib flow/top/port_tree.py
+	mkdir -p $(@D)
+	python3 flow/top/port_tree.py --lib $(ECO_PORT_BUILD)/arda_port_SS.lib --out $@ --tree-ps $(TOP_PORT_TREE_SS)
+	python3 flow/top/port_tree.py --lib $(ECO_PORT_BUILD)/arda_port_FF.lib --out $(ECO_TOP_TREE_LIB_FF) \
+		--tree-ps $(TOP_PORT_TREE_FF)
+
+$(ECO_TOP_TREE_LIB_FF): $(ECO_TOP_TREE_LIB_SS) ;
+
+ECO_TOP_LAYOUT := $(ECO_TOP_BUILD)/final.def eco-top-dry eco-top-trial
+$(ECO_TOP_LAYOUT): private export PLATFORM_DIR := $(TOP_PLATFORM)
+$(ECO_TOP_LAYOUT): private export TOP_PORT_LEF := $(ECO_PORT_BUILD)/arda_port.lef
+$(ECO_TOP_LAYOUT): private export TOP_LIBS := $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(ECO_TOP_TREE_LIB_SS)
+$(ECO_TOP_LAYOUT): private export TOP_FAST_LIBS := $(call top_fast_libs,RVT LVT SLVT) $(TOP_SRAM_LIB) $(ECO_TOP_TREE_LIB_FF)
+$(ECO_TOP_LAYOUT): private export TOP_SDC := $(TOP_FUNC_SDC)
+$(ECO_TOP_LAYOUT): private export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
+$(ECO_TOP_LAYOUT): private export TOP_OUT := $(ECO_TOP_BUILD)
+$(ECO_TOP_LAYOUT): private export THREADS := $(THREADS)
+$(ECO_TOP_LAYOUT): private export ECO_START := $(TOP_BUILD)/final.odb
+$(ECO_TOP_LAYOUT): private export ECO_PATCH := $(ECO_TOP_BUILD)/patch.tcl
+$(ECO_TOP_LAYOUT): private export ECO_SPARES := eco/spares_top.txt
+$(ECO_TOP_LAYOUT): private export ECO_SETUP_MARGIN := 0
+$(ECO_TOP_LAYOUT): private export ECO_HOLD_MARGIN := 0
+
+eco-top-dry: $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS)
+	ECO_PATCH_ONLY=1 $(call layout,flow/eco/top_eco.tcl) > $(ECO_TOP_BUILD)/dry.log 2>&1
+	@grep -E '^eco' $(ECO_TOP_BUILD)/dry.log
+
+ECO_TOP_SETTINGS := THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF
+$(ECO_TOP_BUILD)/eco.key: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS) eco/spares_top.txt \
+		flow/eco/top_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/top/read.tcl flow/top/timing.tcl \
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(LAYOUT_HOOKS) FORCE
+	$(call stage_key,$(filter-out FORCE,$^),$(ECO_TOP_SETTINGS))
+
+$(ECO_TOP_BUILD)/final.def: $(ECO_TOP_BUILD)/eco.key
+	$(call layout,flow/eco/top_eco.tcl) > $(@D)/eco.log 2>&1
+	@grep -E '^(eco|final|[0-9]+ markers)' $(@D)/eco.log
+
+$(ECO_TOP_BUILD)/final.v $(ECO_TOP_BUILD)/final.spef $(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/final.def ;
+
+$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/final.def $(ECO_PORT_BUILD)/final.gds
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef,<lef-files>$(abspath $(TOP_PLATFORM)/lef/$(lef))</lef-files>)<lef-files>$(abspath $(ECO_PORT_BUILD)/arda_port.lef)</lef-files>|' \
+		$(TOP_PLATFORM)/KLayout/asap7.lyt > $(ECO_TOP_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_256x128' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=arda_mlse \
+		-rd in_def=$< -rd in_files="$(TOP_CELL_GDS) $(ECO_PORT_BUILD)/final.gds" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(ECO_TOP_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP_BUILD)/gds.log 2>&1
+	@grep -E 'ERROR|empty|Empty' $(ECO_TOP_BUILD)/gds.log | head -5
+
+# TOP TRIAL
+# The spares alone on release 1.1's top, to count the nets that adding cells reroutes.
+.PHONY: eco-top-trial
+ECO_TOP_TRIAL_BUILD := $(ECO_BUILD)/top_trial
+eco-top-trial: $(ECO_TOP_TREE_LIB_SS)
+	mkdir -p $(ECO_TOP_TRIAL_BUILD) && : > $(ECO_TOP_TRIAL_BUILD)/patch.tcl
+	TOP_OUT=$(ECO_TOP_TRIAL_BUILD) ECO_PATCH=$(ECO_TOP_TRIAL_BUILD)/patch.tcl \
+	$(call layout,flow/eco/top_eco.tcl) > $(ECO_TOP_TRIAL_BUILD)/eco.log 2>&1
+	@grep -E '^(eco|final|[0-9]+ markers)' $(ECO_TOP_TRIAL_BUILD)/eco.log

@@ -131,7 +131,7 @@ reason = "transmit FIFO words, read only at entries that the synchronized Gray w
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macro/fakeram_256x128.sv"]
+model = ["build/eco/src/rtl/macro/fakeram_256x128.sv"]
 
 [[allow]]
 what = "latch"

@@ -122,10 +122,13 @@ def main():
     lef_pins = read_lef_pins([path for pattern in args.lef for path in glob.glob(pattern)])
     cells, aliases, ports = read_netlist(args.netlist)
 
+    # Macros and partitions end every cone, so their bus pins are not followed.
     drivers = {}
     for name, (master, pins) in cells.items():
         if master not in lef_pins:
             fail("no LEF view of %s (%s)" % (master, name))
+        if not master.endswith("_ASAP7_75t_R") and not re.search(r"_ASAP7_75t_(L|SL)$", master):
+            continue
         for pin, net in pins.items():
             direction = lef_pins[master].get(pin)
             if direction is None:
@@ -223,14 +226,16 @@ def main():
             lines.append("eco_new_register %s %s %s" % (tcl_word(register), cells[register][0], tcl_word(like)))
     for index, name in enumerate(order):
         master, pins = cells[name]
-        cell = "%s_%d" % (args.prefix, index)
-        lines.append("eco_cell %s %s %s" % (cell, master, tcl_word(name)))
+        # Gates that synthesis named only by number get new names; named cells, such as the revision's tie
+        # cells, keep theirs, so that a later change in metal finds them.
+        cell = "%s_%d" % (args.prefix, index) if re.match(r"^_\d+_$", name) else name
+        lines.append("eco_cell %s %s %s" % (tcl_word(cell), master, tcl_word(name)))
         for pin in sorted(pins):
             net = pins[pin]
             if lef_pins[master][pin] == "OUTPUT":
-                lines.append("eco_connect %s %s [eco_net %s]" % (cell, pin, tcl_word(new_net[resolve(net)])))
+                lines.append("eco_connect %s %s [eco_net %s]" % (tcl_word(cell), pin, tcl_word(new_net[resolve(net)])))
             else:
-                lines.append("eco_connect %s %s %s" % (cell, pin, source_of(net)))
+                lines.append("eco_connect %s %s %s" % (tcl_word(cell), pin, source_of(net)))
     for register, like in changes:
         lines.append("eco_rewire_d %s %s" % (tcl_word(register), source_of(roots[register])))
     lines.append("eco_end")

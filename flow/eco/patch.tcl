@@ -31,7 +31,7 @@ proc eco_cell {cell master origin} {
     if {$library_cell eq "NULL"} {
         error "eco: no cell $master for $origin"
     }
-    dict set ::eco_new $cell [odb::dbInst_create $::eco_block $library_cell $cell]
+    dict set ::eco_new $cell [odb::dbInst_create $::eco_block $library_cell [string map {[ \\[ ] \\]} $cell]]
 }
 
 proc eco_connect {cell pin net} {
