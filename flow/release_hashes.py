@@ -12,10 +12,11 @@ from pathlib import Path
 # FILES OF THE RELEASE
 # Each file is hashed in one form. A GDS stream stores the time of writing in its library and structure records,
 # so those dates are zeroed. The top's chain record is the chain lines of its placement log, whose other lines
-# hold run times.
-PORT_FILES = ["synth.v", "final.v", "final.def", "final.odb", "final.gds", "eco.odb", "arda_port.lef",
-              "arda_port_SS.lib", "arda_port_TT.lib", "arda_port_FF.lib", "views_SS.spef", "views_TT.spef",
-              "views_FF.spef", "scan_chains.txt"]
+# hold run times. The technology file of the top's GDS merge is left out: it is the kit's with the partition's LEF
+# named by its absolute path, which differs between build folders.
+PORT_FILES = ["synth.v", "floorplan.def", "placed.def", "final.v", "final.def", "final.odb", "final.gds", "eco.odb",
+              "arda_port.lef", "arda_port_SS.lib", "arda_port_TT.lib", "arda_port_FF.lib", "views_SS.spef",
+              "views_TT.spef", "views_FF.spef", "scan_chains.txt"]
 TOP_FILES = ["synth.v", "final.v", "final.def", "final.odb", "final.gds", "final.spef", "eco.odb",
              "views/arda_port_SS.lib", "views/arda_port_FF.lib", "place.log"]
 FILES = [f"port/{name}" for name in PORT_FILES] + [f"top/{name}" for name in TOP_FILES]

@@ -89,7 +89,8 @@ def gds_dates_changed(folder):
                 data[position + 4:position + length] = struct.pack(">12H", 1999, 1, 2, 3, 4, 5, 1999, 1, 2, 3, 4, 5)
         stream.seek(0)
         stream.write(data)
-    return False, ["same port/final.gds (gds)", "release 1.1 hashes: 24 of 24 files as released"]
+    count = len(entries())
+    return False, ["same port/final.gds (gds)", f"release 1.1 hashes: {count} of {count} files as released"]
 
 
 def gds_truncated(folder):
