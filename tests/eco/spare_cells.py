@@ -137,7 +137,8 @@ for case, changes, should_pass, expected in CASES:
                      f"SCAN_{args.level.upper()}_RECORD={args.record}", *args.make]}
     if args.level == "port":
         write_def(cells, os.path.join(folder, "final.def"))
-        runs["layout"] = ["make", "--no-print-directory", "check-layout-eco", f"LAYOUT_CHECK_FLOORPLAN={args.floorplan}",
+        runs["layout"] = ["make", "--no-print-directory", "check-layout-eco",
+                          f"LAYOUT_CHECK_FLOORPLAN={args.floorplan}",
                           f"LAYOUT_CHECK_PLACED={os.path.join(folder, 'final.def')}", *args.make]
     case_failed = False
     for check, command in runs.items():
