@@ -27,12 +27,13 @@ check-layout-eco:
 		$(foreach lef,$(TECH_LEF) $(SC_LEF),--lef $(lef))
 
 # SCAN SHIFT OF THE ECO'D LEVELS
-# The ECO writes its chain records in the base flow's format. The results go to a folder of their own, so that
-# release 1.1's stay.
+# The partition's ECO writes its chain record in the base flow's format. The top's ECO stitches no flop, so its
+# chains are those of release 1.1's placement log, and the check fails if the ECO'd netlist differs from them. The
+# results go to a folder of their own, so that release 1.1's stay.
 SPARE_SCAN_PORT_NETLIST ?= $(BUILD)/eco/port/final.v
 SPARE_SCAN_PORT_RECORD ?= $(BUILD)/eco/port/scan_chains.txt
 SPARE_SCAN_TOP_NETLIST ?= $(BUILD)/eco/top/final.v
-SPARE_SCAN_TOP_RECORD ?= $(BUILD)/eco/top/scan_chains.txt
+SPARE_SCAN_TOP_RECORD ?= $(TOP_BUILD)/place.log
 SPARE_CHECKS_BUILD ?= $(BUILD)/eco/checks
 spare_scan_settings = SCAN_PORT_NETLIST=$(SPARE_SCAN_PORT_NETLIST) SCAN_PORT_RECORD=$(SPARE_SCAN_PORT_RECORD) \
 	SCAN_TOP_NETLIST=$(SPARE_SCAN_TOP_NETLIST) SCAN_TOP_RECORD=$(SPARE_SCAN_TOP_RECORD) CHECKS_BUILD=$(SPARE_CHECKS_BUILD)
