@@ -143,7 +143,7 @@ proc eco_new_register {register master like} {
     [$neighbour findITerm SI] disconnect
     [$neighbour findITerm SI] connect $link
     lappend ::eco_nets [$link getName] [[[$inst findITerm SI] getNet] getName]
-    set ::eco_chain_link [list [$inst getName] [$neighbour getName]]
+    lappend ::eco_chain_link [$inst getName]
 }
 
 # New cells start at the middle of the placed cells that they connect to, and legalization moves

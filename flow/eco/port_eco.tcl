@@ -57,25 +57,25 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN RECORD
-# The new register lengthens the chain that it joined by one flop.
-set chain_port {}
-if {[llength $eco_chain_link]} {
-    set chain_port [eco_chain_port [$block findInst [lindex $eco_chain_link 0]]]
+# Each new register lengthens the chain that it joined by one flop.
+set longer {}
+foreach name $eco_chain_link {
+    set chain_port [eco_chain_port [$block findInst $name]]
     regexp {\[([0-9]+)\]$} $chain_port -> joined
+    dict incr longer $joined
+    puts "eco: [string map {\\ {}} $name] joins the chain of $chain_port"
 }
 set stream [open $::env(ECO_START_CHAINS)]
 set record [split [string trimright [read $stream] \n] \n]
 close $stream
 set stream [open $build/scan_chains.txt w]
 foreach line $record {
-    if {[llength $eco_chain_link] && [regexp {^chain ([0-9]+): ([0-9]+) flops(.*)$} $line -> chain flops rest]
-            && $chain == $joined} {
-        set line "chain $chain: [expr {$flops + 1}] flops$rest"
+    if {[regexp {^chain ([0-9]+): ([0-9]+) flops(.*)$} $line -> chain flops rest] && [dict exists $longer $chain]} {
+        set line "chain $chain: [expr {$flops + [dict get $longer $chain]}] flops$rest"
     }
     puts $stream $line
 }
 close $stream
-puts "eco: chain record [expr {[llength $eco_chain_link] ? "$chain_port one flop longer" : "unchanged"}]"
 
 # SPARES
 set spares [add_spare_groups $::env(ECO_SPARES)]
