@@ -1,5 +1,7 @@
 # ECO of release 1.2 on the routed databases of release 1.1.
 ECO_BUILD := $(BUILD)/eco
+# The ECO stages' own router procedures, apart from the hooks that release 1.1's stages read.
+export ECO_HOOKS := tools/eco_hooks.tcl
 ECO_PORT_BUILD := $(ECO_BUILD)/port
 ECO_TOP_BUILD := $(ECO_BUILD)/top
 ECO_TRIAL_BUILD := $(ECO_BUILD)/port_trial
@@ -47,7 +49,7 @@ $(ECO_PORT_BUILD)/patch.tcl: $(ECO_PORT_BUILD)/synth.v eco/port_changes.txt flow
 ECO_PORT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS \
 	ROUTE_SEED SETUP_MARGIN HOLD_MARGIN $(PORT_CORNER_SETTINGS)
 $(ECO_PORT_BUILD)/eco.key: $(PORT_BUILD)/final.def $(PORT_BUILD)/scan_chains.txt $(ECO_PORT_BUILD)/patch.tcl \
-		eco/spares_port.txt flow/eco/port_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl $(PORT_TIMED_SCRIPTS) FORCE
+		eco/spares_port.txt flow/eco/port_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl $(ECO_HOOKS) $(PORT_TIMED_SCRIPTS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^),$(ECO_PORT_SETTINGS))
 
 $(ECO_PORT_BUILD)/final.def: $(ECO_PORT_BUILD)/eco.key
@@ -136,7 +138,7 @@ eco-top-dry: $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS)
 ECO_TOP_SETTINGS := THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF
 $(ECO_TOP_BUILD)/eco.key: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS) eco/spares_top.txt \
 		flow/eco/top_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/top/read.tcl flow/top/timing.tcl \
-		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(LAYOUT_HOOKS) FORCE
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(LAYOUT_HOOKS) $(ECO_HOOKS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^),$(ECO_TOP_SETTINGS))
 
 $(ECO_TOP_BUILD)/final.def: $(ECO_TOP_BUILD)/eco.key

@@ -1,4 +1,5 @@
 source flow/port/common.tcl
+source $::env(ECO_HOOKS)
 source flow/eco/spares.tcl
 source flow/eco/patch.tcl
 read_db $::env(ECO_START)
