@@ -2,6 +2,9 @@
 ECO_BUILD := $(BUILD)/eco
 # The ECO stages' own router procedures, apart from the hooks that release 1.1's stages read.
 export ECO_HOOKS := tools/eco_hooks.tcl
+# Release 1.1's stages keep their own thread count, which is one of their settings, so that the ECO's may differ
+# without building them again.
+ECO_THREADS ?= $(THREADS)
 ECO_PORT_BUILD := $(ECO_BUILD)/port
 ECO_TOP_BUILD := $(ECO_BUILD)/top
 ECO_TRIAL_BUILD := $(ECO_BUILD)/port_trial
@@ -124,7 +127,7 @@ $(ECO_TOP_LAYOUT): private export TOP_FAST_LIBS := $(call top_fast_libs,RVT LVT 
 $(ECO_TOP_LAYOUT): private export TOP_SDC := $(TOP_FUNC_SDC)
 $(ECO_TOP_LAYOUT): private export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
 $(ECO_TOP_LAYOUT): private export TOP_OUT := $(ECO_TOP_BUILD)
-$(ECO_TOP_LAYOUT): private export THREADS := $(THREADS)
+$(ECO_TOP_LAYOUT): private export THREADS := $(ECO_THREADS)
 $(ECO_TOP_LAYOUT): private export ECO_START := $(TOP_BUILD)/final.odb
 $(ECO_TOP_LAYOUT): private export ECO_PATCH := $(ECO_TOP_BUILD)/patch.tcl
 $(ECO_TOP_LAYOUT): private export ECO_SPARES := eco/spares_top.txt
@@ -135,7 +138,7 @@ eco-top-dry: $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS)
 	ECO_PATCH_ONLY=1 $(call layout,flow/eco/top_eco.tcl) > $(ECO_TOP_BUILD)/dry.log 2>&1
 	@grep -E '^eco' $(ECO_TOP_BUILD)/dry.log
 
-ECO_TOP_SETTINGS := THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF
+ECO_TOP_SETTINGS := ECO_THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF
 $(ECO_TOP_BUILD)/eco.key: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS) eco/spares_top.txt \
 		flow/eco/top_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/top/read.tcl flow/top/timing.tcl \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(LAYOUT_HOOKS) $(ECO_HOOKS) FORCE
