@@ -24,15 +24,16 @@ index 0000000..e9fd4bc
 +
 +endmodule
 diff --git a/rtl/port/port_regs.sv b/rtl/port/port_regs.sv
-index bafd889..8a59531 100644
+index bafd889..4e24440 100644
 --- a/rtl/port/port_regs.sv
 +++ b/rtl/port/port_regs.sv
-@@ -113,14 +113,19 @@ module port_regs
+@@ -113,18 +113,34 @@ module port_regs
    end
  
    // PARITY INJECTION
 +  // In continuous mode the arm stays set after each inverted word, until software clears it.
 +  logic inject_cont;
++  logic inject_cont_hit;
 +
    always_ff @(posedge core_clk) begin
      if (core_rst) begin
@@ -44,11 +45,25 @@ index bafd889..8a59531 100644
        inject_lane <= wdata_q[4:0];
 -    end else if (inject_done) begin
 +      inject_cont <= wdata_q[9];
-+    end else if (inject_done && !inject_cont) begin
++    end else if (inject_done && !inject_cont && !inject_cont_hit) begin
        inject_arm <= 1'b0;
      end
    end
-@@ -206,6 +211,7 @@ module port_regs
+ 
++  // A word's inject_done comes a cycle after its check, so the mode of the check is kept for it. A single arm
++  // written in that cycle is then not cleared by a word of a continuous run.
++  always_ff @(posedge core_clk) begin
++    if (core_rst) begin
++      inject_cont_hit <= 1'b0;
++    end else begin
++      inject_cont_hit <= inject_cont;
++    end
++  end
++
+   // STICKY LANE FLAGS
+   // The aligner pulses come from dp_clk flops, which hold their value while the gate is shut, so they
+   // count only in cycles that dp_clk actually started.
+@@ -206,6 +222,7 @@ module port_regs
          read_word[15:0] = parity_count;
        end
        10'(ADDR_INJECT): begin
