@@ -479,6 +479,8 @@ the word are unchanged.
   follows the old value and the word in cycle 9 follows the new one.
 * With [9] at 0 one word is inverted, and the arm clears at the end of the
   cycle in which that word is on the bank write bus.
+* A word checked with [9] at 1 never clears the arm, even where a write whose
+  ``cfg_ack`` comes while that word is on the bank write bus sets [9] to 0.
 * With [9] at 1 every word of the lane is inverted while [8] is set.
 * ``PARITY_COUNT`` counts each inverted word once, when the read side reads it
   back after the lane's delay.
@@ -655,10 +657,12 @@ Where requests meet
        bank write bus in the cycle of ``cfg_ack``
      - That word follows the old value, so it is inverted and counted once.
        The new value applies from the next word of its lane, 20 cycles later.
-       The clear that the inverted word causes acts on the written value. With
-       the written [9] at 0 the written arm is cleared at the end of that cycle
-       and reads 0, so the write must be repeated to inject. With the written
-       [9] at 1 the arm stands.
+       The word's clear removes the written arm only when the old and the
+       written [9] are both 0. So a single shot written while a continuous run
+       inverts that word stands for the next word of its lane. A single shot
+       written while an earlier single shot inverts that word is cleared at
+       the end of that cycle and reads 0, as in release 1.1, so the write must
+       be repeated to inject.
    * - write of a new lane into ``PARITY_INJECT[4:0]`` while [8] is set
      - Words on the bank write bus up to and including the cycle of
        ``cfg_ack`` are checked against the old lane, and words after it
@@ -666,9 +670,10 @@ Where requests meet
        after the write, the old lane's last inverted word is its last word on
        the bus up to that cycle, and the new lane's first inverted word is its
        first word after it. With the written [9] at 0 the new lane's first word
-       after that cycle is inverted, unless the old lane's armed word is on the
-       bus in the cycle of ``cfg_ack``. That word is then inverted, and its
-       clear removes the new arm (row above). ``PARITY_COUNT`` counts every
+       after that cycle is inverted and the arm then clears, also when a word
+       of the old lane's continuous run is on the bus in the cycle of
+       ``cfg_ack``. Only where that word is the old lane's single shot does its
+       clear remove the new arm (row above). ``PARITY_COUNT`` counts every
        inverted word of either lane once.
    * - write of [8] to 0 while [8] and [9] are set
      - The last inverted word is the lane's last word on the bank write bus up
