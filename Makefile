@@ -17,6 +17,7 @@ THREADS ?= 4
 -include eco/hashes.mk
 -include eco/source.mk
 -include eco/vectors.mk
+-include eco/checks.mk
 
 # FUNCTION
 .PHONY: help model-test signoff-function-port signoff-function-top
