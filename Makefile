@@ -37,8 +37,10 @@ signoff-function-port:
 	signoff run signoff/arda_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_port
 
 # CI
+# The ECO configurations' function checks run on the patched copy, and CI starts no stage of the ECO's layout.
 .PHONY: ci
-ci: model-test signoff-function-top signoff-function-port port-place port-check port-equivalence port-early top-early
+ci: model-test signoff-function-top signoff-function-port port-place port-check port-equivalence port-early top-early \
+	eco-function-top eco-function-port
 
 # SIGN-OFF
 # Each level is rebuilt to GDS, the partition first because the top reads its views. A whole sign-off run
