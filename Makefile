@@ -68,15 +68,24 @@ signoff-power-held:
 	signoff run signoff/arda_port.toml --only power $(HELD_POWER) -j $(THREADS) --out $(BUILD)/signoff/port_power_held
 	signoff run signoff/arda_mlse.toml --only power $(HELD_POWER) -j $(THREADS) --out $(BUILD)/signoff/top_power_held
 
+# Release 1.2 is an ECO on release 1.1's routed databases, which were signed off in their own release. Here they are
+# rebuilt where a key changed and held to their committed hashes. Then the ECO stages run, each ECO'd level is signed
+# off whole, and the power runs and the project's own checks follow on the ECO'd layouts. signoff-port and
+# signoff-top stay for rebuilding release 1.1 from its own commit.
 signoff:
-	$(MAKE) signoff-port
-	$(MAKE) signoff-top
-	$(MAKE) signoff-power-idle
-	$(MAKE) signoff-power-held
-	$(MAKE) top-clock-report
-	$(MAKE) top-flat-timing
-	$(MAKE) top-capture-report
-	$(MAKE) checks
+	$(MAKE) port-final port-views
+	$(MAKE) top-gds
+	$(MAKE) release-1-1-check
+	$(MAKE) eco-port
+	$(MAKE) eco-top
+	$(MAKE) signoff-port-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) eco-power-idle
+	$(MAKE) eco-power-held
+	$(MAKE) eco-clock-report
+	$(MAKE) eco-flat-timing
+	$(MAKE) eco-capture-report
+	$(MAKE) eco-checks
 
 # A release is the same rebuild from a clean checkout, each level's whole run under the release bars. These
 # fail on any open item and hold the figures to runs/signoff.csv, so the rebuild must reproduce the recorded layouts.
