@@ -1,6 +1,23 @@
 --- a/tb/arda_mlse_tb.sv
 +++ b/tb/arda_mlse_tb.sv
-@@ -2205,6 +2205,234 @@
+@@ -1495,7 +1495,7 @@
+   // Fixed placements, taken ahead of the random plan: they reach the key compare, tag offset and clear
+   // of single entries and output lanes that it leaves out. The lane's source delay is moved by up to four
+   // bits to put its head at the offset.
+-  localparam int WL_PINS = 4;
++  localparam int WL_PINS = 5;
+ 
+   function automatic bit event_pin(int p, int e, output int lane, output int offset);
+     int pin [WL_PINS][4];
+@@ -1503,6 +1503,7 @@
+     pin[1] = '{3, 2, 6, 0};
+     pin[2] = '{3, 3, 18, 1};
+     pin[3] = '{7, 5, 13, 2};
++    pin[4] = '{1, 2, 3, 1};
+     for (int n = 0; n < WL_PINS; n++)
+       if (pin[n][0] == p && pin[n][1] == e) begin
+         lane = pin[n][2];
+@@ -2205,6 +2206,234 @@
      end
    endtask
  
@@ -235,7 +252,7 @@
    // Every state array gets its value here, because gate-level runs fill
    // uninitialized bench variables at random.
    function automatic void clear_state();
-@@ -2287,7 +2515,8 @@
+@@ -2287,7 +2516,8 @@
        "frames":      run_frames();
        "align":       run_directed("tests/cases/align.hex");
        "xbar_events": run_directed("tests/cases/xbar_events.hex");
