@@ -168,3 +168,13 @@ eco-top-trial: $(ECO_TOP_TREE_LIB_SS)
 	TOP_OUT=$(ECO_TOP_TRIAL_BUILD) ECO_PATCH=$(ECO_TOP_TRIAL_BUILD)/patch.tcl \
 	$(call layout,flow/eco/top_eco.tcl) > $(ECO_TOP_TRIAL_BUILD)/eco.log 2>&1
 	@grep -E '^(eco|final|[0-9]+ markers)' $(ECO_TOP_TRIAL_BUILD)/eco.log
+
+# PICTURES
+# Start cells grey, the patch's cells red and spare cells blue, each new cell marked a few pixels wide.
+runs/eco_port.png: $(PORT_BUILD)/final.def $(ECO_PORT_BUILD)/final.def flow/eco/eco_picture.py
+	python3 flow/eco/eco_picture.py --start $(PORT_BUILD)/final.def --final $(ECO_PORT_BUILD)/final.def \
+		--um-per-pixel 0.2 --out $@
+
+runs/eco_top.png: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.def flow/eco/eco_picture.py
+	python3 flow/eco/eco_picture.py --start $(TOP_BUILD)/final.def --final $(ECO_TOP_BUILD)/final.def \
+		--um-per-pixel 1.0 --mark 3 --out $@
