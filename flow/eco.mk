@@ -49,7 +49,7 @@ $(ECO_PORT_BUILD)/patch.tcl: $(ECO_PORT_BUILD)/synth.v eco/port_changes.txt flow
 		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@ > $(ECO_PORT_BUILD)/patch.log
 	@cat $(ECO_PORT_BUILD)/patch.log
 
-ECO_PORT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS \
+ECO_PORT_SETTINGS := ECO_SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS \
 	ROUTE_SEED SETUP_MARGIN HOLD_MARGIN $(PORT_CORNER_SETTINGS)
 $(ECO_PORT_BUILD)/eco.key: $(PORT_BUILD)/final.def $(PORT_BUILD)/scan_chains.txt $(ECO_PORT_BUILD)/patch.tcl \
 		eco/spares_port.txt flow/eco/port_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl $(ECO_HOOKS) $(PORT_TIMED_SCRIPTS) FORCE
@@ -133,12 +133,15 @@ $(ECO_TOP_LAYOUT): private export ECO_PATCH := $(ECO_TOP_BUILD)/patch.tcl
 $(ECO_TOP_LAYOUT): private export ECO_SPARES := eco/spares_top.txt
 $(ECO_TOP_LAYOUT): private export ECO_SETUP_MARGIN := 0
 $(ECO_TOP_LAYOUT): private export ECO_HOLD_MARGIN := 0
+$(ECO_TOP_LAYOUT): private export ECO_SLEW_MARGIN = $(ECO_TOP_SLEW_MARGIN)
 
 eco-top-dry: $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS)
 	ECO_PATCH_ONLY=1 $(call layout,flow/eco/top_eco.tcl) > $(ECO_TOP_BUILD)/dry.log 2>&1
 	@grep -E '^eco' $(ECO_TOP_BUILD)/dry.log
 
-ECO_TOP_SETTINGS := ECO_THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF
+# Release 1.1's top repairs slew to 25 ps inside the limit.
+ECO_TOP_SLEW_MARGIN := 25
+ECO_TOP_SETTINGS := ECO_THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF ECO_TOP_SLEW_MARGIN
 $(ECO_TOP_BUILD)/eco.key: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS) eco/spares_top.txt \
 		flow/eco/top_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/top/read.tcl flow/top/timing.tcl \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(LAYOUT_HOOKS) $(ECO_HOOKS) FORCE

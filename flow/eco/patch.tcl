@@ -182,6 +182,33 @@ proc eco_end {} {
         }
         set pending $left
     }
+
+    # A few rounds move each new cell to the middle of all its neighbours, new ones too, which
+    # shortens the wires between the cells of a cone whose registers lie far apart.
+    for {set round 0} {$round < 5} {incr round} {
+        foreach inst [dict values $::eco_new] {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour ne $inst} {
+                        lassign [$neighbour getLocation] x y
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {[llength $xs]} {
+                $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            }
+        }
+    }
     puts "eco: patch added [dict size $::eco_new] cells and removed [llength $::eco_removed]"
 }
 

@@ -91,6 +91,8 @@ check_placement
 global_connect
 
 # REPAIR
+# Slew and capacitance of the new nets first: a cone's registers can lie far apart.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # Setup and hold of every endpoint in both modes, at SS and FF.
 repair_eco_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement

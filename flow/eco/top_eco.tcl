@@ -64,6 +64,8 @@ check_placement
 global_connect
 
 # REPAIR
+# Slew and capacitance of the new nets first: a cone's registers can lie far apart.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # Setup and hold of every endpoint in both modes, at SS and FF, with the hold cells of the flow.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_eco_timing $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
