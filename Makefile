@@ -18,6 +18,7 @@ THREADS ?= 4
 -include eco/source.mk
 -include eco/vectors.mk
 -include eco/checks.mk
+-include eco/proof.mk
 
 # FUNCTION
 .PHONY: help model-test signoff-function-port signoff-function-top
