@@ -16,6 +16,7 @@ THREADS ?= 4
 -include tests/checks.mk
 -include eco/hashes.mk
 -include eco/source.mk
+-include flow/eco.mk
 -include eco/vectors.mk
 -include eco/checks.mk
 -include eco/proof.mk
