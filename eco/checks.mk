@@ -46,8 +46,8 @@ eco-power-held:
 # CLOCK REPORT
 # Release 1.1's per-region report on the ECO'd top, with the ECO'd partition flat under each instance, set beside
 # release 1.1's report. Each new register of the partition's change list adds one sink to every partition region
-# and nothing else may change a region's count. The top's change list names no new register; one there fails the
-# comparison until its region is written here.
+# and nothing else may change a region's count. The top's change list names no new register, and one named there
+# fails the comparison until its region is written here.
 ECO_CLOCK_REPORT := $(ECO_TOP_OUT)/clock_report.txt
 ECO_NEW_PORT_REGISTERS := $(shell awk '$$1 == "new" {print $$2}' eco/port_changes.txt)
 ECO_NEW_TOP_REGISTERS := $(shell awk '$$1 == "new" {print $$2}' eco/top_changes.txt)
