@@ -87,8 +87,7 @@
       "+test=registers +seed=9",
       "+test=resets +seed=10",
       "+test=reset_min +seed=11",
-      "+test=frames +seed=12",
-      "+test=parity_cont +seed=13"
+      "+test=frames +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

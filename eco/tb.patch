@@ -252,12 +252,29 @@
    // Every state array gets its value here, because gate-level runs fill
    // uninitialized bench variables at random.
    function automatic void clear_state();
-@@ -2287,7 +2516,8 @@
+@@ -2263,7 +2492,7 @@
+       "idle":        watchdog_ns = 20000;
+       "align":       watchdog_ns = 200000;
+       "xbar_events": watchdog_ns = 150000;
+-      "registers":   watchdog_ns = 150000;
++      "registers":   watchdog_ns = 220000;
+       "reset_min":   watchdog_ns = 90000;
+       "frames":      watchdog_ns = 220000;
+       default:       watchdog_ns = 60000;
+@@ -2287,7 +2516,16 @@
        "frames":      run_frames();
        "align":       run_directed("tests/cases/align.hex");
        "xbar_events": run_directed("tests/cases/xbar_events.hex");
 -      "registers":   run_directed("tests/cases/registers.hex");
-+      "registers":   run_directed("build/eco/src/tests/cases/registers.hex");
++      // The register map's run also takes the continuous injection, since the bench has twelve runs at most.
++      "registers": begin
++        run_parity_cont();
++        set_enable(8'h00);
++        wait_core(100);
++        clear_state();
++        reset_checker_config();
++        run_directed("build/eco/src/tests/cases/registers.hex");
++      end
 +      "parity_cont": run_parity_cont();
        default:       bench_error($sformatf("unknown test %s", test_name));
      endcase
