@@ -66,6 +66,24 @@ had 523,279.
      - 523,279
      - 327,219
      - 386,093
+   * - partition ``arda_port``, release 1.2
+     -
+     -
+     -
+     - FIGURE-PENDING
+     - 44,887
+   * - top's own logic, release 1.2
+     -
+     -
+     -
+     - FIGURE-PENDING
+     - 31,837
+   * - block, release 1.2
+     -
+     -
+     -
+     - FIGURE-PENDING
+     - 390,933
 
 The synthesized counts are the sign-off's count of each level's synthesis
 netlist (figure ``synth_cells`` in ``runs/signoff.csv``, for release 1.0
@@ -74,7 +92,10 @@ the top's 8 partitions and 32 banks, and the placed counts the standard
 cells of each level's final DEF (``flow/placed_cells.py``), every component
 but fillers, taps, decaps, banks and partitions. Release 1.0 is
 commit 526c442; the other columns are the layouts of commit 794b9c1, which
-release 1.1 (commit b6164bc) rebuilds unchanged.
+release 1.1 (commit b6164bc) rebuilds unchanged. The rows of release 1.2 are
+the ECO'd layouts of commit 129f682, counted the same way. The sign-off's
+synthesized count for release 1.2 comes from the whole sign-off of both ECO
+levels, which has not ended (FIGURE-PENDING).
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave
@@ -100,6 +121,81 @@ planned:
   bank nets across up to 760 um, the clock trunk and a buffer at every
   switching port, and 4,418 hold cells, most of them on the partition to R1
   and R1 to bank paths.
+
+Release 1.2 adds 4,840 placed cells to the block (1.3%), most of them spare
+cells (section "Change of release 1.2"). The table lists what the ECO added
+and removed, by instance name from release 1.1's and the ECO'd final DEFs of
+commit 129f682, which agrees with the placed counts above. Area is the cells'
+``area`` attribute. Leakage is taken from the kit's Liberty views at TT
+(0.7 V, 25 C), each cell in the views of its own threshold voltage, and every
+spare is RVT. Both are estimates from the views, not results of a power run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of release 1.2
+     - cells
+     - area (um2)
+     - leakage at TT (nW)
+   * - one spare group
+     - 14
+     - 1.502
+     - 1.47
+   * - spares of a partition, 21 groups
+     - 294
+     - 31.54
+     - 30.8
+   * - spares of the eight partitions
+     - 2,352
+     - 252.29
+     - 246.5
+   * - spares of the top, 62 groups
+     - 868
+     - 93.11
+     - 91.0
+   * - spares of the block
+     - 3,220
+     - 345.40
+     - 337.5
+   * - partition's patch, added (146 RVT, 76 LVT)
+     - 222
+     - 19.22
+     - 104.1
+   * - partition's old cones, removed
+     - 28
+     - 3.88
+     - 11.8
+   * - partition's repair buffer
+     - 1
+     - 0.07
+     - 0.14
+   * - top's patch, added (58 RVT, 10 LVT)
+     - 68
+     - 5.34
+     - 13.6
+   * - top's old cones, removed
+     - 43
+     - 4.23
+     - 6.6
+   * - top's repair buffers
+     - 35
+     - 2.76
+     - 5.6
+   * - block, added less removed
+     - 4,840
+     - 472.55
+     - 1,090.2
+
+The kit's TT views give no ``cell_leakage_power`` for any cell (the library
+default is 0). We take instead each cell's ``leakage_power`` entry without a
+condition, which is the mean over the cell's input states. With every input
+low, the state in which a spare stands, the state entries give 1.34 nW a
+group, 9% less. The spares take 0.38% of the partition's standard-cell area
+(8,315 um2 in its whole sign-off of release 1.1) and 2.1% of the top's own
+(4,376 um2). The block's 337.5 nW of spare leakage is about 0.01% of the
+chip's idle power of release 1.1 (2.944 mW). The partition's patch leaks more
+than its 21 spare groups, because 76 of its cells are LVT as synthesis chose
+them for the copied cones.
 
 Data path
 =========
@@ -826,9 +922,261 @@ Test
 ----
 
 Scan chain 2p + c passes a segment of the top's flops near bank group p and
-then chain c of partition p, 16 chains in all. Partition chain 0 holds
-6,865 flops and chain 1 holds 6,866. A lockup latch stands where a chain
-passes from a rising-edge flop of one clock to a rising-edge flop of another.
+then chain c of partition p, 16 chains in all. In release 1.2 partition chain
+0 holds 6,723 flops and chain 1 holds 6,722, against 6,721 and 6,722 in
+release 1.1 and 6,865 and 6,866 in release 1.0. The two new flops of release
+1.2 stand in chain 0 just ahead of ``u_regs.inject_arm``, so each top chain
+that passes a partition's chain 0 is two flops longer. The top stitches no
+flop of its own. Spare flops are tied and stand on no chain (section "Change
+of release 1.2"). A lockup latch stands where a chain passes from a
+rising-edge flop of one clock to a rising-edge flop of another.
 Where a rising-edge flop feeds a falling-edge flop, or the reverse, the two
 are stitched directly, because launch and capture are already half a shift
 cycle apart. Such a chain shifts half a cycle fewer at each of these links.
+
+Change of release 1.2
+=====================
+
+Release 1.2 adds continuous parity injection, ``PARITY_INJECT[9]``, and a
+revision field in ``CONFIG[23:16]`` (interface specification, sections
+"Global registers", "Parity injection" and "Where requests meet"). We make it
+as an ECO on the routed databases of release 1.1 (commit b6164bc), so that the
+pins, outlines, placed cells and clock trees of release 1.1 stay and only the
+cones of the changed registers, the spare cells and the nets that they touch
+are new.
+
+Taking the change
+-----------------
+
+The folders of the frozen design (``rtl/``, ``constraints/``, ``model/``,
+``tb/`` and ``tests/cases/``) do not change, and the lock still compares them.
+The change is a set of patches to the RTL, the model and the bench in
+``eco/``. ``make eco-source`` copies the frozen folders into the build
+folder, applies each patch to the copy without fuzz and writes the directed
+vectors anew with the patched generator. A patch that does not apply exactly
+stops the build.
+
+* Each level's patched RTL is synthesized by the rules of its release 1.1
+  flow, with the same script, constraints, libraries and settings. The same
+  rules on the frozen sources give release 1.1's netlists byte for byte
+  (``make eco-synth-check``).
+* The ECO stage starts from release 1.1's final database of the level. make
+  rebuilds release 1.1's levels only where a key changed and holds them to
+  the hashes committed from the clean rebuild of b6164bc.
+* The change lists name the registers whose next state the change alters.
+  The stage copies their input cones from the resynthesized netlist into the
+  database. Copied cells are named ``eco_N``, and named cells such as the
+  revision's tie cells keep their RTL names.
+* Gates left without a load are swept. The new flops are created as scan
+  flops, clocked and scan-enabled like ``u_regs.inject_arm``, and stitched
+  into chain 0 just ahead of it. The ECO writes the partition's chain record
+  two flops longer.
+* The spare groups are added. New cells start at the middle of their
+  neighbours and are legalized with every start cell locked.
+* Repair of slew, setup and hold follows, in both modes at SS and FF, with
+  the start cells untouched, so no start cell is resized or moved. Hold
+  repair pads only the endpoints that miss the margin.
+* The touched nets are rerouted incrementally and the rows filled. The stage
+  writes the database, DEF, netlist and GDS, and for the partition the
+  abstract and the SS, TT and FF timing views, by release 1.1's scripts.
+* The top takes the ECO'd partition's views and its own patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed registers
+     - cells added by the patch
+     - cells removed
+     - nets touched
+   * - partition
+     - ``u_regs.inject_arm``, ``u_regs.cfg_rdata[9]``, new
+       ``u_regs.inject_cont`` (``PARITY_INJECT[9]``) and
+       ``u_regs.inject_cont_hit``
+     - 222 (220 gates, 2 flops)
+     - 28
+     - 320
+   * - top
+     - ``u_reg_hub.result_rdata[16]`` to ``[23]``
+     - 68 (60 gates, 8 tie cells)
+     - 43
+     - 153
+
+``u_regs.inject_cont_hit`` holds ``inject_cont`` of the cycle before and is
+cleared by the core reset. The arm clears on a word only where both are 0, so
+a word checked in a continuous run does not clear a single shot written in
+the cycle of its check.
+
+Bounds
+------
+
+The sign-off's frozen check compares each ECO'd level with release 1.1's
+final layout. It keeps the ports, pins, pin order, outline, placement and
+clock tree, except the new registers, the spare flops (which stand on no
+clock) and the gates of the old cones, which it names one by one. Its goals
+bound the change of each level.
+
+We wrote the bounds before the first full round, from the patch alone
+(``make eco-port-dry``, ``make eco-top-dry``) and from a trial of the spares
+alone on release 1.1's layout (``make eco-port-trial``, ``make
+eco-top-trial``). Hold repair may add two buffers at each endpoint that the
+patch changes, five in the partition and eight at the top. The partition's
+trial rerouted 39 nets, 18 of them neighbours of the 21 new nets, and the
+bound allows neighbours at that rate. The top's trial rerouted 6,011 nets, of
+which 5,949 are unchanged nets to which the router's incremental pass adds M1
+patches at pins that release 1.1's final top lacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition bound
+     - top bound
+     - top, measured
+   * - cells moved
+     - 0
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 0
+     - 0
+   * - cells removed
+     - 28
+     - 43
+     - 43
+   * - cells added
+     - 530
+     - 952
+     - 909
+   * - nets rerouted
+     - 661
+     - 6,317
+     - 5,719
+
+The top's figures come from the frozen check (``signoff run
+signoff/arda_mlse_eco.toml --only frozen,slack,electrical`` with its own
+output folder) on the ECO'd top of commit 129f682, where the frozen, slack
+and electrical checks passed. The partition's figures on its final layout
+come from the whole sign-off of both ECO levels (FIGURE-PENDING). An earlier
+run on the partition, before the slew repair of its new nets that commit
+129f682 added, gave 495 cells added, 28 removed, none moved or resized and 482
+nets rerouted. The patch was revised once after the bounds were written, for
+``u_regs.inject_cont_hit``, and stays inside them.
+
+Revision
+--------
+
+``CONFIG[23:16]`` reads the revision, 0x01 in release 1.2 and 0 in releases
+1.0 and 1.1. Each bit comes from a kit tie cell of its own, instantiated in
+the RTL behind the wrapper ``tie_cell`` as the clock gates stand behind
+theirs, so that synthesis and layout keep it as a cell under its RTL name.
+
+======== ====================== ===================================================
+bit      cell                   instance
+======== ====================== ===================================================
+0        TIEHIx1_ASAP7_75t_R    ``u_reg_hub.g_revision[0].u_tie.g_high.u_cell``
+1 to 7   TIELOx1_ASAP7_75t_R    ``u_reg_hub.g_revision[k].u_tie.g_low.u_cell``
+======== ====================== ===================================================
+
+A later revision is set in metal alone. For each bit that changes, the loads
+of the bit's net are rewired to the tie-high or tie-low cell of a spare group
+nearby (the hub holds 20 groups), and the bit's own tie cell is left with its
+output open. The tie cells feed the read data cones of
+``u_reg_hub.result_rdata[16]`` to ``[23]`` directly, so a new revision needs
+no gate.
+
+Spare cells
+-----------
+
+Each level carries groups of 14 spare cells for later changes in metal.
+
+========================= ======= ===========================================
+cell (all _ASAP7_75t_R)   count   use
+========================= ======= ===========================================
+TIELOx1                   1       the group's tie, which holds every input
+SDFHx1                    1       a register bit, a scan flop so that it can
+                                  join a chain
+INVx1                     2       an inverted enable or select
+NAND2x1, NOR2x1           2 each  a changed decode or enable condition
+AOI21x1, OAI21x1          1 each  a decode with a term added or taken out
+AO22x1                    1       a read-data bit with a select
+XOR2x1                    1       an inversion under a condition
+BUFx2                     1       a long or heavily loaded net
+TIEHIx1                   1       a constant 1, such as a revision bit
+========================= ======= ===========================================
+
+We set the mix from the gates that this ECO used and from the small fixes that
+a block like this usually needs.
+
+* The partition's cone copy used INVx1 59, AND2x2 56, OR2x2 23, OA332x1 18,
+  NAND2x1 12, AND3x1 8, OR3x1 5, NOR2x1 5, AO32x1 5, AO21x1 5 and a few of
+  others. The top's used INVx1 30, AO332x1 8, the 8 tie cells, AND4x1 5,
+  AO32x1 4, AND2x2 4 and AO331x1 3. Synthesis builds a whole cone anew, so
+  these counts are larger than a change needs.
+* By hand in metal the same change needs a scan flop, two inverters, a NAND2
+  and NOR2 pair for the arm's clear condition and an AO22 or AOI21 for the
+  read bit. One group holds that.
+* The usual small fixes are an inverted enable (INVx1, or XOR2x1 where the
+  inversion has a condition), a changed decode (NAND2x1, NOR2x1, AOI21x1,
+  OAI21x1), a register bit (SDFHx1 with AO22x1 for its read), a weak net
+  (BUFx2) and a constant (TIEHIx1 or the group's TIELOx1). AND and OR are made
+  from a NAND or NOR and an inverter of the group.
+
+The groups are spread so that every register of a level (flop, latch and
+clock gate) has a group within 30 um in the partition and within 60 um at the
+top, counted as Manhattan distance from the register to the group's site.
+``flow/eco/spare_sites.py`` reads the register positions of release 1.1's
+final DEF, covers them region by region with grid sites, each taking the most
+registers still out of reach, and sets each group at the middle of the
+registers that it takes where they all stay in reach. The sites are committed
+with their generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and region
+     - groups
+     - cells
+   * - partition
+     - 21
+     - 294
+   * - top, register hub
+     - 20
+     - 280
+   * - top, root region
+     - 9
+     - 126
+   * - top, bank groups 0 to 7
+     - 4, 4, 4, 4, 5, 3, 4, 4
+     - 448
+   * - top, beside the top-level lockup latch
+     - 1
+     - 14
+   * - top in all
+     - 62
+     - 868
+
+Legalization moves a group's cells into free rows around its site. Read from
+the ECO'd final DEFs of commit 129f682, the nearest cell of each kind lies at
+most 31.1 um from a register of the partition and 64.3 um from a register of
+the top. The stated distance therefore holds at the sites and not for every
+cell, and no project check measures it on a final layout.
+
+* Each group has its own TIELOx1, and its net holds every input of the group,
+  the spare flop's D, SE, SI and CLK included. No spare output is connected,
+  and the TIEHIx1 stays open for use.
+* Spare cells are named ``spare_<group>_<cell>_<n>``, for example
+  ``spare_core0_nand2x1_1``, so that the checks know them by name.
+* The ECO marks them do-not-touch before repair, so the repair keeps them as
+  they were added.
+* Spare flops are tied and stand on no chain. With CLK tied low they never
+  capture. The frozen check lists them among its exceptions, since they stand
+  on no clock.
+* The scan shift check and the layout check leave ``spare_*`` out by name and
+  fail on a spare input off a tie cell's net, a spare flop's SE or SI not tied
+  low, or a spare output that drives anything (document "Tests", section
+  "Checks of release 1.2").
+
+The area and leakage of the spares and of the patch are estimated in section
+"Size".
