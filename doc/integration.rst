@@ -22,6 +22,270 @@ Each figure names its record and, where the run table has one, its run. The
 pin tables, scan chains, clock insertion and IR drop are read from the
 layouts of commit 794b9c1.
 
+Release 1.2 is an ECO on those layouts. What it changes for the integrator is
+set out in section "Release 1.2", and the rest of these notes holds for it
+where that section says nothing else.
+
+Release 1.2
+===========
+
+Release 1.2 adds continuous parity injection in ``PARITY_INJECT[9]`` and the
+revision in ``CONFIG[23:16]`` (interface specification, sections "Global
+registers" and "Parity injection"). As an ECO on the routed layouts of release
+1.1 it keeps every pin, both outlines, the place of every cell of release 1.1
+and the clock trees (specification, section "Change of release 1.2"). The
+figures below are read from the ECO'd layouts of commit 129f682, which later
+commits keep, and each names its run. The whole sign-offs of both ECO'd levels
+have not ended, and the figures that wait for them are marked.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.2
+   * - partition abstract ``arda_port.lef``
+     - Unchanged, the same as release 1.1's byte for byte (compared with
+       ``cmp`` on the ECO'd partition of commit 129f682). The partition's pin
+       table stands.
+   * - partition timing views at SS, TT and FF
+     - Written again from the ECO'd layout by release 1.1's script, with the
+       same pins and arcs and the delays and checks of the ECO'd layout.
+   * - partition GDS, netlist and extracted wires
+     - From the ECO'd layout.
+   * - top GDS, netlist, extracted wires, abstract and timing views
+     - From the ECO'd top. The frozen check holds the top's ports, pins, pin
+       order and outline to release 1.1's, so the die's pin table stands.
+   * - constraints of both levels and modes
+     - Unchanged.
+
+Release 1.1's hand-off folder stays as it is. Release 1.2's is gathered by
+``make eco-handoff`` into a folder of its own and read back by ``make
+eco-check-handoff``, which has not been run yet (FIGURE-PENDING).
+
+Timing
+------
+
+The pin windows and constraints of both modes are those of release 1.1. The
+top's own setup slack falls by 14.4 ps, on the path from
+``u_reg_hub.core_addr[2]`` to ``u_reg_hub.result_rdata[7]``, because that
+address register now also drives the copied read data cone. Every clock keeps
+its insertion and skew, and ``core_clk`` reaches 16 more sinks, the two new
+registers of each of the eight partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - run
+   * - top, functional mode
+     - +90.5 ps SS setup, +39.6 ps SS hold, +2.1 ps FF hold
+     - +76.1 ps SS setup, +40.5 ps SS hold, +2.7 ps FF hold
+     - ``signoff run signoff/arda_mlse_eco.toml --only
+       frozen,slack,electrical`` on the ECO'd top of commit 129f682
+   * - top, shift mode
+     - +4,088 ps SS setup, +2.1 ps FF hold
+     - +4,088.6 ps SS setup, +2.7 ps FF hold
+     - the same run
+   * - partition, both modes
+     - +90.4 ps SS setup, +25.6 ps SS hold, +13.1 ps FF hold
+     - FIGURE-PENDING
+     - whole sign-off of the ECO'd partition
+   * - flat, functional mode
+     - +86.8 ps SS setup, +12.9 ps FF hold
+     - +76.8 ps SS setup, +12.9 ps FF hold
+     - ``make eco-flat-timing``
+   * - flat, shift mode
+     - +4,410 ps SS setup, +12.9 ps FF hold
+     - +4,411.9 ps SS setup, +12.9 ps FF hold
+     - ``make eco-flat-timing``
+   * - ``core_clk``
+     - 511.7 to 563.6 ps to 103,785 sinks, skew 51.9 ps
+     - 511.7 to 563.6 ps to 103,801 sinks, skew 51.9 ps
+     - ``make eco-clock-report``, beside release 1.1's report
+   * - ``rx_clk``\ n, ``tx_clk``\ n
+     - 170.1 to 175.5 ps, 147.1 to 156.0 ps
+     - the same
+     - ``make eco-clock-report``
+   * - capture on ``scan_clk`` at FF, reported only
+     - hold -11.0 ps, TNS -134.1 ps
+     - hold -11.0 ps, TNS -134.9 ps
+     - ``make eco-capture-report``
+
+The whole sign-offs of both ECO'd levels give the final slack of each level,
+and with them power and static IR drop of release 1.2 (FIGURE-PENDING).
+Release 1.1's figures in section "Supply" stand until then.
+
+Scan chains
+-----------
+
+The two new registers of the partition, ``u_regs.inject_cont`` and
+``u_regs.inject_cont_hit``, are scan flops (SDFHx1) stitched into partition
+chain 0 just ahead of ``u_regs.inject_arm``, in that order. The top stitches
+no flop, so each top chain that passes a partition's chain 0 is two flops
+longer and shifts two cycles more, and the other chains are unchanged. ATPG
+must take the chain order of the ECO'd netlist. The junction into the
+falling-edge capture flops of section "Scan" stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition chain
+     - flops
+     - lockup latches
+     - shift cycles
+   * - 0 (core, receive)
+     - 6,723
+     - 1
+     - 6,722
+   * - 1 (core, transmit)
+     - 6,722
+     - 2
+     - 6,722
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - top flops
+     - partition chain
+     - flops
+     - lockup latches
+     - shift cycles
+   * - 0
+     - 484
+     - ``u_port0`` chain 0
+     - 7,207
+     - 2
+     - 7,206
+   * - 1
+     - 382
+     - ``u_port0`` chain 1
+     - 7,104
+     - 2
+     - 7,104
+   * - 2
+     - 271
+     - ``u_port1`` chain 0
+     - 6,994
+     - 1
+     - 6,993
+   * - 3
+     - 419
+     - ``u_port1`` chain 1
+     - 7,141
+     - 2
+     - 7,141
+   * - 4
+     - 153
+     - ``u_port2`` chain 0
+     - 6,876
+     - 1
+     - 6,875
+   * - 5
+     - 387
+     - ``u_port2`` chain 1
+     - 7,109
+     - 2
+     - 7,109
+   * - 6
+     - 139
+     - ``u_port3`` chain 0
+     - 6,862
+     - 1
+     - 6,861
+   * - 7
+     - 333
+     - ``u_port3`` chain 1
+     - 7,055
+     - 2
+     - 7,055
+   * - 8
+     - 144
+     - ``u_port4`` chain 0
+     - 6,867
+     - 1
+     - 6,866
+   * - 9
+     - 360
+     - ``u_port4`` chain 1
+     - 7,082
+     - 2
+     - 7,082
+   * - 10
+     - 247
+     - ``u_port5`` chain 0
+     - 6,970
+     - 1
+     - 6,969
+   * - 11
+     - 423
+     - ``u_port5`` chain 1
+     - 7,145
+     - 2
+     - 7,145
+   * - 12
+     - 171
+     - ``u_port6`` chain 0
+     - 6,894
+     - 1
+     - 6,893
+   * - 13
+     - 371
+     - ``u_port6`` chain 1
+     - 7,093
+     - 2
+     - 7,093
+   * - 14
+     - 144
+     - ``u_port7`` chain 0
+     - 6,867
+     - 1
+     - 6,866
+   * - 15
+     - 329
+     - ``u_port7`` chain 1
+     - 7,051
+     - 2
+     - 7,051
+
+The tables are the output of the scan shift check on the ECO'd layouts of
+commit 129f682 (``make check-scan-port-eco`` and ``make check-scan-top-eco``),
+which found every pattern back after these numbers of shift cycles. The
+lockup latches are those of release 1.1. A full load takes
+7,206 shift cycles, 72.1 us at 100 MHz.
+
+Each spare group holds one SDFHx1 on no chain, with D, SE, SI and CLK tied
+low, 21 in each partition and 62 at the top. Such a flop is never clocked and
+drives nothing, and ATPG should take it as a non-scan cell.
+
+Revision
+--------
+
+``CONFIG`` (0x004) reads 0x00010808 in release 1.2, with the revision 0x01 in
+bits [23:16], and 0x00000808 in releases 1.0 and 1.1. Software can tell the
+releases apart by that field. Each revision bit comes from a tie cell of its
+own under ``u_reg_hub.g_revision[k].u_tie``, so that a later revision can be
+set in metal alone.
+
+Spare cells
+-----------
+
+The ECO adds groups of 14 spare cells for later changes in metal, 21 groups
+(294 cells) in each partition and 62 groups (868 cells) at the top, 3,220
+cells for the block. They are named ``spare_*``, their inputs are tied low
+by a tie cell of their group and their outputs are open, so they have no
+function. They are in the netlists, the GDS and the layout checks like any
+other cell. We estimate them at 345.4 um2 and 0.34 uW of leakage at TT for the
+block (specification, section "Size"). The placed cells of the block rise from
+386,093 to 390,933.
+
 Pins
 ====
 
@@ -448,7 +712,8 @@ capture flop samples and leave only the clock skew as hold margin (record
 
 The partition figures come from ``build/port/scan_chains.txt`` and the scan
 shift check (``make check-scan-port``) on the partition built at commit
-794b9c1.
+794b9c1. In release 1.2 partition chain 0 holds two flops more (section
+"Release 1.2").
 
 The top's chains, as stitched in its layout of commit 794b9c1 (the stitching's
 report in ``build/top/place.log``), hold 4,757 top flops and 25 lockup
@@ -608,3 +873,5 @@ Open
 - Capture on ``scan_clk`` is reported only, as above.
 - Every figure on a bank path is an estimate until the bank has views at
   every corner.
+- The whole sign-offs of release 1.2, its power, IR drop and hand-off folder
+  have not ended or been run (section "Release 1.2", FIGURE-PENDING).
