@@ -6,9 +6,10 @@ The plan was reviewed three times, each time by working concrete cases through
 it. Every finding below held, and the design was changed as its
 row says. Rows 1 to 9 come from the first review and rows 10 to 14 from the
 second. Rows 15 to 17 record later changes, each with the case that called for it. Rows 18 to 22 come from
-a review of the plan of release 1.1, the area and power recovery, against the records of release 1.0. Bench
-runs are named by their ``+test=`` argument, and area, timing and clock rows by the run record that carries
-their figures.
+a review of the plan of release 1.1, the area and power recovery, against the records of release 1.0. Rows 23 to
+28 come from a review of the plan of release 1.2, the ECO on release 1.1's routed layouts, and rows 29 and 30
+were found while it was built. Bench runs are named by their ``+test=`` argument, and area, timing and clock rows
+by the run record that carries their figures.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,84 @@ their figures.
      - medium
      - Not built. The mutant stays listed as uncaught, with its reason.
      - README, open items
+   * - 23
+     - The locked register vectors expect ``CONFIG`` to read 0x00000808 and
+       ``PARITY_INJECT`` 0x0000011F after a write of all ones, which the
+       patched RTL cannot give, and the locked vectors may not change.
+     - high
+     - The ECO's bench reads vectors that the patched model writes anew in the
+       build copy. A difference check lets them differ from the locked ones
+       only in the read-back records of the revision bits and of bit 9.
+     - ``make eco-vector-diff`` (10 records differ, ``CONFIG`` twice and
+       ``PARITY_INJECT`` once a port, printed in the run record of release
+       1.2),
+       ``make eco-vector-diff-test`` (ten faulty copies fail)
+   * - 24
+     - The scan checks compare every scan flop with the chains. Each spare
+       group adds a scan flop on no chain, and the patch adds two flops to
+       partition chain 0, so both checks would fail on the ECO'd layouts.
+     - high
+     - Spare cells are named ``spare_*`` with their inputs tied low, and both
+       checks leave them out by name but fail on an untied spare. The new
+       flops are swapped to scan flops and stitched into chain 0 ahead of
+       ``u_regs.inject_arm``, and the ECO writes the partition's chain record
+       two flops longer.
+     - ``make check-scan-port-eco``, ``check-scan-top-eco`` and
+       ``check-layout-eco`` on the ECO'd layouts, ``make check-spares-test``
+       (each check fails on an untied spare)
+   * - 25
+     - The ECO's incremental route moves neighbouring wires and trunk wires,
+       while the top's hold slack at FF is +2.1 ps in release 1.1.
+     - high
+     - Repair of setup and hold on every endpoint in both modes at SS and FF
+       after the patch, with start cells untouched. The per-region clock
+       report of the ECO'd top is set beside release 1.1's and fails where a
+       region's sinks change other than by the new registers.
+     - whole sign-off of both ECO levels, ``make eco-clock-report`` (103,785
+       to 103,801 ``core_clk`` sinks, insertion and skew unchanged)
+   * - 26
+     - Goals on the frozen figures (cells added, removed, moved and resized,
+       nets rerouted) that one extra hold buffer or rerouted net would fail.
+     - high
+     - Start cells are locked and never resized or moved. The bounds were
+       derived before the first full round from the patch alone, the spares
+       and a trial of the spares on release 1.1's layouts, with two hold
+       buffers allowed at each endpoint that the patch changes.
+     - the frozen check in the whole runs of both ECO levels
+   * - 27
+     - No committed figure of release 1.1 to compare the rebuild with, so
+       nothing shows that the ECO starts from release 1.1's databases.
+     - medium
+     - Hashes of both levels' netlists, DEFs, databases, views, wires, chain
+       records and GDS are committed from the clean rebuild of b6164bc, the
+       GDS with its time stamps zeroed.
+     - ``make release-1-1-check`` against ``eco/release_1_1.sha256``,
+       ``make release-1-1-check-test`` (a changed byte, a renamed or cut GDS,
+       a missing file or entry fail, changed GDS dates pass)
+   * - 28
+     - The proof that nothing else changed fails in shift mode, because the
+       new flops are stitched into the scan input of ``u_regs.inject_arm``.
+     - medium
+     - Proved in functional mode, with the new registers held at 0, the
+       revision's bit 0 taken low, the scan outputs off both sides and the
+       partitions' scan inputs at the top held at 0. Shift is covered by the
+       scan shift checks of row 24.
+     - ``make eco-proof-port`` and ``eco-proof-top`` (equivalent),
+       ``make eco-proof-test`` (not equivalent with the change let through)
+   * - 29
+     - A single shot written while a continuous word of another lane is being
+       checked was cleared by that word, since the arm cleared on every
+       checked word.
+     - high
+     - A second register, ``inject_cont_hit``, holds ``inject_cont`` of the
+       cycle before. A checked word clears the arm only where both are 0.
+     - ``test=registers`` (the continuous-injection checks write a single
+       shot in each of the 20 cycles of a round)
+   * - 30
+     - The sign-off takes twelve bench runs at most, and release 1.1 uses all
+       twelve, so the continuous-injection checks have no run of their own.
+     - medium
+     - The continuous-injection checks run inside the register map's run,
+       ahead of its regenerated vectors and with the bench's state cleared
+       between them.
+     - ``test=registers`` in the bench check of both ECO levels
