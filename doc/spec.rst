@@ -1061,8 +1061,8 @@ and electrical checks passed. The partition's figures on its final layout
 come from the whole sign-off of both ECO levels (FIGURE-PENDING). An earlier
 run on the partition, before the slew repair of its new nets that commit
 129f682 added, gave 495 cells added, 28 removed, none moved or resized and 482
-nets rerouted. The patch was revised once after the bounds were written, for
-``u_regs.inject_cont_hit``, and stays inside them.
+nets rerouted. The partition's patch was revised once after the bounds were
+written, for ``u_regs.inject_cont_hit``, and stays inside them.
 
 Revision
 --------
