@@ -100,7 +100,7 @@ eco-port-dry: $(ECO_PORT_BUILD)/patch.tcl
 # TOP ECO
 # The top takes the ECO'd partition's views and its own patch, the hub's read data bits of the revision.
 .PHONY: eco-top eco-top-dry
-eco-top: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds
+eco-top: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds eco-port-views
 
 ECO_TOP_LEFS := $(SC_LEF) $(TOP_SRAM_LEF) $(ECO_PORT_BUILD)/arda_port.lef
 $(ECO_TOP_BUILD)/patch.tcl: $(ECO_TOP_BUILD)/synth.v eco/top_changes.txt flow/eco/cone_patch.py $(ECO_PORT_BUILD)/arda_port.lef

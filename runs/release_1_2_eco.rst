@@ -1,0 +1,161 @@
+ECO of release 1.2
+==================
+
+Release 1.2 adds continuous parity injection (``PARITY_INJECT[9]``) in every port and a revision field
+(``CONFIG[23:16]``, 0x01) at the top. We took both as an ECO on the routed databases of release 1.1 (commit
+b6164bc). The frozen RTL, constraints and scripts are unchanged, so ``make`` still rebuilds release 1.1's
+databases, and ``make release-1-1-check`` holds them to the hashes in ``eco/release_1_1.sha256`` (26 files,
+written from a clean rebuild of b6164bc; the GDS hashed with the dates of its library and structure records
+zeroed). The change is a patch set in ``eco/`` that ``make eco-source`` applies to a copy in ``build/eco/src``.
+
+Patch
+-----
+
+- ``eco/rtl.patch``. The partition's register file gains ``inject_cont`` (``PARITY_INJECT[9]``), written with the
+  register, cleared by the core reset and read back in bit 9, and ``inject_cont_hit``, ``inject_cont`` one cycle
+  late. The arm clears on a word only when both are 0. The second register came from the bench (below). The hub
+  reads ``CONFIG[23:16]`` from eight ``tie_cell`` wrappers, ``g_revision[k].u_tie``, each a kept tie cell.
+- ``eco/model.patch`` and ``eco/tb.patch``. The model reads the new bits. The register map's run (``+test=registers``)
+  first runs the continuous-injection checks on port 3 and then the regenerated register vectors, since the
+  sign-off allows twelve bench runs at most.
+- ``make eco-vector-diff`` compares the regenerated vectors with the locked ones. Only ten records of
+  ``registers.hex`` differ, and no other file::
+
+    registers.hex line 5: read of CONFIG at 0004 gives 00010808, locked 00000808
+    registers.hex line 22: read of CONFIG at 0004 gives 00010808, locked 00000808
+    registers.hex line 230: read of PARITY_INJECT at 1008 gives 0000031f, locked 0000011f
+    ... (one PARITY_INJECT read for each of the eight ports)
+    VECTOR DIFF PASS: the regenerated vectors differ from the locked ones only in the read-back records above
+
+The patched RTL is synthesized by release 1.1's own synthesis rules. The same rules on the frozen sources give
+release 1.1's two netlists byte for byte (``make eco-synth-check``). Resynthesis changes the threshold voltage
+or drive of some 40 partition flops, so the ECO does not take the new netlist whole. It takes the input cones
+of the registers listed in ``eco/port_changes.txt`` and ``eco/top_changes.txt``.
+
+ECO stage
+---------
+
+``flow/eco/cone_patch.py`` walks each changed register's D input back through the resynthesized netlist to
+register outputs, ports and constants, and writes the gates as a patch script. ``flow/eco/port_eco.tcl`` and
+``flow/eco/top_eco.tcl`` then work on release 1.1's final database of each level:
+
+1. Every start cell is locked in place. Fillers are taken out.
+2. The cones are copied in (gates named ``eco_N``; named cells such as the tie cells keep their RTL names), the
+   changed registers' D pins are rewired, and gates left without a load are removed back to the registers.
+3. The new registers come in as scan flops (``SDFHx1_ASAP7_75t_R``), clocked and scan-enabled like
+   ``u_regs.inject_arm`` and stitched into its chain just ahead of it. Chain 0 of the partition grows from
+   6,721 to 6,723 flops, and the chain record follows.
+4. The spare groups are added (below).
+5. New cells start at the middle of the cells they connect to, move five rounds to the middle of all their
+   neighbours, and are legalized with every start cell locked.
+6. Repair works with every start cell under dont-touch, so it can buffer their nets but never resize or move
+   them. It repairs slew first, then setup and hold of every endpoint in both modes at SS and FF, and pads only
+   ends that miss the hold margin.
+7. The nets of new cells are routed again incrementally, fill comes back, and the stage writes the database,
+   DEF, netlist, GDS, extracted wires and, for the partition, the abstract and the SS, TT and FF timing views.
+   The top's ECO reads the new partition views. The partition's abstract is unchanged byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - patch cells added
+     - gates removed
+     - nets touched by the patch
+     - spare cells
+     - repair cells
+   * - partition
+     - 222 (220 gates, 2 flops)
+     - 28
+     - 320
+     - 294 (21 groups)
+     - 1 buffer
+   * - top
+     - 68 (60 gates, 8 tie cells)
+     - 43
+     - 153
+     - 868 (62 groups)
+     - 35 buffers
+
+The pictures mark release 1.1's cells grey, the patch's cells red and the spares blue (``runs/eco_port.png``,
+0.2 um a pixel, and ``runs/eco_top.png``, 1 um a pixel, from ``flow/eco/eco_picture.py``). The partition's patch
+sits around its register file near the middle, and the top's in the hub at the west end.
+
+Spares
+------
+
+A group holds 14 cells of the kit's RVT library: its own ``TIELOx1``, a scan flop ``SDFHx1`` with D, SE, SI and
+CLK tied low and on no chain, two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+``XOR2x1``, ``BUFx2`` and ``TIEHIx1``. Their inputs are tied to the group's tie cell, their outputs are open and
+their names start with ``spare_``. The mix follows what this change needs as a hand patch in metal (a register bit
+with its hold gate, a clear condition and a read bit) and the usual small fixes. ``flow/eco/spare_sites.py`` places
+groups by a greedy cover of each level's register positions from release 1.1's final DEF: every partition
+register lies within 30 um (Manhattan) of a group site and every top register within 60 um, with the top's groups
+taken region by region (hub 20, root region 9, bank groups 3 to 5 each, one beside the top-level lockup latch).
+Legalization spreads a group's cells by a few um around its site.
+
+The scan shift check and the layout check leave out cells named ``spare_*``, say how many, and fail on an
+untied one (``make check-spares-test``: 15 of 15 bad copies fail as expected).
+
+Frozen check
+------------
+
+The bounds were written into ``signoff/arda_port_eco.toml`` and ``signoff/arda_mlse_eco.toml`` before the first
+full round, from the patch alone (``make eco-port-dry``, ``make eco-top-dry``) and a trial of the spares alone
+on release 1.1's databases (``make eco-port-trial``, ``make eco-top-trial``). The trial at the top rerouted 6,011
+nets for 62 new ones: the router's incremental pass adds M1 patches at the pins of 5,949 unchanged nets, which
+release 1.1's final top lacks, although its own last route reported no markers. The partition's patch was
+revised once after its bounds were written, for the bench's finding, and stays inside them.
+
+FIGURE-TABLE-FROZEN
+
+Timing before and after
+-----------------------
+
+FIGURE-TABLE-TIMING
+
+The top's worst setup path runs from ``u_reg_hub.core_addr[2]`` to ``result_rdata[7]``, an endpoint the ECO did
+not change: the address register's output now also drives the copied read-data cones, so its load and delay
+grew. The partition keeps release 1.1's slack, and the hold of both levels is unchanged or better.
+
+Proofs
+------
+
+- The sign-off's equivalence check proves each ECO'd level equal to the resynthesized patched RTL.
+- ``make eco-proof-port`` and ``make eco-proof-top`` prove each ECO'd final netlist equal to release 1.1's in
+  functional mode (``scan_en`` and ``test_mode`` at 0, the partitions' scan inputs at 0), with both new registers
+  held at 0 and revision bit 0 taken low: EQUIVALENT at both levels. With the registers held at 1, or the
+  revision bit left as built, the same jobs end NOT-EQUIVALENT at ``cfg_rdata[9]`` and ``apb_prdata[16]``
+  (``make eco-proof-test``). Shift mode is not proved, since the stitched flops change a scan input; the scan
+  shift check covers it.
+
+Clock tree
+----------
+
+``make eco-clock-report`` sets the ECO'd top's per-region clock report beside release 1.1's, sink by region.
+Every region keeps its sinks but the eight partitions' core regions, each with the two new registers (16 new
+core_clk sinks, 103,785 to 103,801), and no region's latest sink moved by more than 0.1 ps.
+
+Failed on the way
+-----------------
+
+- The first spare trial padded 57 endpoints that met hold with 42 hold buffers: the repair pads ends near the
+  margin unless told to repair only misses.
+- A change to the router's shared hooks file made ``make`` rebuild release 1.1's top from its floorplan. The ECO's
+  procedures moved to ``tools/eco_hooks.tcl``, the top's databases were restored from the clean rebuild and
+  checked against the hashes. Passing another thread count to ``make`` did the same, since it is one of the top
+  stages' settings; the ECO stages take ``ECO_THREADS``.
+- The first top ECO left a 0.40 ns slew (limit 0.32 ns) on a net between two copied gates that sat beside
+  registers far apart. Slew repair and the relaxation of step 5 mended it.
+- The bench's continuous-injection checks found that a single shot written in the cycle in which a word of the
+  continuous lane is checked was cleared by that word (one cycle a round). ``inject_cont_hit`` keeps it, and the
+  run writes a single shot in each of the 20 cycles of a round.
+- With the new run as a thirteenth, the sign-off's design check failed (twelve runs at most), so the checks run
+  inside the register map's run.
+
+Not checked
+-----------
+
+- The distance rule holds at the group sites. After legalization the nearest cell of each kind lies up to 31.1
+  um from a partition register and 64.3 um from a top register, and no check measures it on the layout.
+- A spare tied to any tie cell passes the spare checks, including a functional one.
