@@ -25,7 +25,7 @@ THREADS ?= 4
 .PHONY: help model-test signoff-function-port signoff-function-top
 help:
 	@echo "make ci        what CI runs: function checks, partition flow to global placement, checks, early sign-off"
-	@echo "make signoff   every level rebuilt and signed off"
+	@echo "make signoff   release 1.1's levels rebuilt and checked against their hashes, the ECO of release 1.2 applied, and both ECO'd levels signed off"
 	@echo "make release   the same from a clean checkout, under the release bars"
 
 model-test:
@@ -42,7 +42,7 @@ signoff-function-port:
 # The ECO configurations' function checks run on the patched copy, and CI starts no stage of the ECO's layout.
 .PHONY: ci
 ci: model-test signoff-function-top signoff-function-port port-place port-check port-equivalence port-early top-early \
-	eco-function-top eco-function-port
+	eco-function-top eco-function-port eco-vector-diff
 
 # SIGN-OFF
 # Each level is rebuilt to GDS, the partition first because the top reads its views. A whole sign-off run
@@ -78,8 +78,10 @@ signoff:
 	$(MAKE) port-final port-views
 	$(MAKE) top-gds
 	$(MAKE) release-1-1-check
+	$(MAKE) eco-vector-diff
 	$(MAKE) eco-port
 	$(MAKE) eco-top
+	$(MAKE) eco-proof-port eco-proof-top
 	$(MAKE) signoff-port-eco
 	$(MAKE) signoff-top-eco
 	$(MAKE) eco-power-idle
@@ -88,6 +90,7 @@ signoff:
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-capture-report
 	$(MAKE) eco-checks
+	$(MAKE) eco-handoff eco-check-handoff
 
 # A release is the same rebuild from a clean checkout, each level's whole run under the release bars. These
 # fail on any open item and hold the figures to runs/signoff.csv, so the rebuild must reproduce the recorded layouts.
