@@ -64,7 +64,8 @@ Views
 
 Release 1.1's hand-off folder stays as it is. Release 1.2's is gathered by
 ``make eco-handoff`` into a folder of its own and read back by ``make
-eco-check-handoff``, which has not been run yet (FIGURE-PENDING).
+eco-check-handoff``. On the ECO'd layouts of commit 129f682 it gathered 20
+files, and every session of the read-back passed.
 
 Timing
 ------
@@ -95,8 +96,8 @@ registers of each of the eight partitions.
      - the same run
    * - partition, both modes
      - +90.4 ps SS setup, +25.6 ps SS hold, +13.1 ps FF hold
-     - FIGURE-PENDING
-     - whole sign-off of the ECO'd partition
+     - +90.4 ps SS setup, +25.9 ps SS hold, +13.1 ps FF hold
+     - whole sign-off of the ECO'd partition with ``--record``
    * - flat, functional mode
      - +86.8 ps SS setup, +12.9 ps FF hold
      - +76.8 ps SS setup, +12.9 ps FF hold

@@ -70,7 +70,7 @@ had 523,279.
      -
      -
      -
-     - FIGURE-PENDING
+     - 39,525
      - 44,887
    * - top's own logic, release 1.2
      -
@@ -1058,7 +1058,8 @@ The top's figures come from the frozen check (``signoff run
 signoff/arda_mlse_eco.toml --only frozen,slack,electrical`` with its own
 output folder) on the ECO'd top of commit 129f682, where the frozen, slack
 and electrical checks passed. The partition's figures on its final layout
-come from the whole sign-off of both ECO levels (FIGURE-PENDING). An earlier
+come from its whole sign-off with ``--record`` on the same commit (496 cells
+added, 28 removed, none moved or resized, 457 nets rerouted). An earlier
 run on the partition, before the slew repair of its new nets that commit
 129f682 added, gave 495 cells added, 28 removed, none moved or resized and 482
 nets rerouted. The partition's patch was revised once after the bounds were

@@ -58,3 +58,4 @@ arda_mlse,top_final_794b9c1,final,104.1,0.0,12.9,,,4376
 arda_mlse,top_signoff_794b9c1,sign-off,90.5,0,2.1,,0,4376
 arda_port,release_1_1_port_b6164bc,sign-off release,90.4,0,13.1,,0,8315
 arda_mlse,release_1_1_top_b6164bc,sign-off release,90.5,0,2.1,,0,4376
+arda_port,eco_1_2_port_129f682,sign-off,90.4,0,13.1,,0,8362
