@@ -119,9 +119,11 @@ registers of each of the eight partitions.
      - hold -11.0 ps, TNS -134.9 ps
      - ``make eco-capture-report``
 
-The whole sign-offs of both ECO'd levels give the final slack of each level,
-and with them power and static IR drop of release 1.2 (FIGURE-PENDING).
-Release 1.1's figures in section "Supply" stand until then.
+The whole sign-offs of both ECO'd levels on commit 129f682 give the same
+power and static IR drop as release 1.1 within rounding: the partition 26.21
+mW and 0.587% VDD, the top 501.1 mW and 1.276% VDD, so the figures of
+section "Supply" stand. The top's run failed its DRC on 11 markers in spare
+groups, which a further round of the ECO's route mends before release 1.2.
 
 Scan chains
 -----------
@@ -874,5 +876,6 @@ Open
 - Capture on ``scan_clk`` is reported only, as above.
 - Every figure on a bank path is an estimate until the bank has views at
   every corner.
-- The whole sign-offs of release 1.2, its power, IR drop and hand-off folder
-  have not ended or been run (section "Release 1.2", FIGURE-PENDING).
+- The top's whole sign-off of release 1.2 failed its DRC on 11 markers in
+  spare groups, and release 1.2 is not yet rebuilt from a clean clone
+  (section "Release 1.2").

@@ -76,13 +76,13 @@ had 523,279.
      -
      -
      -
-     - FIGURE-PENDING
+     - 11,074
      - 31,837
    * - block, release 1.2
      -
      -
      -
-     - FIGURE-PENDING
+     - 327,274
      - 390,933
 
 The synthesized counts are the sign-off's count of each level's synthesis
@@ -94,8 +94,8 @@ but fillers, taps, decaps, banks and partitions. Release 1.0 is
 commit 526c442; the other columns are the layouts of commit 794b9c1, which
 release 1.1 (commit b6164bc) rebuilds unchanged. The rows of release 1.2 are
 the ECO'd layouts of commit 129f682, counted the same way. The sign-off's
-synthesized count for release 1.2 comes from the whole sign-off of both ECO
-levels, which has not ended (FIGURE-PENDING).
+synthesized counts of release 1.2 come from the whole sign-offs of both ECO
+levels on that commit.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave

@@ -107,16 +107,149 @@ nets for 62 new ones: the router's incremental pass adds M1 patches at the pins 
 release 1.1's final top lacks, although its own last route reported no markers. The partition's patch was
 revised once after its bounds were written, for the bench's finding, and stays inside them.
 
-FIGURE-TABLE-FROZEN
+Figures of the frozen check in each level's whole sign-off, against the bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition bound
+     - partition
+     - top bound
+     - top
+   * - cells moved
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells removed
+     - 28
+     - 28
+     - 43
+     - 43
+   * - cells added
+     - 530
+     - 496
+     - 952
+     - 909
+   * - nets rerouted
+     - 661
+     - 457
+     - 6,317
+     - 5,719
+
+The check counts one cell fewer a spare group than are placed (273 of 294 in the partition's trial, 806 of
+868 at the top), and the bounds hold either way. The added flops and the removed gates stand under ``except``
+with their reason; every other start cell keeps its master and place, and the clock tree keeps its cells and
+places. From the partition's whole run::
+
+    PASS  frozen       7 of 7 items passed, 97 s
+            note: placement: frozen.except allows 28 changes
+            note: clock_tree: frozen.except allows 23 changes
 
 Timing before and after
 -----------------------
 
-FIGURE-TABLE-TIMING
+From the start database (release 1.1's final layout, timed by the router on its own extraction) and the
+whole sign-offs of release 1.1 and of the ECO'd levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - partition setup at SS, functional
+     - +90.4 ps
+     - +90.4 ps
+   * - partition hold at SS and FF
+     - +25.6, +13.1 ps
+     - +25.9, +13.1 ps
+   * - partition shift setup at SS, hold at FF
+     - +800.9, +13.1 ps
+     - +800.9, +13.1 ps
+   * - top setup at SS, functional
+     - +90.5 ps
+     - +76.1 ps
+   * - top hold at SS and FF
+     - +39.6, +2.1 ps
+     - +40.5, +2.7 ps
+   * - top shift setup at SS, hold at FF
+     - +4,088 ps, +2.1 ps
+     - +4,088.6 ps, +2.7 ps
+   * - flat, functional, SS setup and FF hold (``make eco-flat-timing``)
+     - +86.8, +12.9 ps
+     - +76.8, +12.9 ps
+   * - partition IR drop, VDD
+     - 0.587%
+     - 0.587%
+   * - top IR drop, VDD
+     - 1.275%
+     - 1.276%
+   * - partition power, workload's window
+     - 26.21 mW
+     - 26.21 mW
+   * - top power, workload's window
+     - 501.0 mW
+     - 501.1 mW
+   * - mutants caught, partition, all and control
+     - 93.3%, 90%
+     - 93.3%, 90%
+   * - mutants caught, top, all and control
+     - 90%, 90%
+     - 93.3%, 90%
+
+The router's own view of the start and the ECO'd partition gave +82.7 ps and +76.8 ps setup at SS; the
+sign-off's is +90.4 ps on both, since its worst path is not one that the ECO touched. The partition's flat
+worst path now ends at ``u_regs.cfg_rdata[9]``, behind the copied read multiplexer of 13 levels.
 
 The top's worst setup path runs from ``u_reg_hub.core_addr[2]`` to ``result_rdata[7]``, an endpoint the ECO did
 not change: the address register's output now also drives the copied read-data cones, so its load and delay
 grew. The partition keeps release 1.1's slack, and the hold of both levels is unchanged or better.
+
+Whole sign-offs
+---------------
+
+Both levels ran whole with ``--record`` on the ECO'd layouts of commit 129f682, one after the other,
+each at ``-j 5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start and end (UTC, 2026-12-25)
+     - verdict
+   * - partition
+     - 19:44 to 20:39 (45 min)
+     - ``SIGNOFF PASS arda_port_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record``
+   * - top
+     - 20:39 to 22:36 (1 h 57 min)
+     - ``SIGNOFF FAIL arda_mlse_eco (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, faults, record``
+
+The top's DRC, on 624 of the die's 3,116 windows::
+
+    FAIL  drc          3 of 4 items passed, 6977 s
+            fail rule/V0.M1.AUX.3: 11 of 'V0 must exactly be the same width as M1 along the direction perpendicular
+            to the M1 length' at (22.54, 203.44) in arda_mlse, (22.33, 203.71) in arda_mlse, (448.60, 96.52) in
+            arda_mlse and 8 more; stock blocks have none
+
+Every one of the 11 markers lies inside a spare group (``spare_root0``, ``root1``, ``root6``, ``hub1``, ``hub6``,
+``hub10``, ``hub17``, ``bank01``, ``bank13``), where the ECO's detailed route, which at the top starts at M1 as
+release 1.1's last route did, joined the group's inputs to its tie cell on M1. The partition's ECO routes from
+M2 and its DRC passed. The next round routes the ECO's nets from M2 at the top as well and runs the top's whole
+sign-off again; the top is not signed off until then. Every other check of the top passed, among them frozen,
+slack (36 items), electrical, routing, LVS, IR drop, power, bench, coverage and mutants.
+
+Mutant survivors, the same kinds as in release 1.1's draws and explained in its records: in the partition's
+draw ``u_tx_fifo.wgray_last[1]`` stuck at 0, ``u_rewrite.key_hit[3]`` stuck at 1, the key scan's wrap stuck at 0
+and an aligner's ``search_hit`` condition inverted; in the top's draw a tail gate's clock inverted, the key
+scan's wrap stuck at 0, ``top_gate_enable`` stuck at 1 and an aligner's ``search_hit`` stuck at 1. No better test
+was written for them in this round.
 
 Proofs
 ------

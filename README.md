@@ -8,7 +8,21 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Releases 1.0 (commit 526c442) and 1.1 (commit b6164bc), the area and power recovery, are signed off.** Release 1.1 was rebuilt from a clean clone of b6164bc with an empty build folder by `make release`: its partition's whole run under the release bars ended `SIGNOFF PASS arda_port: 28 passed` and the top's `SIGNOFF PASS arda_mlse: 30 passed`, in both modes, with the lock compared, and the rebuild reproduced the layouts of commit 794b9c1, on which both levels were also signed off whole with `--record` (`runs/release_1_1.rst`). The project's flat timing meets both modes at SS, TT and FF, and every own check passes on those layouts. `signoff/pending` is empty.
+**Release 1.2, continuous parity injection (`PARITY_INJECT[9]`) and a revision field (`CONFIG[23:16]`, 0x01), is taken as an ECO on the routed layouts of release 1.1, the partition's ECO is signed off whole with `--record`, and the top's whole run failed on DRC alone; release 1.2 is not yet signed off.** `make` rebuilds release 1.1's databases from the frozen RTL, constraints and scripts, holds them to the hashes in `eco/release_1_1.sha256` (`make release-1-1-check`), applies the patch set in `eco/` to a copy in `build/eco/src`, and runs the ECO stage of each level on release 1.1's final database: the resynthesized input cones of the changed registers are copied in, the gates they leave without a load are removed, the two new registers are stitched into partition chain 0, spare groups go into both levels, and only new cells are placed, repaired and routed (`runs/release_1_2_eco.rst`). The partition's whole run ended `SIGNOFF PASS arda_port_eco: 28 passed` and the top's `SIGNOFF FAIL arda_mlse_eco: 29 passed; failed: drc`, both on the ECO'd layouts of commit 129f682, with the frozen check holding ports, pins, pin order, outline, placement and clock tree to release 1.1's at both levels. The top's DRC found 11 markers of rule V0.M1.AUX.3 (a V0 via as wide as its M1 across the wire), every one inside a spare group, where the ECO's route tied the spares' inputs on M1; its next round routes the ECO's nets from M2, as the partition's does, and is signed off again (`runs/release_1_2_eco.rst`).
+
+| release 1.2 against release 1.1 | limit or bound | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| partition setup at SS, hold at SS and FF | slack at least 0 | +90.4, +25.6, +13.1 ps | +90.4, +25.9, +13.1 ps | whole sign-off of `signoff/arda_port_eco.toml` |
+| top setup at SS, hold at SS and FF, functional | slack at least 0 | +90.5, +39.6, +2.1 ps | +76.1, +40.5, +2.7 ps | whole sign-off of `signoff/arda_mlse_eco.toml` |
+| flat timing, functional, SS setup and FF hold | slack at least 0 | +86.8, +12.9 ps | +76.8, +12.9 ps | `make eco-flat-timing` |
+| core_clk insertion and skew | 590 ps, 100 ps | 511.7 to 563.6 ps, 51.9 ps | the same, 103,801 sinks (+16, the new registers) | `make eco-clock-report` |
+| partition: cells added, removed, moved, resized, nets rerouted | 530, 28, 0, 0, 661 | | 496, 28, 0, 0, 457 | frozen check of the whole run |
+| top: cells added, removed, moved, resized, nets rerouted | 952, 43, 0, 0, 6,317 | | 909, 43, 0, 0, 5,719 | frozen check of the whole run |
+| static IR drop, partition and top, VDD | 1.0%, 2.0% | 0.587%, 1.275% | 0.587%, 1.276% | whole sign-offs |
+| power on the workload's window, partition and top | | 26.21, 501.0 mW | 26.21, 501.1 mW | whole sign-offs |
+| mutants caught, all and control, partition and top | 85%, 70% | 93.3%/90%, 90%/90% | 93.3%/90%, 93.3%/90% | whole sign-offs |
+
+Releases 1.0 (commit 526c442) and 1.1 (commit b6164bc), the area and power recovery, are signed off. Release 1.1 was rebuilt from a clean clone of b6164bc with an empty build folder by `make release`: its partition's whole run under the release bars ended `SIGNOFF PASS arda_port: 28 passed` and the top's `SIGNOFF PASS arda_mlse: 30 passed`, in both modes, with the lock compared, and the rebuild reproduced the layouts of commit 794b9c1, on which both levels were also signed off whole with `--record` (`runs/release_1_1.rst`). The project's flat timing meets both modes at SS, TT and FF, and every own check passes on those layouts. `signoff/pending` is empty.
 
 Release 1.1 keeps the function of 1.0: the testbench and its vectors are locked, and the twelve runs pass unchanged. The partition gates its wide words instead of holding them through multiplexers, holds registers as their complement where they are read inverted, reads its output words through a group select and takes the rewriter's key bytes through `XBAR_SEL` (`runs/port_clock_gates.rst`, `runs/port_polarity.rst`, `runs/port_marker_scan.rst`). Its synthesized area with scan flops fell from 9,231 to 7,813 um2, so the outline is 176.58 x 88.29 um and the die 758.244 x 401.460 um. Figures on bank paths rest on the bank's typical-only timing view and are estimates.
 
@@ -45,6 +59,7 @@ The aims of release 1.1, against release 1.0:
 ## Closed and open
 
 Closed:
+- Release 1.2 as an ECO on release 1.1's routed layouts: the patch set in `eco/` (RTL, model, testbench), the patched copy and its synthesis, release 1.1's hashes and their check, the ECO stage of both levels with spare groups, the ECO sign-off configurations with bounds written before the first full round, the partition's whole sign-off (`SIGNOFF PASS arda_port_eco: 28 passed`) and the top's whole run except its DRC, the proofs that the ECO changes nothing else in functional mode (`make eco-proof-port`, `make eco-proof-top`), the vector difference (`make eco-vector-diff`), and the flat timing, per-region clock report beside release 1.1's, scan shift, four-state check, targets, power ratios and hand-off folder on the ECO'd layouts (`runs/release_1_2_eco.rst`).
 - Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`, with the review of release 1.1) and the integration notes (`doc/integration.rst`), with pin tables generated from the layouts.
 - The whole RTL at full size, the reference model (`model/`) and the self-checking top-level testbench with twelve runs (`tb/`, `tests/README.rst`).
 - Constraints by level and mode (`constraints/`), synthesis, floorplan, pins, macro placement, root-region fence, power grid, scan swap and stitching, and placement of both levels.
@@ -56,6 +71,13 @@ Closed:
 - The project's own checks: scan shift through every chain of both levels, the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back.
 
 Open or listed:
+- The ECO'd top fails the sign-off's DRC on 11 markers of V0.M1.AUX.3 in spare groups (whole run on commit 129f682, 29 other checks passed): the ECO's detailed route starts at M1 at the top and ties the spares' inputs there. The route of the ECO's nets is to start at M2, then the top's whole sign-off runs again.
+- Release 1.2 from a clean clone with `make release` (about 4 h 45 min: release 1.1's databases, their hashes, the ECO and both ECO'd levels' whole runs under the release bars) is still to be made.
+- Figures of release 1.2 worse than release 1.1's: the top's setup slack (+76.1 against +90.5 ps) and the flat functional setup (+76.8 against +86.8 ps). The top's worst path runs from `u_reg_hub.core_addr[2]`, whose output now also drives the copied read-data cones, and the flat one ends at a partition's `u_regs.cfg_rdata[9]`, behind its copied read multiplexer. Both keep more than 76 ps.
+- Mutants uncaught in the partition's ECO draw (93.3%, 90%): the transmit FIFO's `wgray_last[1]` stuck at 0, a key hit of the rewriter stuck at 1, the key scan's wrap stuck at 0 and an aligner's miss-count condition, the same kinds as release 1.1's and explained there; in the top's draw (93.3%, 90%) a tail gate's clock inverted, the key scan's wrap, the top gate's enable stuck at 1 and an aligner's search hit, the same as release 1.1's. No better test was written for them in this round.
+- The spare distance rule (30 um in the partition, 60 um at the top) holds at the group sites; after legalization the nearest cell of a kind lies up to 31.1 and 64.3 um from a register, and no check measures it. The spare checks accept a spare tied to any tie cell, a functional one too.
+- The four-state check cannot see whether the two new registers are reset, since they reach outputs only while the arm is set; the bench's register map run reads them after a core reset.
+- On release 1.1's top, the router's incremental pass finds some 3,000 M1 spacing markers and adds pin patches to about 5,900 unchanged nets, although the top's own last route reported no markers; the sign-off's DRC passed on both. The top's frozen bound on rerouted nets counts them.
 - The top's area aim of 15% is missed at 3.9%: the buffers and hold cells sit on bank and register-bus nets that the floorplan makes long (the request register at the band edge feeding four banks across the partition, the hub at the west end), and moving them changes the plan (`runs/top_buffers.rst`). The top's hold cells fell 6% (4,713 to 4,418); the trunk cannot share more chain between a partition and its bank group, and three attempts on the FF speed-up and the bank hold gave more cells (`runs/top_hold_cells.rst`).
 - Figures worse than in release 1.0: the top's hold slack at FF in its whole sign-off (+2.1 ps against +11.8 ps, on the scan link from `u_clock_root.bank_rst_n[1]` into `u_bank_group1.wr_data_q[104]`), the partition's IR drop (0.587% against 0.405% VDD, inside its 1.0% share) and the two levels' VSS drop (1.62% against 1.22%), the partition's hold slack (+13.1 ps against +13.5 ps at FF, +25.6 against +27.4 at SS), the flat FF hold (+12.9 against +13.4 ps), the idle ratio (1.23% against 0.94%, since the full load fell more than the idle power) and the mutant draws (partition control 90% against 100%, top 90% and 90% against 100% and 95%). The draws are new because the RTL changed, and the locked bench takes no new tests; each survivor and its reason are in `runs/port_signoff.rst` and `runs/top_signoff.rst`. The area and power they come with are set out in the aims above.
 - Mutants uncaught in the draws: the top gate's enable stuck at 1 (no output differs), the transmit FIFO's `wgray_last[1]` stuck at 0, an event entry's key hit stuck at 1 on one lane, the key scan's wrap stuck at 0 and an aligner's miss-count condition, each explained in the records above.
@@ -65,14 +87,15 @@ Open or listed:
 - DRC ran on the sign-off's sample of windows, and the kit has no LVS deck, so LVS traced metal and vias to the pins.
 - Figures on bank paths and the banks' power rest on the bank's typical-only view and are estimates.
 
-Figures come from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged, and the runs that each row names; the 1.0 columns from release 1.0, commit 526c442.
+Figures of release 1.2 come from the ECO'd layouts of commit 129f682 and the runs that each row names; those of release 1.1 from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged; the 1.0 columns from release 1.0, commit 526c442.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: the model's self-test, the sign-off's lock, design and bench checks of both levels, the partition flow through global placement with its layout check and equivalence proof, and the early sign-off of both levels |
-| `make signoff` | rebuilds the partition and the top to GDS, runs the sign-off on each level and each level's power runs on the idle run (with and without held resets), then the clock report, the flat timing, the capture report and the project's own checks |
+| `make ci` | what CI runs: the model's self-test, the sign-off's lock, design and bench checks of both levels, with coverage and mutants at the top, for release 1.1's sources and for the patched copy of release 1.2, the vector difference, the partition flow through global placement with its layout check and equivalence proof, and the early sign-off of both levels |
+| `make eco-port`, `make eco-top` | the ECO stage of each level on release 1.1's final database; `eco-port-trial`, `eco-top-trial` the spares alone, `eco-port-dry`, `eco-top-dry` the patch alone |
+| `make signoff` | rebuilds release 1.1's partition and top where a key changed and checks them against their hashes, applies the ECO of release 1.2 (patched copy, synthesis, ECO stage of each level), proves it against release 1.1, runs the whole sign-off of each ECO'd level and each level's power runs on the idle run (with and without held resets), then the clock report, the flat timing, the capture report, the project's own checks and the hand-off folder on the ECO'd layouts |
 | `make release` | the same, with each level's whole run under the release bars; run it from a clean checkout. Release 1.0 is rebuilt by `make release` in a clean clone of commit 526c442, release 1.1 in one of commit b6164bc; the lock is compared only where the locked limits lie beside the clone as beside the working checkout |
 | `make port-place`, `make top-place` | one level through placement; other stages are `-cts`, `-route`, `-final`, `-gds` |
 | `make top-ir-estimate` | the top grid's static drop under the partitions and banks alone, from its final DEF, for judging a grid change |
@@ -90,7 +113,8 @@ The flow needs the installed `signoff` command (the project's sign-off), the ASA
 | `rtl/` | SystemVerilog RTL: `port/` the partition, `top/` the top level, `common/` clock gate, clock mux and synchronizer wrappers, `macro/` the project's model of the bank |
 | `tb/`, `model/`, `tests/` | testbench, reference model, directed-run vectors (`tests/cases/`, generated by `model/gen_cases.py`), scan shift and four-state checks |
 | `constraints/` | SDC of each level in `func` and `shift` mode |
-| `flow/` | floorplan, grid, pins, macros, scan, placement, clock, routing and ECO scripts of each level, and the layout checks |
+| `flow/` | floorplan, grid, pins, macros, scan, placement, clock, routing and ECO scripts of each level, the ECO stages of release 1.2 (`flow/eco/`), and the layout checks |
+| `eco/` | the patch set of release 1.2 (RTL, model, testbench), the changed registers, spare sites, release 1.1's hashes and the make files of the patched copy, its checks and proofs |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table, run records and layout pictures |
