@@ -241,8 +241,10 @@ The top's DRC, on 624 of the die's 3,116 windows::
 Every one of the 11 markers lies inside a spare group (``spare_root0``, ``root1``, ``root6``, ``hub1``, ``hub6``,
 ``hub10``, ``hub17``, ``bank01``, ``bank13``), where the ECO's detailed route, which at the top starts at M1 as
 release 1.1's last route did, joined the group's inputs to its tie cell on M1. The partition's ECO routes from
-M2 and its DRC passed. The next round routes the ECO's nets from M2 at the top as well and runs the top's whole
-sign-off again; the top is not signed off until then. Every other check of the top passed, among them frozen,
+M2 and its DRC passed. The ECO's route at the top now starts at M2 as well (``flow/eco/top_eco.tcl``). On the rerouted top the
+router reported no markers and the frozen check passed 7 of 7 (``signoff run ... --only drc,frozen,goals``);
+the DRC of that run had not ended when the session's records were written, and the top's whole sign-off is
+still to be run again. The top is not signed off until then. Every other check of the top passed, among them frozen,
 slack (36 items), electrical, routing, LVS, IR drop, power, bench, coverage and mutants.
 
 Mutant survivors, the same kinds as in release 1.1's draws and explained in its records: in the partition's

@@ -104,8 +104,9 @@ puts "eco: [llength $added] cells added, [dict size $start] start cells kept, [l
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
 
 # DETAILED ROUTE
-# Fillers go in after routing, since the decap cells' M1 can break spacing to routed wires.
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+# Fillers go in after routing, since the decap cells' M1 can break spacing to routed wires. The ECO's nets
+# start at M2, as the partition's do: tied on M1, the spares' inputs broke V0.M1.AUX.3 in every group.
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 puts "[regexp -all {violation type} [read [open $reports/eco_drc.rpt]]] markers"
 filler_placement {FILLER*_ASAP7_75t_*}
 global_connect

@@ -8,7 +8,7 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Release 1.2, continuous parity injection (`PARITY_INJECT[9]`) and a revision field (`CONFIG[23:16]`, 0x01), is taken as an ECO on the routed layouts of release 1.1, the partition's ECO is signed off whole with `--record`, and the top's whole run failed on DRC alone; release 1.2 is not yet signed off.** `make` rebuilds release 1.1's databases from the frozen RTL, constraints and scripts, holds them to the hashes in `eco/release_1_1.sha256` (`make release-1-1-check`), applies the patch set in `eco/` to a copy in `build/eco/src`, and runs the ECO stage of each level on release 1.1's final database: the resynthesized input cones of the changed registers are copied in, the gates they leave without a load are removed, the two new registers are stitched into partition chain 0, spare groups go into both levels, and only new cells are placed, repaired and routed (`runs/release_1_2_eco.rst`). The partition's whole run ended `SIGNOFF PASS arda_port_eco: 28 passed` and the top's `SIGNOFF FAIL arda_mlse_eco: 29 passed; failed: drc`, both on the ECO'd layouts of commit 129f682, with the frozen check holding ports, pins, pin order, outline, placement and clock tree to release 1.1's at both levels. The top's DRC found 11 markers of rule V0.M1.AUX.3 (a V0 via as wide as its M1 across the wire), every one inside a spare group, where the ECO's route tied the spares' inputs on M1; its next round routes the ECO's nets from M2, as the partition's does, and is signed off again (`runs/release_1_2_eco.rst`).
+**Release 1.2, continuous parity injection (`PARITY_INJECT[9]`) and a revision field (`CONFIG[23:16]`, 0x01), is taken as an ECO on the routed layouts of release 1.1, the partition's ECO is signed off whole with `--record`, and the top's whole run failed on DRC alone; release 1.2 is not yet signed off.** `make` rebuilds release 1.1's databases from the frozen RTL, constraints and scripts, holds them to the hashes in `eco/release_1_1.sha256` (`make release-1-1-check`), applies the patch set in `eco/` to a copy in `build/eco/src`, and runs the ECO stage of each level on release 1.1's final database: the resynthesized input cones of the changed registers are copied in, the gates they leave without a load are removed, the two new registers are stitched into partition chain 0, spare groups go into both levels, and only new cells are placed, repaired and routed (`runs/release_1_2_eco.rst`). The partition's whole run ended `SIGNOFF PASS arda_port_eco: 28 passed` and the top's `SIGNOFF FAIL arda_mlse_eco: 29 passed; failed: drc`, both on the ECO'd layouts of commit 129f682, with the frozen check holding ports, pins, pin order, outline, placement and clock tree to release 1.1's at both levels. The top's DRC found 11 markers of rule V0.M1.AUX.3 (a V0 via as wide as its M1 across the wire), every one inside a spare group, where the ECO's route tied the spares' inputs on M1; the ECO's top route now starts at M2, as the partition's does (committed after those runs: on the rerouted top the frozen check passed 7 of 7, and the router reported no markers; its DRC and the top's whole run are still to be run again, `runs/release_1_2_eco.rst`).
 
 | release 1.2 against release 1.1 | limit or bound | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|
@@ -71,7 +71,7 @@ Closed:
 - The project's own checks: scan shift through every chain of both levels, the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back.
 
 Open or listed:
-- The ECO'd top fails the sign-off's DRC on 11 markers of V0.M1.AUX.3 in spare groups (whole run on commit 129f682, 29 other checks passed): the ECO's detailed route starts at M1 at the top and ties the spares' inputs there. The route of the ECO's nets is to start at M2, then the top's whole sign-off runs again.
+- The ECO'd top fails the sign-off's DRC on 11 markers of V0.M1.AUX.3 in spare groups (whole run on commit 129f682, 29 other checks passed): the ECO's detailed route starts at M1 at the top and ties the spares' inputs there. The ECO's top route now starts at M2; the top's DRC and whole sign-off are still to be run again on that layout.
 - Release 1.2 from a clean clone with `make release` (about 4 h 45 min: release 1.1's databases, their hashes, the ECO and both ECO'd levels' whole runs under the release bars) is still to be made.
 - Figures of release 1.2 worse than release 1.1's: the top's setup slack (+76.1 against +90.5 ps) and the flat functional setup (+76.8 against +86.8 ps). The top's worst path runs from `u_reg_hub.core_addr[2]`, whose output now also drives the copied read-data cones, and the flat one ends at a partition's `u_regs.cfg_rdata[9]`, behind its copied read multiplexer. Both keep more than 76 ps.
 - Mutants uncaught in the partition's ECO draw (93.3%, 90%): the transmit FIFO's `wgray_last[1]` stuck at 0, a key hit of the rewriter stuck at 1, the key scan's wrap stuck at 0 and an aligner's miss-count condition, the same kinds as release 1.1's and explained there; in the top's draw (93.3%, 90%) a tail gate's clock inverted, the key scan's wrap, the top gate's enable stuck at 1 and an aligner's search hit, the same as release 1.1's. No better test was written for them in this round.
