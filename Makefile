@@ -94,5 +94,6 @@ signoff:
 
 # A release is the same rebuild from a clean checkout, each level's whole run under the release bars. These
 # fail on any open item and hold the figures to runs/signoff.csv, so the rebuild must reproduce the recorded layouts.
+# The release's whole runs also record their figures in the checkout's runs/signoff.csv, to be committed after.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"

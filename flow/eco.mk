@@ -3,8 +3,9 @@ ECO_BUILD := $(BUILD)/eco
 # The ECO stages' own router procedures, apart from the hooks that release 1.1's stages read.
 export ECO_HOOKS := tools/eco_hooks.tcl
 # Release 1.1's stages keep their own thread count, which is one of their settings, so that the ECO's may differ
-# without building them again.
-ECO_THREADS ?= $(THREADS)
+# without building them again. The ECO's stages run at eight threads, the count at which the recorded ECO'd
+# layouts were made, since a route repeats exactly only at a fixed count.
+ECO_THREADS ?= 8
 ECO_PORT_BUILD := $(ECO_BUILD)/port
 ECO_TOP_BUILD := $(ECO_BUILD)/top
 ECO_TRIAL_BUILD := $(ECO_BUILD)/port_trial
