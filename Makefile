@@ -94,6 +94,6 @@ signoff:
 
 # A release is the same rebuild from a clean checkout, each level's whole run under the release bars. These
 # fail on any open item and hold the figures to runs/signoff.csv, so the rebuild must reproduce the recorded layouts.
-# The release's whole runs also record their figures in the checkout's runs/signoff.csv, to be committed after.
+# The sign-off takes no --record with --release, so the figures are recorded by a whole run of their own before.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
