@@ -132,6 +132,7 @@ $(ECO_TOP_LAYOUT): private export THREADS := $(ECO_THREADS)
 $(ECO_TOP_LAYOUT): private export ECO_START := $(TOP_BUILD)/final.odb
 $(ECO_TOP_LAYOUT): private export ECO_PATCH := $(ECO_TOP_BUILD)/patch.tcl
 $(ECO_TOP_LAYOUT): private export ECO_SPARES := eco/spares_top.txt
+$(ECO_TOP_LAYOUT): private export ECO_HOLD_CELLS := eco/hold_cells_top.txt
 $(ECO_TOP_LAYOUT): private export ECO_SETUP_MARGIN := 0
 $(ECO_TOP_LAYOUT): private export ECO_HOLD_MARGIN := 0
 $(ECO_TOP_LAYOUT): private export ECO_SLEW_MARGIN = $(ECO_TOP_SLEW_MARGIN)
@@ -144,7 +145,7 @@ eco-top-dry: $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS)
 ECO_TOP_SLEW_MARGIN := 25
 ECO_TOP_SETTINGS := ECO_THREADS TOP_PORT_TREE_SS TOP_PORT_TREE_FF ECO_TOP_SLEW_MARGIN
 $(ECO_TOP_BUILD)/eco.key: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_TREE_LIB_SS) eco/spares_top.txt \
-		flow/eco/top_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/top/read.tcl flow/top/timing.tcl \
+		eco/hold_cells_top.txt flow/eco/top_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/top/read.tcl flow/top/timing.tcl \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(LAYOUT_HOOKS) $(ECO_HOOKS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^),$(ECO_TOP_SETTINGS))
 

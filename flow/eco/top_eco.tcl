@@ -69,6 +69,34 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # Setup and hold of every endpoint in both modes, at SS and FF, with the hold cells of the flow.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_eco_timing $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+
+# LISTED HOLD CELLS
+set stream [open $::env(ECO_HOLD_CELLS)]
+set hold_cells 0
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    lassign $line pin_name cell
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1 || [llength $line] != 2} {
+        error "eco: hold cell line not understood or pin not found: $line"
+    }
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+        error "eco: hold cell endpoint not found: $pin_name"
+    }
+    lassign [$inst getLocation] x y
+    set micron [$block getDbUnitsPerMicron]
+    # The endpoint keeps its master and place; it is freed only for the new net on its pin.
+    $inst setDoNotTouch 0
+    insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_hold -net_name eco_hold_net
+    $inst setDoNotTouch 1
+    incr hold_cells
+}
+close $stream
+puts "eco: $hold_cells listed hold cells"
 detailed_placement
 check_placement
 global_connect
