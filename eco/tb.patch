@@ -1,6 +1,32 @@
 --- a/tb/arda_mlse_tb.sv
 +++ b/tb/arda_mlse_tb.sv
-@@ -1495,7 +1495,7 @@
+@@ -338,6 +338,11 @@
+   // when it runs again.
+   bit parked [PORTS];
+ 
++  // A transmit clock may also be held alone, with the port enabled. It resumes at its own phase, and the
++  // count of its first edge is kept.
++  bit tx_held [PORTS];
++  int tx_resume_cyc [PORTS];
++
+   // Take $realtime into a real first: cast inside one expression, Verilator
+   // reads it as a whole number of nanoseconds.
+   function automatic longint now_ps();
+@@ -388,10 +393,11 @@
+       wait (setup_done);
+       #(tx_phase_ps[gp] * 1ps);
+       forever begin
+-        if (parked[gp]) begin
+-          wait (!parked[gp]);
++        if (parked[gp] || tx_held[gp]) begin
++          wait (!parked[gp] && !tx_held[gp]);
+           #(to_phase_ps(tx_phase_ps[gp]) * 1ps);
+           tx_cyc[gp] = cycles_at_now(tx_phase_ps[gp]);
++          tx_resume_cyc[gp] = tx_cyc[gp] + 1;
+         end
+         tx_clk[gp] = 1'b1;
+         tx_cyc[gp]++;
+@@ -1495,7 +1501,7 @@
    // Fixed placements, taken ahead of the random plan: they reach the key compare, tag offset and clear
    // of single entries and output lanes that it leaves out. The lane's source delay is moved by up to four
    // bits to put its head at the offset.
@@ -9,7 +35,7 @@
  
    function automatic bit event_pin(int p, int e, output int lane, output int offset);
      int pin [WL_PINS][4];
-@@ -1503,6 +1503,7 @@
+@@ -1503,6 +1509,7 @@
      pin[1] = '{3, 2, 6, 0};
      pin[2] = '{3, 3, 18, 1};
      pin[3] = '{7, 5, 13, 2};
@@ -17,7 +43,7 @@
      for (int n = 0; n < WL_PINS; n++)
        if (pin[n][0] == p && pin[n][1] == e) begin
          lane = pin[n][2];
-@@ -2205,6 +2206,234 @@
+@@ -2205,6 +2212,328 @@
      end
    endtask
  
@@ -249,10 +275,112 @@
 +    apb_expect(port_reg(p, R_PARITY_COUNT), 32'h0, 32'hFFFF, "no injection after the core reset");
 +  endtask
 +
++  // TRANSMIT READER START
++  // Port 0's transmit clock is held while the port is enabled, and released once data fills the transmit FIFO.
++  // The enable takes two edges of the released clock to cross and one to open the gate. The reader's two
++  // synchronizer flops then give the pointer held since the last disable for two more edges, so the fourth move
++  // of the pointer comes on the ninth edge at the earliest and the first data word on the tenth. Each disable
++  // lands a number of core cycles after its enable that differs mod 8 from the others, so the held pointer
++  // takes each of its eight values once.
++  localparam int RESUME_DATA_EDGE = 10;
++
++  task automatic run_transmit_start();
++    int     p;
++    int     gap;
++    int     edge_of_data;
++    longint enable_edge;
++    longint disable_edge;
++    p = 0;
++    for (int q = 0; q < n_ports; q++) begin
++      default_stream(q, q);
++      stream_wanted[q] = (q == p);
++    end
++    startup_reset();
++    for (int q = 0; q < n_ports; q++)
++      parked[q] = (q != p);
++
++    for (int trial = 0; trial <= 8; trial++) begin
++      // enable, with the transmit clock held after the first trial
++      tx_held[p] = trial > 0;
++      enable_edge = longint'(apb_cyc) + 1;
++      while (write_gap(enable_edge, enable_edge) < 0)
++        enable_edge++;
++      disturb(p, 1'b1);
++      write_after_edge(enable_edge, R_PORT_ENABLE, 32'h1 << p);
++      port_enable_reg = 8'h1 << p;
++      if (!stream_on[p])
++        start_stream(p, rx_cyc[p] + 32);
++      if (trial > 0) begin
++        wait_core(300);
++        tx_resume_cyc[p] = -1;
++        tx_held[p] = 1'b0;
++        wait (tx_resume_cyc[p] >= 0);
++      end
++      wait_settled(8'h1 << p, 3000, "transmit start");
++      if (trial > 0) begin
++        edge_of_data = cur_m0[p] - tx_resume_cyc[p] + 1;
++        $display("TRANSMIT START trial %0d first data on edge %0d of the released transmit clock", trial, edge_of_data);
++        if (edge_of_data < RESUME_DATA_EDGE)
++          bench_error($sformatf("transmit start: first data on edge %0d of the released transmit clock, not before edge %0d",
++                                edge_of_data, RESUME_DATA_EDGE));
++      end
++
++      // disable at a gap of trial mod 8 core cycles from the enable, mod 8
++      gap = -1;
++      for (disable_edge = longint'(apb_cyc) + 1; disable_edge < longint'(apb_cyc) + 200; disable_edge++) begin
++        gap = write_gap(enable_edge, disable_edge);
++        if (gap >= 0 && gap % 8 == trial % 8)
++          break;
++      end
++      if (gap < 0 || gap % 8 != trial % 8)
++        bench_error($sformatf("bench: no apb_clk edge gives a disable %0d core cycles after the enable, mod 8", trial % 8));
++      disturb(p, 1'b0);
++      write_after_edge(disable_edge, R_PORT_ENABLE, 32'h0);
++      port_enable_reg = 8'h0;
++      wait_core(100);
++    end
++  endtask
++
++  // EVENT KEY
++  // Port 0 alone until the heads of frame 1 have left. Entry 0 stands on output lane 3 with the LLM of frame 0 as
++  // its key, which the tagged frame 1 of that lane does not carry, so its head must pass unchanged.
++  task automatic run_event_key();
++    logic [55:0] head;
++    int          p;
++    int          last_head;
++    p = 0;
++    for (int q = 0; q < n_ports; q++) begin
++      default_stream(q, q);
++      stream_wanted[q] = (q == p);
++    end
++    startup_reset();
++    for (int q = 0; q < n_ports; q++)
++      parked[q] = (q != p);
++    head = lane_marker(p, 3, 0);
++    apb_write(port_reg(p, R_EVENT), {1'b1, 2'b00, 5'd3, 1'b0, 3'd5, 1'b0, 3'b000, head[15:8], 8'h00});
++    set_enable(8'h1 << p);
++    wait_settled(8'h1 << p, 3000, "event key start");
++    last_head = 0;
++    for (int i = 0; i < n_lanes; i++)
++      if (lane_f0[p][i] > last_head)
++        last_head = lane_f0[p][i];
++    while (rx_cyc[p] < stream_start[p] + (FRAME_BITS + last_head + 56) / 5 + 100)
++      @(posedge core_clk);
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "every lane of port 0 in frame after frame 1");
++  endtask
++
    // Every state array gets its value here, because gate-level runs fill
    // uninitialized bench variables at random.
    function automatic void clear_state();
-@@ -2263,7 +2492,7 @@
+@@ -2215,6 +2544,7 @@
+     for (int p = 0; p < n_ports; p++) begin
+       stream_wanted[p] = 1'b0;
+       parked[p] = 1'b0;
++      tx_held[p] = 1'b0;
+       rx_cyc[p] = 0;
+       tx_cyc[p] = 0;
+       rx_rst_wait[p] = 0;
+@@ -2263,7 +2593,7 @@
        "idle":        watchdog_ns = 20000;
        "align":       watchdog_ns = 200000;
        "xbar_events": watchdog_ns = 150000;
@@ -261,21 +389,34 @@
        "reset_min":   watchdog_ns = 90000;
        "frames":      watchdog_ns = 220000;
        default:       watchdog_ns = 60000;
-@@ -2287,7 +2516,16 @@
+@@ -2287,7 +2617,29 @@
        "frames":      run_frames();
        "align":       run_directed("tests/cases/align.hex");
        "xbar_events": run_directed("tests/cases/xbar_events.hex");
 -      "registers":   run_directed("tests/cases/registers.hex");
-+      // The register map's run also takes the continuous injection, since the bench has twelve runs at most.
++      // The register map's run also takes the continuous injection, transmit start and event key checks, since
++      // the bench has twelve runs at most.
 +      "registers": begin
 +        run_parity_cont();
 +        set_enable(8'h00);
 +        wait_core(100);
 +        clear_state();
 +        reset_checker_config();
++        run_transmit_start();
++        set_enable(8'h00);
++        wait_core(100);
++        clear_state();
++        reset_checker_config();
++        run_event_key();
++        set_enable(8'h00);
++        wait_core(100);
++        clear_state();
++        reset_checker_config();
 +        run_directed("build/eco/src/tests/cases/registers.hex");
 +      end
-+      "parity_cont": run_parity_cont();
++      "parity_cont":    run_parity_cont();
++      "transmit_start": run_transmit_start();
++      "event_key":      run_event_key();
        default:       bench_error($sformatf("unknown test %s", test_name));
      endcase
  
