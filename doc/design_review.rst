@@ -269,9 +269,14 @@ by the run record that carries their figures.
      - Repair of setup and hold on every endpoint in both modes at SS and FF
        after the patch, with start cells untouched. The per-region clock
        report of the ECO'd top is set beside release 1.1's and fails where a
-       region's sinks change other than by the new registers.
-     - whole sign-off of both ECO levels, ``make eco-clock-report`` (103,785
-       to 103,801 ``core_clk`` sinks, insertion and skew unchanged)
+       region's sinks change other than by the new registers. The router's
+       timing reads some bank-group scan inputs 10 to 13 ps better at FF than
+       the sign-off does, so the top's ECO adds a hold cell ahead of each
+       endpoint listed in ``eco/hold_cells_top.txt``.
+     - whole sign-off of both ECO levels (the top's on the layout routed
+       from M2 missed FF hold by 0.7 ps at ``u_bank_group1.wr_data_q[104]``
+       before the list), ``make eco-clock-report`` (103,785 to 103,801
+       ``core_clk`` sinks, insertion and skew unchanged)
    * - 26
      - Goals on the frozen figures (cells added, removed, moved and resized,
        nets rerouted) that one extra hold buffer or rerouted net would fail.
@@ -318,3 +323,10 @@ by the run record that carries their figures.
        ahead of its regenerated vectors and with the bench's state cleared
        between them.
      - ``test=registers`` in the bench check of both ECO levels
+   * - 31
+     - The ECO's route at the top started at M1, as release 1.1's last route
+       did, and tied each spare group's inputs to its tie cell there.
+     - high
+     - The ECO's nets are routed from M2 at both levels.
+     - the DRC of the top's whole sign-off (11 markers of V0.M1.AUX.3, all in
+       spare groups, with the route from M1, and none from M2)

@@ -976,6 +976,13 @@ stops the build.
 * Repair of slew, setup and hold follows, in both modes at SS and FF, with
   the start cells untouched, so no start cell is resized or moved. Hold
   repair pads only the endpoints that miss the margin.
+* At the top, a hold cell then goes ahead of each endpoint listed in
+  ``eco/hold_cells_top.txt``. The router's timing reads two bank-group scan
+  inputs 10 to 13 ps better at FF than the sign-off's extraction, so its
+  repair leaves them alone, and the sign-off found one of them 0.7 ps short
+  on the layout before the list (``runs/release_1_2_eco.rst``).
+* The ECO's nets are routed from M2 at both levels. Tied on M1, the spares'
+  inputs broke V0.M1.AUX.3 at the top.
 * The touched nets are rerouted incrementally and the rows filled. The stage
   writes the database, DEF, netlist and GDS, and for the partition the
   abstract and the SS, TT and FF timing views, by release 1.1's scripts.

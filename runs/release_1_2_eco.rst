@@ -247,11 +247,44 @@ the DRC of that run had not ended when the session's records were written, and t
 still to be run again. The top is not signed off until then. Every other check of the top passed, among them frozen,
 slack (36 items), electrical, routing, LVS, IR drop, power, bench, coverage and mutants.
 
-Mutant survivors, the same kinds as in release 1.1's draws and explained in its records: in the partition's
-draw ``u_tx_fifo.wgray_last[1]`` stuck at 0, ``u_rewrite.key_hit[3]`` stuck at 1, the key scan's wrap stuck at 0
-and an aligner's ``search_hit`` condition inverted; in the top's draw a tail gate's clock inverted, the key
-scan's wrap stuck at 0, ``top_gate_enable`` stuck at 1 and an aligner's ``search_hit`` stuck at 1. No better test
-was written for them in this round.
+Mutant survivors of these runs: in the partition's draw ``u_tx_fifo.wgray_last[1]`` stuck at 0 (6),
+``u_rewrite.key_hit[3]`` stuck at 1 (15), the key scan's wrap stuck at 0 (90) and the SEARCH case match of lane
+0's ``miss_count`` inverted (109); in the top's draw a tail gate's clock inverted (8), the key scan's wrap in
+``u_port6`` (22), ``top_gate_enable`` stuck at 1 (96) and lane 7's ``search_hit`` stuck at 1 in ``miss_count``
+(107). The register map's run of the patched bench then gained two checks (document "Tests", the register map's
+run), each seen failing on its mutant applied by hand to the patched RTL:
+
+- Transmit start holds port 0's transmit clock while the port is enabled. With ``wgray_last[1]`` stuck at 0 the
+  reader counts the pointer held since the last disable as moves, and data starts on edge 8 of the released
+  clock instead of 10: ``BENCH FAIL [registers] ... transmit start: first data on edge 8 of the released
+  transmit clock, not before edge 10``. Release 1.1's record took this mutant as hidden by the idle reload,
+  which was wrong.
+- Event key keeps entry 0 on output lane 3 keyed on the LLM of frame 0, which frame 1 does not carry:
+  ``BENCH FAIL [registers] ... data: port 0 output lane 3 (input 3, d 0) tx cycle 26738 expected 00011 seen
+  00000``.
+
+With them, ``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on the patched copy of commit
+9708b7e's bench gave the partition's draw 100% (30 of 30, mutant 21 proved equivalent and replaced) and 90%
+(18 of 20), survivors 90 and 109, and the top's draw 93.3% and 90%, survivors 8, 22, 96 and 107, with every
+one of the twelve runs passing and lines and branches at 99.36%/99.06% and 99.53%/99.0%. The survivors left:
+
+- 109 and 107 change no output. The drawn 109 inverts the SEARCH case match of ``miss_count``'s multiplexer, so
+  the count is cleared on a FAS hit in CONFIRM instead. Every step from CONFIRM to IN_FRAME needs
+  ``frame_hit``, which implies ``search_hit`` (``lane_align.sv`` lines 99, 100 and 181), so the count enters
+  IN_FRAME at 0 in both designs, and the loss test of IN_FRAME (line 154) is its only reader. 107 clears the
+  count on every SEARCH cycle, and IN_FRAME is reached only through CONFIRM, which is entered on a SEARCH hit
+  where both designs clear it. A two-copy induction proof of ``lane_align`` (true against mutant, from a start
+  of zeros, depth 4) passed for both and failed on a mutation that differs. Release 1.1's record described 109
+  as a difference after a loss of frame, which was wrong.
+- 8 changes no output. Tail 3 loads the same read register with the same enable half a cycle early
+  (``lane_scatter.sv`` lines 340 to 353), and ``tail_pick`` reads it only while ``tail_select[3]`` is set,
+  which the slot counter never sets on that edge.
+- 96 changes power only. With the top gate always open, the hub's ``top_clk`` registers see a new command
+  one cycle earlier, and the partitions use it only with ``req_q``, at least five cycles later.
+- 90 and 22, the key scan's wrap stuck at 0, make the scan take 16 cycles instead of 10. The captured LLM and
+  MFAS bytes stay fresh, but an output differs when an ``EVENT`` key write or an ``XBAR_SEL`` write lands 11 to
+  16 core cycles ahead of a tag on that lane, at a phase that the slower scan has not revisited. No test places
+  a write there yet.
 
 Proofs
 ------
@@ -287,6 +320,16 @@ Failed on the way
   run writes a single shot in each of the 20 cycles of a round.
 - With the new run as a thirteenth, the sign-off's design check failed (twelve runs at most), so the checks run
   inside the register map's run.
+- The top's whole run on the layout of commit 129f682 failed DRC on 11 markers of V0.M1.AUX.3, all in spare
+  groups whose inputs the ECO's route had tied on M1. Routed from M2 (commit 9a21f4f), the top's whole run with
+  ``--record`` passed DRC (3 of 3 items, 624 windows) but missed FF hold by 0.7 ps in both modes at
+  ``u_bank_group1.wr_data_q[104]`` (scan input, from ``u_clock_root.bank_rst_n[1]`` through two hold cells), the
+  one endpoint of 15,398 below zero, with ``wr_data_q[109]`` next at +3.1 ps. The router's timing read both
+  above +12.9 ps, so its repair left them. We stopped that run after its slack, DRC and IR drop had reported.
+  The ECO now adds a hold cell (HB1xp67) ahead of each endpoint listed in ``eco/hold_cells_top.txt``, the two
+  with less than 5 ps in that run (commit a901bd9, 973 cells added by the stage's count, router markers 0).
+- ``make release`` with ``--record`` beside ``--release`` stopped at the partition's whole run, since the
+  sign-off takes the record only in a run of its own. The release runs compare with the recorded figures.
 
 Not checked
 -----------
