@@ -51,7 +51,9 @@ register outputs, ports and constants, and writes the gates as a patch script. `
 6. Repair works with every start cell under dont-touch, so it can buffer their nets but never resize or move
    them. It repairs slew first, then setup and hold of every endpoint in both modes at SS and FF, and pads only
    ends that miss the hold margin.
-7. The nets of new cells are routed again incrementally, fill comes back, and the stage writes the database,
+7. At the top, a hold cell goes ahead of each endpoint listed in ``eco/hold_cells_top.txt`` (two bank-group scan
+   inputs, "Failed on the way").
+8. The nets of new cells are routed again incrementally from M2, fill comes back, and the stage writes the database,
    DEF, netlist, GDS, extracted wires and, for the partition, the abstract and the SS, TT and FF timing views.
    The top's ECO reads the new partition views. The partition's abstract is unchanged byte for byte.
 
@@ -75,11 +77,12 @@ register outputs, ports and constants, and writes the gates as a patch script. `
      - 43
      - 153
      - 868 (62 groups)
-     - 35 buffers
+     - 35 buffers, 2 listed hold cells
 
 The pictures mark release 1.1's cells grey, the patch's cells red and the spares blue (``runs/eco_port.png``,
 0.2 um a pixel, and ``runs/eco_top.png``, 1 um a pixel, from ``flow/eco/eco_picture.py``). The partition's patch
-sits around its register file near the middle, and the top's in the hub at the west end.
+sits around its register file near the middle, and the top's in the hub at the west end. The top's picture
+counts the two listed hold cells, named ``eco_hold``, with the patch (70 red cells).
 
 Spares
 ------
