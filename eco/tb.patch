@@ -43,7 +43,7 @@
      for (int n = 0; n < WL_PINS; n++)
        if (pin[n][0] == p && pin[n][1] == e) begin
          lane = pin[n][2];
-@@ -2205,6 +2212,328 @@
+@@ -2205,6 +2212,477 @@
      end
    endtask
  
@@ -369,10 +369,159 @@
 +    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "every lane of port 0 in frame after frame 1");
 +  endtask
 +
++  // EVENT WRITE TIMING
++  // The key compare visits each output lane once in ten core cycles, so an entry written 11 or more core cycles
++  // ahead of a tag is in force at that tag. Closer than that the compare may still hold the old entry, against the
++  // interface specification's rule for the next tag, so no trial comes closer. Each trial writes entry 0 of port 6
++  // with a new output lane and that lane's LLM of frame 1 as its key, 11 to 14 cycles ahead of the lane's tag of
++  // frame 1, which the lane's delay places. The entry held before keys on another lane's LLM, so a compare older
++  // than the write leaves the head unchanged. The tags' cycles, less their lanes' scan steps, take each even
++  // residue mod 16 once, so a scan that takes up to 16 cycles is stale at one trial or more whatever its phase.
++  // The two edge counts below are the RTL's pipeline depths, read once from the entry and the tag inside the port.
++  localparam int WRITE_TRIALS  = 8;
++  localparam int WRITE_SPACING = 10;     // apb_clk edges from one timed write to the next
++  localparam int STREAM_LEAD   = 2000;   // rx cycles from the plan to the stream's start
++  localparam int TAG_EDGE      = 47;     // core edges from the first after the head group's rx edge to the tag's
++  localparam int ENTRY_EDGE    = 12;     // core edges from the last before apb_clk edge n + 5 of a write timed
++                                         // after edge n to the one that writes the entry
++
++  task automatic run_event_write();
++    logic [55:0] head;
++    logic [7:0]  value;
++    logic [31:0] word [WRITE_TRIALS];
++    int          lane [WRITE_TRIALS];
++    int          delay [WRITE_TRIALS];
++    int          lead [WRITE_TRIALS];
++    longint      write_edge [WRITE_TRIALS];
++    int          leads [4];
++    logic [7:0]  residues;
++    bit          used [LANES];
++    bit          found;
++    int          p;
++    int          start;
++    int          entry;
++    int          tag;
++    int          group;
++    int          residue;
++    int          d;
++    int          i;
++    int          byte_sel;
++    int          last_bit;
++    int          rx_ref;
++    int          rx_to_core;
++    longint      rx_ref_ps;
++    longint      t;
++    longint      n;
++    p = 6;
++    leads = '{12, 13, 11, 14};
++    for (int q = 0; q < n_ports; q++) begin
++      default_stream(q, q);
++      stream_wanted[q] = (q == p);
++    end
++    startup_reset();
++    for (int q = 0; q < n_ports; q++)
++      parked[q] = (q != p);
++
++    // rx edges against core edges
++    @(posedge core_clk);
++    #1ps;
++    t = now_ps();
++    rx_ref = rx_cyc[p];
++    rx_ref_ps = t - (t - longint'(rx_phase_ps[p])) % longint'(period_ps);
++    rx_to_core = int'((rx_ref_ps - longint'(core_phase_ps)) / longint'(period_ps) + 2) - rx_ref;
++    start_stream(p, rx_ref + STREAM_LEAD);
++
++    // plan
++    for (int j = 0; j < n_lanes; j++)
++      used[j] = 1'b0;
++    residues = '0;
++    start = rnd_range(0, LANES - 1);
++    n = (rx_ref_ps + longint'(STREAM_LEAD + FRAME_BITS / 5 - 40) * longint'(period_ps) - longint'(apb_phase_ps)) / APB_PS;
++    for (int trial = 0; trial < WRITE_TRIALS; trial++) begin
++      found = 0;
++      for (int k = 0; k < 400 && !found; k++) begin
++        if (write_gap(n, n) >= 0) begin
++          entry = int'(core_edge_after(longint'(apb_phase_ps) + (n + 4) * APB_PS)) + ENTRY_EDGE;
++          for (int x = 0; x < 4 && !found; x++) begin
++            tag = entry + leads[(trial + x) % 4];
++            group = tag - TAG_EDGE - rx_to_core - stream_start[p];
++            for (int m = 0; m < n_lanes; m++) begin
++              i = (start + m) % LANES;
++              // The trial number mod 5 gives the head's bit offset in its group. The earliest lanes go first,
++              // which leaves the later ones the smaller delays.
++              d = 5 * group + trial % 5 - lane_f0[p][i] - FRAME_BITS;
++              residue = (tag - 1 - i / 2) % 16;
++              if (!used[i] && residue % 2 == 0 && !residues[residue / 2] && d >= 0 && d <= MAX_DELAY &&
++                  (!found || d > delay[trial])) begin
++                found = 1;
++                lane[trial] = i;
++                delay[trial] = d;
++                lead[trial] = leads[(trial + x) % 4];
++                write_edge[trial] = n;
++              end
++            end
++          end
++        end
++        if (!found)
++          n++;
++      end
++      if (!found) begin
++        bench_error($sformatf("bench: no apb_clk edge and lane give event write trial %0d", trial));
++        return;
++      end
++      used[lane[trial]] = 1'b1;
++      residue = (entry + lead[trial] - 1 - lane[trial] / 2) % 16;
++      residues[residue / 2] = 1'b1;
++      n += WRITE_SPACING;
++    end
++
++    // entries, expected heads and delays
++    for (int e = 0; e < WL_EVENTS; e++)
++      wl_event[p][e] = '0;
++    for (int trial = 0; trial < WRITE_TRIALS; trial++) begin
++      byte_sel = (5 + trial) % 7;
++      head = lane_marker(p, lane[trial], 1);
++      value = 8'(rnd());
++      if (trial % 2 == 0 && value == head[55 - 8 * byte_sel -: 8])
++        value = ~value;
++      if (trial % 2 == 1 && value == 8'h00)
++        value = 8'h5A;
++      word[trial] = {1'b1, 2'b00, 5'(lane[trial]), 1'b0, 3'(byte_sel), 1'(trial % 2), 3'b000, head[15:8], value};
++      wl_event[p][0] = word[trial];
++      mvec[p][lane[trial]][1] = apply_events(p, lane[trial], head);
++      mvec_valid[p][lane[trial]][1] = 1'b1;
++      set_delay(p, lane[trial], delay[trial], 0);
++    end
++    mvec_on[p] = 1'b1;
++    wl_event[p][0] = '0;
++
++    // entry 0 keys on frame 0 until the first trial
++    head = lane_marker(p, lane[0], 0);
++    apb_write(port_reg(p, R_EVENT), {word[0][31:16], head[15:8], word[0][7:0]});
++    set_enable(8'h1 << p);
++    if (rx_cyc[p] >= stream_start[p] - 40)
++      bench_error("bench: port 6 enabled after its stream started");
++    wait_settled(8'h1 << p, STREAM_LEAD + 3000, "event write start");
++
++    // trials
++    for (int trial = 0; trial < WRITE_TRIALS; trial++) begin
++      write_after_edge(write_edge[trial], port_reg(p, R_EVENT), word[trial]);
++      $display("EVENT WRITE trial %0d output lane %0d at d %0d, entry written %0d core cycles ahead of its tag of frame 1",
++               trial, lane[trial], delay[trial], lead[trial]);
++    end
++    last_bit = 0;
++    for (int trial = 0; trial < WRITE_TRIALS; trial++)
++      if (lane_f0[p][lane[trial]] + delay[trial] > last_bit)
++        last_bit = lane_f0[p][lane[trial]] + delay[trial];
++    while (rx_cyc[p] < stream_start[p] + (FRAME_BITS + last_bit + 56) / 5 + 100)
++      @(posedge core_clk);
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "every lane of port 6 in frame after frame 1");
++  endtask
++
    // Every state array gets its value here, because gate-level runs fill
    // uninitialized bench variables at random.
    function automatic void clear_state();
-@@ -2215,6 +2544,7 @@
+@@ -2215,6 +2693,7 @@
      for (int p = 0; p < n_ports; p++) begin
        stream_wanted[p] = 1'b0;
        parked[p] = 1'b0;
@@ -380,7 +529,7 @@
        rx_cyc[p] = 0;
        tx_cyc[p] = 0;
        rx_rst_wait[p] = 0;
-@@ -2263,7 +2593,7 @@
+@@ -2263,7 +2742,7 @@
        "idle":        watchdog_ns = 20000;
        "align":       watchdog_ns = 200000;
        "xbar_events": watchdog_ns = 150000;
@@ -389,13 +538,13 @@
        "reset_min":   watchdog_ns = 90000;
        "frames":      watchdog_ns = 220000;
        default:       watchdog_ns = 60000;
-@@ -2287,7 +2617,29 @@
+@@ -2287,7 +2766,35 @@
        "frames":      run_frames();
        "align":       run_directed("tests/cases/align.hex");
        "xbar_events": run_directed("tests/cases/xbar_events.hex");
 -      "registers":   run_directed("tests/cases/registers.hex");
-+      // The register map's run also takes the continuous injection, transmit start and event key checks, since
-+      // the bench has twelve runs at most.
++      // The register map's run also takes the continuous injection, transmit start, event key and event write
++      // checks, since the bench has twelve runs at most.
 +      "registers": begin
 +        run_parity_cont();
 +        set_enable(8'h00);
@@ -412,11 +561,17 @@
 +        wait_core(100);
 +        clear_state();
 +        reset_checker_config();
++        run_event_write();
++        set_enable(8'h00);
++        wait_core(100);
++        clear_state();
++        reset_checker_config();
 +        run_directed("build/eco/src/tests/cases/registers.hex");
 +      end
 +      "parity_cont":    run_parity_cont();
 +      "transmit_start": run_transmit_start();
 +      "event_key":      run_event_key();
++      "event_write":    run_event_write();
        default:       bench_error($sformatf("unknown test %s", test_name));
      endcase
  
