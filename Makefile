@@ -72,7 +72,8 @@ signoff-power-held:
 
 # Release 1.2 is an ECO on release 1.1's routed databases, which were signed off in their own release. Here they are
 # rebuilt where a key changed and held to their committed hashes. Then the ECO stages run, each ECO'd level is signed
-# off whole, and the power runs and the project's own checks follow on the ECO'd layouts. signoff-port and
+# off whole, and the power runs and the project's own checks follow on the ECO'd layouts. Release 1.1's clock report
+# is written first, since the ECO's report is compared with it and the rebuild does not make it. signoff-port and
 # signoff-top stay for rebuilding release 1.1 from its own commit.
 signoff:
 	$(MAKE) port-final port-views
@@ -86,6 +87,7 @@ signoff:
 	$(MAKE) signoff-top-eco
 	$(MAKE) eco-power-idle
 	$(MAKE) eco-power-held
+	$(MAKE) top-clock-report
 	$(MAKE) eco-clock-report
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-capture-report
