@@ -34,9 +34,8 @@ revision in ``CONFIG[23:16]`` (interface specification, sections "Global
 registers" and "Parity injection"). As an ECO on the routed layouts of release
 1.1 it keeps every pin, both outlines, the place of every cell of release 1.1
 and the clock trees (specification, section "Change of release 1.2"). The
-figures below are read from the ECO'd layouts of commit 129f682, which later
-commits keep, and each names its run. The whole sign-offs of both ECO'd levels
-have not ended, and the figures that wait for them are marked.
+figures below come from the release runs of commit a901bd9 (run record
+"Release 1.2"), and each names its run.
 
 Views
 -----
@@ -49,8 +48,7 @@ Views
      - release 1.2
    * - partition abstract ``arda_port.lef``
      - Unchanged, the same as release 1.1's byte for byte (compared with
-       ``cmp`` on the ECO'd partition of commit 129f682). The partition's pin
-       table stands.
+       ``cmp`` on the released partition). The partition's pin table stands.
    * - partition timing views at SS, TT and FF
      - Written again from the ECO'd layout by release 1.1's script, with the
        same pins and arcs and the delays and checks of the ECO'd layout.
@@ -64,18 +62,20 @@ Views
 
 Release 1.1's hand-off folder stays as it is. Release 1.2's is gathered by
 ``make eco-handoff`` into a folder of its own and read back by ``make
-eco-check-handoff``. On the ECO'd layouts of commit 129f682 it gathered 20
-files, and every session of the read-back passed.
+eco-check-handoff``. In the release it gathered 20 files, and every session of
+the read-back passed.
 
 Timing
 ------
 
 The pin windows and constraints of both modes are those of release 1.1. The
-top's own setup slack falls by 14.4 ps, on the path from
+top's own setup slack falls by 15.4 ps, on the path from
 ``u_reg_hub.core_addr[2]`` to ``u_reg_hub.result_rdata[7]``, because that
 address register now also drives the copied read data cone. Every clock keeps
-its insertion and skew, and ``core_clk`` reaches 16 more sinks, the two new
-registers of each of the eight partitions.
+its insertion and skew within 3 ps, and ``core_clk`` reaches 16 more sinks,
+the two new registers of each of the eight partitions. The top's hold slack at
+FF rises from +2.1 to +9.0 ps, since two hold cells went in at the bank-group
+scan inputs that held the worst path.
 
 .. list-table::
    :header-rows: 1
@@ -87,28 +87,27 @@ registers of each of the eight partitions.
      - run
    * - top, functional mode
      - +90.5 ps SS setup, +39.6 ps SS hold, +2.1 ps FF hold
-     - +76.1 ps SS setup, +40.5 ps SS hold, +2.7 ps FF hold
-     - ``signoff run signoff/arda_mlse_eco.toml --only
-       frozen,slack,electrical`` on the ECO'd top of commit 129f682
+     - +75.1 ps SS setup, +40.5 ps SS hold, +9.0 ps FF hold
+     - release run of ``signoff/arda_mlse_eco.toml``
    * - top, shift mode
      - +4,088 ps SS setup, +2.1 ps FF hold
-     - +4,088.6 ps SS setup, +2.7 ps FF hold
+     - +4,087.8 ps SS setup, +9.0 ps FF hold
      - the same run
    * - partition, both modes
      - +90.4 ps SS setup, +25.6 ps SS hold, +13.1 ps FF hold
      - +90.4 ps SS setup, +25.9 ps SS hold, +13.1 ps FF hold
-     - whole sign-off of the ECO'd partition with ``--record``
+     - release run of ``signoff/arda_port_eco.toml``
    * - flat, functional mode
      - +86.8 ps SS setup, +12.9 ps FF hold
      - +76.8 ps SS setup, +12.9 ps FF hold
      - ``make eco-flat-timing``
    * - flat, shift mode
      - +4,410 ps SS setup, +12.9 ps FF hold
-     - +4,411.9 ps SS setup, +12.9 ps FF hold
+     - +4,411.1 ps SS setup, +12.9 ps FF hold
      - ``make eco-flat-timing``
    * - ``core_clk``
      - 511.7 to 563.6 ps to 103,785 sinks, skew 51.9 ps
-     - 511.7 to 563.6 ps to 103,801 sinks, skew 51.9 ps
+     - 514.1 to 563.1 ps to 103,801 sinks, skew 49.0 ps
      - ``make eco-clock-report``, beside release 1.1's report
    * - ``rx_clk``\ n, ``tx_clk``\ n
      - 170.1 to 175.5 ps, 147.1 to 156.0 ps
@@ -116,14 +115,14 @@ registers of each of the eight partitions.
      - ``make eco-clock-report``
    * - capture on ``scan_clk`` at FF, reported only
      - hold -11.0 ps, TNS -134.1 ps
-     - hold -11.0 ps, TNS -134.9 ps
+     - hold -15.8 ps, TNS -333.5 ps
      - ``make eco-capture-report``
 
-The whole sign-offs of both ECO'd levels on commit 129f682 give the same
-power and static IR drop as release 1.1 within rounding: the partition 26.21
-mW and 0.587% VDD, the top 501.1 mW and 1.276% VDD, so the figures of
-section "Supply" stand. The top's run failed its DRC on 11 markers in spare
-groups, which a further round of the ECO's route mends before release 1.2.
+The release runs of both ECO'd levels give the same power and static IR drop
+as release 1.1 within rounding: the partition 26.21 mW and 0.587% VDD, the top
+501.1 mW and 1.275% VDD, so the figures of section "Supply" stand. The capture
+report's worst paths are the Gray pointer crossings of partition 3's transmit
+FIFO, as in release 1.1, and test pattern generation masks them.
 
 Scan chains
 -----------
@@ -260,6 +259,7 @@ falling-edge capture flops of section "Scan" stays as it was.
 
 The tables are the output of the scan shift check on the ECO'd layouts of
 commit 129f682 (``make check-scan-port-eco`` and ``make check-scan-top-eco``),
+whose chains the released layouts keep (the check passed again in the release),
 which found every pattern back after these numbers of shift cycles. The
 lockup latches are those of release 1.1. A full load takes
 7,206 shift cycles, 72.1 us at 100 MHz.

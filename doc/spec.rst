@@ -77,13 +77,13 @@ had 523,279.
      -
      -
      - 11,074
-     - 31,837
+     - 31,839
    * - block, release 1.2
      -
      -
      -
      - 327,274
-     - 390,933
+     - 390,935
 
 The synthesized counts are the sign-off's count of each level's synthesis
 netlist (figure ``synth_cells`` in ``runs/signoff.csv``, for release 1.0
@@ -93,9 +93,8 @@ cells of each level's final DEF (``flow/placed_cells.py``), every component
 but fillers, taps, decaps, banks and partitions. Release 1.0 is
 commit 526c442; the other columns are the layouts of commit 794b9c1, which
 release 1.1 (commit b6164bc) rebuilds unchanged. The rows of release 1.2 are
-the ECO'd layouts of commit 129f682, counted the same way. The sign-off's
-synthesized counts of release 1.2 come from the whole sign-offs of both ECO
-levels on that commit.
+the released layouts of commit a901bd9, counted the same way. The sign-off's
+synthesized counts of release 1.2 come from its release runs.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave
@@ -122,10 +121,11 @@ planned:
   switching port, and 4,418 hold cells, most of them on the partition to R1
   and R1 to bank paths.
 
-Release 1.2 adds 4,840 placed cells to the block (1.3%), most of them spare
+Release 1.2 adds 4,842 placed cells to the block (1.3%), most of them spare
 cells (section "Change of release 1.2"). The table lists what the ECO added
 and removed, by instance name from release 1.1's and the ECO'd final DEFs of
-commit 129f682, which agrees with the placed counts above. Area is the cells'
+commit 129f682, with the two hold cells that commit a901bd9 added at the top,
+which agrees with the placed counts above. Area is the cells'
 ``area`` attribute. Leakage is taken from the kit's Liberty views at TT
 (0.7 V, 25 C), each cell in the views of its own threshold voltage, and every
 spare is RVT. Both are estimates from the views, not results of a power run.
@@ -181,10 +181,14 @@ spare is RVT. Both are estimates from the views, not results of a power run.
      - 35
      - 2.76
      - 5.6
+   * - top's listed hold cells (HB1xp67, RVT)
+     - 2
+     - 0.12
+     - 0.10
    * - block, added less removed
-     - 4,840
-     - 472.55
-     - 1,090.2
+     - 4,842
+     - 472.67
+     - 1,090.3
 
 The kit's TT views give no ``cell_leakage_power`` for any cell (the library
 default is 0). We take instead each cell's ``leakage_power`` entry without a
@@ -1055,18 +1059,19 @@ patches at pins that release 1.1's final top lacks.
    * - cells added
      - 530
      - 952
-     - 909
+     - 911
    * - nets rerouted
      - 661
      - 6,317
-     - 5,719
+     - 369
 
-The top's figures come from the frozen check (``signoff run
-signoff/arda_mlse_eco.toml --only frozen,slack,electrical`` with its own
-output folder) on the ECO'd top of commit 129f682, where the frozen, slack
-and electrical checks passed. The partition's figures on its final layout
-come from its whole sign-off with ``--record`` on the same commit (496 cells
-added, 28 removed, none moved or resized, 457 nets rerouted). An earlier
+The top's figures come from the frozen check of its release run (commit
+a901bd9). Routed from M1 (commit 129f682) the same check counted 909 cells
+added and 5,719 nets rerouted, most of them unchanged nets whose pins the
+router patched on M1. The partition's figures on its final layout come from
+its release run, equal to those of its whole sign-off with ``--record`` on
+commit 129f682 (496 cells added, 28 removed, none moved or resized, 457 nets
+rerouted). An earlier
 run on the partition, before the slew repair of its new nets that commit
 129f682 added, gave 495 cells added, 28 removed, none moved or resized and 482
 nets rerouted. The partition's patch was revised once after the bounds were

@@ -22,7 +22,8 @@ hold figure is the worst of both modes. Each decisive run has a record beside it
        ``top_route.rst``, ``top_clock2.rst``, ``top_modes.rst``, ``top_signoff.rst``,
        ``top_grid_ir.rst``, ``top_closure.rst``, ``top_buffers.rst``, ``top_hold_cells.rst``
    * - both levels
-     - ``mutant_tests.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2_eco.rst``
+     - ``mutant_tests.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2_eco.rst``,
+       ``release_1_2.rst``
 
 ``handoff.rst`` records the hand-off folder of both levels and its read-back check.
 

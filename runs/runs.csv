@@ -60,3 +60,6 @@ arda_port,release_1_1_port_b6164bc,sign-off release,90.4,0,13.1,,0,8315
 arda_mlse,release_1_1_top_b6164bc,sign-off release,90.5,0,2.1,,0,4376
 arda_port,eco_1_2_port_129f682,sign-off,90.4,0,13.1,,0,8362
 arda_mlse,eco_1_2_top_129f682,sign-off (DRC failed),76.1,0,2.7,,11,4473
+arda_mlse,eco_1_2_top_9a21f4f,sign-off (hold failed),,,-0.7,,0,4473
+arda_port,release_1_2_port_a901bd9,sign-off release,90.4,0,13.1,,0,8362
+arda_mlse,release_1_2_top_a901bd9,sign-off release,75.1,0,9.0,,0,4473
