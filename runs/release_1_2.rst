@@ -166,7 +166,8 @@ took the scan link into ``u_bank_group1.wr_data_q[104]`` off the bottom. Its set
 
 The mutant draws of this release ran on the bench of commit a901bd9. Their survivors are those of the ECO
 record. The bench checks that catch 6, 15, 90 and 22 came after the release commit (commits 9708b7e and
-d5bf030), with their own runs in the ECO record and in the top's run with ``--record`` below.
+d5bf030), with their own runs and the top's whole run with ``--record`` in record "ECO of release 1.2", section
+"Whole sign-offs".
 
 Not checked
 -----------

@@ -110,7 +110,7 @@ nets for 62 new ones: the router's incremental pass adds M1 patches at the pins 
 release 1.1's final top lacks, although its own last route reported no markers. The partition's patch was
 revised once after its bounds were written, for the bench's finding, and stays inside them.
 
-Figures of the frozen check in each level's whole sign-off, against the bounds:
+Figures of the frozen check in each level's release run (record "Release 1.2"), against the bounds:
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +139,17 @@ Figures of the frozen check in each level's whole sign-off, against the bounds:
      - 530
      - 496
      - 952
-     - 909
+     - 911
    * - nets rerouted
      - 661
      - 457
      - 6,317
-     - 5,719
+     - 369
 
 The check counts one cell fewer a spare group than are placed (273 of 294 in the partition's trial, 806 of
-868 at the top), and the bounds hold either way. The added flops and the removed gates stand under ``except``
+868 at the top), and the bounds hold either way. On the top routed from M1 (commit 129f682) the check counted
+909 cells added and 5,719 nets rerouted, most of them unchanged nets whose pins the router patched on M1;
+routed from M2, with the two listed hold cells, 911 and 369. The added flops and the removed gates stand under ``except``
 with their reason; every other start cell keeps its master and place, and the clock tree keeps its cells and
 places. From the partition's whole run::
 
@@ -178,13 +180,13 @@ whole sign-offs of release 1.1 and of the ECO'd levels:
      - +800.9, +13.1 ps
    * - top setup at SS, functional
      - +90.5 ps
-     - +76.1 ps
+     - +75.1 ps
    * - top hold at SS and FF
      - +39.6, +2.1 ps
-     - +40.5, +2.7 ps
+     - +40.5, +9.0 ps
    * - top shift setup at SS, hold at FF
      - +4,088 ps, +2.1 ps
-     - +4,088.6 ps, +2.7 ps
+     - +4,087.8 ps, +9.0 ps
    * - flat, functional, SS setup and FF hold (``make eco-flat-timing``)
      - +86.8, +12.9 ps
      - +76.8, +12.9 ps
@@ -193,7 +195,7 @@ whole sign-offs of release 1.1 and of the ECO'd levels:
      - 0.587%
    * - top IR drop, VDD
      - 1.275%
-     - 1.276%
+     - 1.275%
    * - partition power, workload's window
      - 26.21 mW
      - 26.21 mW
@@ -218,44 +220,59 @@ grew. The partition keeps release 1.1's slack, and the hold of both levels is un
 Whole sign-offs
 ---------------
 
-Both levels ran whole with ``--record`` on the ECO'd layouts of commit 129f682, one after the other,
-each at ``-j 5``:
-
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - start and end (UTC, 2026-12-25)
+   * - run
+     - layout
+     - start and end (UTC)
      - verdict
-   * - partition
-     - 19:44 to 20:39 (45 min)
+   * - partition, whole with ``--record``, ``-j 5``
+     - commit 129f682
+     - 2026-12-25, 19:44 to 20:39
      - ``SIGNOFF PASS arda_port_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record``
-   * - top
-     - 20:39 to 22:36 (1 h 57 min)
-     - ``SIGNOFF FAIL arda_mlse_eco (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, faults, record``
+   * - top, whole with ``--record``, ``-j 5``
+     - commit 129f682, ECO routed from M1
+     - 2026-12-25, 20:39 to 22:36
+     - ``SIGNOFF FAIL arda_mlse_eco (not signed off): 29 passed; failed: drc``
+   * - top, whole with ``--record``, ``-j 10``
+     - commit 9a21f4f, routed from M2
+     - 2026-12-26, 00:45 to 02:07, stopped
+     - slack failed (FF hold -0.7 ps); DRC, IR drop, LVS, power, frozen and 17 other checks passed
+   * - top, ``--only slack``, ``-j 4``
+     - commit a901bd9, with the listed hold cells
+     - 2026-12-26, 02:08 to 02:31
+     - ``PASS slack 36 of 36 items passed``
+   * - both levels, release runs
+     - commit a901bd9
+     - 2026-12-26, 02:08 to 04:04
+     - ``SIGNOFF PASS`` at both levels (record "Release 1.2")
+   * - top, whole with ``--record``, ``-j 8``
+     - commit a901bd9's layout, bench of commit 6c7f33b
+     - 2026-12-26, 04:04 to 05:43
+     - ``SIGNOFF PASS arda_mlse_eco: 30 passed; not applicable: antenna, rebuilt, faults, record``, mutants 96.7%
+       and 90%, survivors 8, 96 and 107
 
-The top's DRC, on 624 of the die's 3,116 windows::
+The top's DRC on the layout routed from M1, on 624 of the die's 3,116 windows::
 
     FAIL  drc          3 of 4 items passed, 6977 s
             fail rule/V0.M1.AUX.3: 11 of 'V0 must exactly be the same width as M1 along the direction perpendicular
             to the M1 length' at (22.54, 203.44) in arda_mlse, (22.33, 203.71) in arda_mlse, (448.60, 96.52) in
             arda_mlse and 8 more; stock blocks have none
 
-Every one of the 11 markers lies inside a spare group (``spare_root0``, ``root1``, ``root6``, ``hub1``, ``hub6``,
-``hub10``, ``hub17``, ``bank01``, ``bank13``), where the ECO's detailed route, which at the top starts at M1 as
-release 1.1's last route did, joined the group's inputs to its tie cell on M1. The partition's ECO routes from
-M2 and its DRC passed. The ECO's route at the top now starts at M2 as well (``flow/eco/top_eco.tcl``). On the rerouted top the
-router reported no markers and the frozen check passed 7 of 7 (``signoff run ... --only drc,frozen,goals``);
-the DRC of that run had not ended when the session's records were written, and the top's whole sign-off is
-still to be run again. The top is not signed off until then. Every other check of the top passed, among them frozen,
-slack (36 items), electrical, routing, LVS, IR drop, power, bench, coverage and mutants.
+Every one of the 11 markers lay inside a spare group (``spare_root0``, ``root1``, ``root6``, ``hub1``, ``hub6``,
+``hub10``, ``hub17``, ``bank01``, ``bank13``), where the ECO's detailed route, which at the top started at M1 as
+release 1.1's last route did, joined the group's inputs to its tie cell on M1. The partition's ECO routes from M2
+and its DRC passed. Routed from M2, the top passed DRC (``PASS drc 3 of 3 items passed``) and missed hold by
+0.7 ps at one scan input, which the listed hold cells mended ("Failed on the way"). The top's run on the layout
+of commit 9a21f4f was stopped once its slack, DRC and IR drop had reported, to make room for the release.
 
 Mutant survivors of these runs: in the partition's draw ``u_tx_fifo.wgray_last[1]`` stuck at 0 (6),
 ``u_rewrite.key_hit[3]`` stuck at 1 (15), the key scan's wrap stuck at 0 (90) and the SEARCH case match of lane
 0's ``miss_count`` inverted (109); in the top's draw a tail gate's clock inverted (8), the key scan's wrap in
 ``u_port6`` (22), ``top_gate_enable`` stuck at 1 (96) and lane 7's ``search_hit`` stuck at 1 in ``miss_count``
-(107). The register map's run of the patched bench then gained two checks (document "Tests", the register map's
-run), each seen failing on its mutant applied by hand to the patched RTL:
+(107). The register map's run of the patched bench then gained three checks (document "Tests", the register
+map's run), each seen failing on its mutants applied by hand to the patched RTL:
 
 - Transmit start holds port 0's transmit clock while the port is enabled. With ``wgray_last[1]`` stuck at 0 the
   reader counts the pointer held since the last disable as moves, and data starts on edge 8 of the released
@@ -265,29 +282,38 @@ run), each seen failing on its mutant applied by hand to the patched RTL:
 - Event key keeps entry 0 on output lane 3 keyed on the LLM of frame 0, which frame 1 does not carry:
   ``BENCH FAIL [registers] ... data: port 0 output lane 3 (input 3, d 0) tx cycle 26738 expected 00011 seen
   00000``.
+- Event write writes entry 0 on port 6 with a new output lane and that lane's LLM of frame 1 as its key, 11 to
+  14 core cycles ahead of the lane's tag, in eight trials whose tag cycles less the lanes' scan steps take each
+  even residue mod 16 once. With the key scan's wrap lost the scan takes 16 cycles and misses the new key at
+  one trial or more: ``BENCH FAIL [registers] ... data: port 6 output lane 2 (input 2, d 2443) tx cycle 84188
+  expected 11100 seen 11000`` (90, in every port) and ``... port 6 output lane 8 (input 8, d 1142) tx cycle
+  83936 expected 00001 seen 00111`` (22, in port 6 alone).
 
-With them, ``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on the patched copy of commit
-9708b7e's bench gave the partition's draw 100% (30 of 30, mutant 21 proved equivalent and replaced) and 90%
-(18 of 20), survivors 90 and 109, and the top's draw 93.3% and 90%, survivors 8, 22, 96 and 107, with every
-one of the twelve runs passing and lines and branches at 99.36%/99.06% and 99.53%/99.0%. The survivors left:
+``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on the patched copy with these checks
+(bench of commit d5bf030) gave the partition's draw 100% (30 of 30, mutant 21 proved equivalent and replaced)
+and 95% (19 of 20), survivor 109, and the top's draw 96.7% (29 of 30) and 90%, survivors 8, 96 and 107, with
+all twelve runs passing and lines and branches at 99.36%/99.06% and 99.53%/99.0%. The register map's run now
+takes 147 us of its 220 us watchdog. With the first two checks alone (commit 9708b7e) the draws gave 100%/90%
+and 93.3%/90%. The survivors left change no output:
 
-- 109 and 107 change no output. The drawn 109 inverts the SEARCH case match of ``miss_count``'s multiplexer, so
-  the count is cleared on a FAS hit in CONFIRM instead. Every step from CONFIRM to IN_FRAME needs
-  ``frame_hit``, which implies ``search_hit`` (``lane_align.sv`` lines 99, 100 and 181), so the count enters
-  IN_FRAME at 0 in both designs, and the loss test of IN_FRAME (line 154) is its only reader. 107 clears the
-  count on every SEARCH cycle, and IN_FRAME is reached only through CONFIRM, which is entered on a SEARCH hit
-  where both designs clear it. A two-copy induction proof of ``lane_align`` (true against mutant, from a start
-  of zeros, depth 4) passed for both and failed on a mutation that differs. Release 1.1's record described 109
-  as a difference after a loss of frame, which was wrong.
-- 8 changes no output. Tail 3 loads the same read register with the same enable half a cycle early
-  (``lane_scatter.sv`` lines 340 to 353), and ``tail_pick`` reads it only while ``tail_select[3]`` is set,
-  which the slot counter never sets on that edge.
-- 96 changes power only. With the top gate always open, the hub's ``top_clk`` registers see a new command
-  one cycle earlier, and the partitions use it only with ``req_q``, at least five cycles later.
-- 90 and 22, the key scan's wrap stuck at 0, make the scan take 16 cycles instead of 10. The captured LLM and
-  MFAS bytes stay fresh, but an output differs when an ``EVENT`` key write or an ``XBAR_SEL`` write lands 11 to
-  16 core cycles ahead of a tag on that lane, at a phase that the slower scan has not revisited. No test places
-  a write there yet.
+- 109 inverts the SEARCH case match of ``miss_count``'s multiplexer, so the count is cleared on a FAS hit in
+  CONFIRM instead. Every step from CONFIRM to IN_FRAME needs ``frame_hit``, which implies ``search_hit``
+  (``lane_align.sv`` lines 99, 100 and 181), so the count enters IN_FRAME at 0 in both designs, and the loss
+  test of IN_FRAME (line 154) is its only reader. 107 clears the count on every SEARCH cycle, and IN_FRAME is
+  reached only through CONFIRM, which is entered on a SEARCH hit where both designs clear it. A two-copy
+  induction proof of ``lane_align`` (true against mutant, from a start of zeros, depth 4) passed for both and
+  failed on a mutation that differs. Release 1.1's record described 109 as a difference after a loss of frame,
+  which was wrong.
+- 8: tail 3 loads the same read register with the same enable half a cycle early (``lane_scatter.sv`` lines
+  340 to 353), and ``tail_pick`` reads it only while ``tail_select[3]`` is set, which the slot counter never
+  sets on that edge.
+- 96 changes power only. With the top gate always open, the hub's ``top_clk`` registers see a new command one
+  cycle earlier, and the partitions use it only with ``req_q``, at least five cycles later.
+
+The event write check keeps its writes 11 cycles or more ahead of the tag. The interface specification
+(section "Where requests meet") says that the next tag after an ``EVENT`` write uses the new entry, but the
+key compare visits each lane once in 10 cycles, so a write closer to a tag than that can miss it. The
+reference model works a frame at a time and cannot show it, and no run has tried the closer case.
 
 Proofs
 ------

@@ -8,19 +8,21 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Release 1.2, continuous parity injection (`PARITY_INJECT[9]`) and a revision field (`CONFIG[23:16]`, 0x01), is taken as an ECO on the routed layouts of release 1.1, the partition's ECO is signed off whole with `--record`, and the top's whole run failed on DRC alone; release 1.2 is not yet signed off.** `make` rebuilds release 1.1's databases from the frozen RTL, constraints and scripts, holds them to the hashes in `eco/release_1_1.sha256` (`make release-1-1-check`), applies the patch set in `eco/` to a copy in `build/eco/src`, and runs the ECO stage of each level on release 1.1's final database: the resynthesized input cones of the changed registers are copied in, the gates they leave without a load are removed, the two new registers are stitched into partition chain 0, spare groups go into both levels, and only new cells are placed, repaired and routed (`runs/release_1_2_eco.rst`). The partition's whole run ended `SIGNOFF PASS arda_port_eco: 28 passed` and the top's `SIGNOFF FAIL arda_mlse_eco: 29 passed; failed: drc`, both on the ECO'd layouts of commit 129f682, with the frozen check holding ports, pins, pin order, outline, placement and clock tree to release 1.1's at both levels. The top's DRC found 11 markers of rule V0.M1.AUX.3 (a V0 via as wide as its M1 across the wire), every one inside a spare group, where the ECO's route tied the spares' inputs on M1; the ECO's top route now starts at M2, as the partition's does (committed after those runs: on the rerouted top the frozen check passed 7 of 7, and the router reported no markers; its DRC and the top's whole run are still to be run again, `runs/release_1_2_eco.rst`).
+**Release 1.2, continuous parity injection (`PARITY_INJECT[9]`) and a revision field (`CONFIG[23:16]`, 0x01), is signed off as an ECO on the routed layouts of release 1.1.** From a clean clone of commit a901bd9 with an empty build folder, `make release` rebuilt release 1.1's databases and held them to the hashes in `eco/release_1_1.sha256` (26 of 26 files), applied the patch set in `eco/` to a copy in `build/eco/src`, ran the ECO stage of each level on release 1.1's final database, proved each ECO'd level equal to release 1.1's in functional mode, and signed off both ECO'd levels whole under the release bars with the lock compared: `SIGNOFF PASS arda_port_eco: 29 passed` and `SIGNOFF PASS arda_mlse_eco: 31 passed`, in both modes. `make release` then stopped at the clock comparison, which reads a report of release 1.1 that the rebuild did not write; commit 242224d writes it first, and the rest of `make signoff` ran by name in the same clone (`runs/release_1_2.rst`). The frozen check held ports, pins, pin order, outline, placement and clock tree to release 1.1's at both levels. The ECO copies in the resynthesized input cones of the changed registers, removes the gates they leave without a load, stitches the two new registers into partition chain 0, adds spare groups to both levels, places, repairs and routes only new cells, and at the top adds a hold cell at each endpoint listed in `eco/hold_cells_top.txt` (`runs/release_1_2_eco.rst`). The project's own checks passed on the released layouts: flat timing in both modes at SS, TT and FF, the per-region clock report beside release 1.1's, scan shift through every chain, the four-state reset check, `make eco-targets`, both idle ratios and the hand-off folder with its read-back. The top's whole run with `--record` on the released layout, with the bench checks added after the release (commit 6c7f33b), ended `SIGNOFF PASS arda_mlse_eco: 30 passed` (mutants 96.7% and 90%); the partition's run with `--record` is that of commit 129f682, whose layout the release keeps (`SIGNOFF PASS arda_port_eco: 28 passed`). Both levels' figures are in `runs/signoff.csv`.
 
 | release 1.2 against release 1.1 | limit or bound | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|
-| partition setup at SS, hold at SS and FF | slack at least 0 | +90.4, +25.6, +13.1 ps | +90.4, +25.9, +13.1 ps | whole sign-off of `signoff/arda_port_eco.toml` |
-| top setup at SS, hold at SS and FF, functional | slack at least 0 | +90.5, +39.6, +2.1 ps | +76.1, +40.5, +2.7 ps | whole sign-off of `signoff/arda_mlse_eco.toml` |
-| flat timing, functional, SS setup and FF hold | slack at least 0 | +86.8, +12.9 ps | +76.8, +12.9 ps | `make eco-flat-timing` |
-| core_clk insertion and skew | 590 ps, 100 ps | 511.7 to 563.6 ps, 51.9 ps | the same, 103,801 sinks (+16, the new registers) | `make eco-clock-report` |
-| partition: cells added, removed, moved, resized, nets rerouted | 530, 28, 0, 0, 661 | | 496, 28, 0, 0, 457 | frozen check of the whole run |
-| top: cells added, removed, moved, resized, nets rerouted | 952, 43, 0, 0, 6,317 | | 909, 43, 0, 0, 5,719 | frozen check of the whole run |
-| static IR drop, partition and top, VDD | 1.0%, 2.0% | 0.587%, 1.275% | 0.587%, 1.276% | whole sign-offs |
-| power on the workload's window, partition and top | | 26.21, 501.0 mW | 26.21, 501.1 mW | whole sign-offs |
-| mutants caught, all and control, partition and top | 85%, 70% | 93.3%/90%, 90%/90% | 93.3%/90%, 93.3%/90% | whole sign-offs |
+| partition setup at SS, hold at SS and FF | slack at least 0 | +90.4, +25.6, +13.1 ps | +90.4, +25.9, +13.1 ps | release run of `signoff/arda_port_eco.toml` |
+| top setup at SS, hold at SS and FF, functional | slack at least 0 | +90.5, +39.6, +2.1 ps | +75.1, +40.5, +9.0 ps | release run of `signoff/arda_mlse_eco.toml` |
+| top shift setup at SS, hold at FF | slack at least 0 | +4,088, +2.1 ps | +4,087.8, +9.0 ps | the same |
+| flat timing, functional, SS setup and FF hold | slack at least 0 | +86.8, +12.9 ps | +76.8, +12.9 ps | `make eco-flat-timing` in the release |
+| core_clk insertion and skew | 590 ps, 100 ps | 511.7 to 563.6 ps, 51.9 ps | 514.1 to 563.1 ps, 49.0 ps, 103,801 sinks (+16, the new registers) | `make eco-clock-report` in the release |
+| partition: cells moved, resized, removed, added, nets rerouted | 0, 0, 28, 530, 661 | | 0, 0, 28, 496, 457 | frozen check of the release run |
+| top: cells moved, resized, removed, added, nets rerouted | 0, 0, 43, 952, 6,317 | | 0, 0, 43, 911, 369 | frozen check of the release run |
+| static IR drop, partition and top, VDD | 1.0%, 2.0% | 0.587%, 1.275% | 0.587%, 1.275% | release runs |
+| power on the workload's window, partition and top | | 26.21, 501.0 mW | 26.21, 501.1 mW | release runs |
+| idle-to-full-load power, with and without held resets | 15% | 1.23%, 1.23% | 1.23%, 1.23% (chip 2.946 and 2.944 mW against 239.96 mW) | `make eco-power-ratio`, `eco-power-ratio-held` in the release |
+| mutants caught, all and control, partition and top | 85%, 70% | 93.3%/90%, 90%/90% | 93.3%/90%, 93.3%/90% in the release; 100%/95%, 96.7%/90% with the bench checks added after the release | release runs; runs named in `runs/release_1_2_eco.rst` |
 
 Releases 1.0 (commit 526c442) and 1.1 (commit b6164bc), the area and power recovery, are signed off. Release 1.1 was rebuilt from a clean clone of b6164bc with an empty build folder by `make release`: its partition's whole run under the release bars ended `SIGNOFF PASS arda_port: 28 passed` and the top's `SIGNOFF PASS arda_mlse: 30 passed`, in both modes, with the lock compared, and the rebuild reproduced the layouts of commit 794b9c1, on which both levels were also signed off whole with `--record` (`runs/release_1_1.rst`). The project's flat timing meets both modes at SS, TT and FF, and every own check passes on those layouts. `signoff/pending` is empty.
 
@@ -59,7 +61,7 @@ The aims of release 1.1, against release 1.0:
 ## Closed and open
 
 Closed:
-- Release 1.2 as an ECO on release 1.1's routed layouts: the patch set in `eco/` (RTL, model, testbench), the patched copy and its synthesis, release 1.1's hashes and their check, the ECO stage of both levels with spare groups, the ECO sign-off configurations with bounds written before the first full round, the partition's whole sign-off (`SIGNOFF PASS arda_port_eco: 28 passed`) and the top's whole run except its DRC, the proofs that the ECO changes nothing else in functional mode (`make eco-proof-port`, `make eco-proof-top`), the vector difference (`make eco-vector-diff`), and the flat timing, per-region clock report beside release 1.1's, scan shift, four-state check, targets, power ratios and hand-off folder on the ECO'd layouts (`runs/release_1_2_eco.rst`).
+- Release 1.2 as an ECO on release 1.1's routed layouts, signed off from a clean clone of commit a901bd9 by `make release` with both ECO'd levels at `SIGNOFF PASS` under the release bars and release 1.1's databases rebuilt to their hashes (`runs/release_1_2.rst`): the patch set in `eco/` (RTL, model, testbench), the patched copy and its synthesis, release 1.1's hashes and their check, the ECO stage of both levels with spare groups and listed hold cells, the ECO sign-off configurations with bounds written before the first full round, the proofs that the ECO changes nothing else in functional mode (`make eco-proof-port`, `make eco-proof-top`), the vector difference (`make eco-vector-diff`), and the flat timing, per-region clock report beside release 1.1's, scan shift, four-state check, targets, power ratios and hand-off folder on the released layouts (`runs/release_1_2_eco.rst`).
 - Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`, with the review of release 1.1) and the integration notes (`doc/integration.rst`), with pin tables generated from the layouts.
 - The whole RTL at full size, the reference model (`model/`) and the self-checking top-level testbench with twelve runs (`tb/`, `tests/README.rst`).
 - Constraints by level and mode (`constraints/`), synthesis, floorplan, pins, macro placement, root-region fence, power grid, scan swap and stitching, and placement of both levels.
@@ -71,23 +73,23 @@ Closed:
 - The project's own checks: scan shift through every chain of both levels, the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back.
 
 Open or listed:
-- The ECO'd top fails the sign-off's DRC on 11 markers of V0.M1.AUX.3 in spare groups (whole run on commit 129f682, 29 other checks passed): the ECO's detailed route starts at M1 at the top and ties the spares' inputs there. The ECO's top route now starts at M2; the top's DRC and whole sign-off are still to be run again on that layout.
-- Release 1.2 from a clean clone with `make release` (about 4 h 45 min: release 1.1's databases, their hashes, the ECO and both ECO'd levels' whole runs under the release bars) is still to be made.
-- Figures of release 1.2 worse than release 1.1's: the top's setup slack (+76.1 against +90.5 ps) and the flat functional setup (+76.8 against +86.8 ps). The top's worst path runs from `u_reg_hub.core_addr[2]`, whose output now also drives the copied read-data cones, and the flat one ends at a partition's `u_regs.cfg_rdata[9]`, behind its copied read multiplexer. Both keep more than 76 ps.
-- Mutants uncaught in the partition's ECO draw (93.3%, 90%): the transmit FIFO's `wgray_last[1]` stuck at 0, a key hit of the rewriter stuck at 1, the key scan's wrap stuck at 0 and an aligner's miss-count condition, the same kinds as release 1.1's and explained there; in the top's draw (93.3%, 90%) a tail gate's clock inverted, the key scan's wrap, the top gate's enable stuck at 1 and an aligner's search hit, the same as release 1.1's. No better test was written for them in this round.
+- Figures of release 1.2 worse than release 1.1's: the top's setup slack (+75.1 against +90.5 ps) and the flat functional setup (+76.8 against +86.8 ps). The top's worst path runs from `u_reg_hub.core_addr[2]`, whose output now also drives the copied read-data cones, and the flat one ends at a partition's `u_regs.cfg_rdata[9]`, behind its copied read multiplexer. Both keep more than 75 ps. The capture report on `scan_clk` (no mode of the specification, report only) misses FF hold by 15.8 ps against 11.0 ps, on the Gray pointer crossings of partition 3's transmit FIFO; test pattern generation masks them, and we did not trace which wire of the ECO's route moved them.
+- Mutants uncaught: the release runs' draws (bench of commit a901bd9) caught 93.3% and 90% at both levels. Three bench checks added to the register map's run after the release commit catch the partition's survivors 6, 15 and 90 and the top's 22, each seen failing on its mutant by hand; with them the draws give 100%/95% and 96.7%/90% (`--only` runs on the bench of commit d5bf030). The survivors left, the partition's 109 and the top's 8, 96 and 107, change no output, each with its reason in `runs/release_1_2_eco.rst` (107 and 109 also by a two-copy induction proof of the aligner).
+- The router's timing reads some bank-group scan inputs at the top 10 to 13 ps better at FF than the sign-off does. The ECO's hold repair therefore left one 0.7 ps short, and the ECO now adds hold cells at the endpoints listed in `eco/hold_cells_top.txt`, which we took from the sign-off's report. A later ECO must read the sign-off's hold report again; the cause of the difference was not traced.
+- The interface specification (section "Where requests meet") says that the next tag after an `EVENT` write uses the new entry, but the key compare visits each lane once in 10 core cycles, so a write that lands closer to a tag than that can miss it. This comes from reading the RTL; the reference model works a frame at a time and cannot show it, and no run has tried it. The bench's event write check stays 11 cycles or more ahead of the tag.
 - The spare distance rule (30 um in the partition, 60 um at the top) holds at the group sites; after legalization the nearest cell of a kind lies up to 31.1 and 64.3 um from a register, and no check measures it. The spare checks accept a spare tied to any tie cell, a functional one too.
 - The four-state check cannot see whether the two new registers are reset, since they reach outputs only while the arm is set; the bench's register map run reads them after a core reset.
-- On release 1.1's top, the router's incremental pass finds some 3,000 M1 spacing markers and adds pin patches to about 5,900 unchanged nets, although the top's own last route reported no markers; the sign-off's DRC passed on both. The top's frozen bound on rerouted nets counts them.
+- On release 1.1's top, an incremental route that starts at M1 finds some 3,000 M1 spacing markers and adds pin patches to about 5,900 unchanged nets, although the top's own last route reported no markers. The top's bound on rerouted nets (6,317) was derived from a trial that routed from M1; routed from M2 the ECO reroutes 369, so the bound is loose by that difference.
 - The top's area aim of 15% is missed at 3.9%: the buffers and hold cells sit on bank and register-bus nets that the floorplan makes long (the request register at the band edge feeding four banks across the partition, the hub at the west end), and moving them changes the plan (`runs/top_buffers.rst`). The top's hold cells fell 6% (4,713 to 4,418); the trunk cannot share more chain between a partition and its bank group, and three attempts on the FF speed-up and the bank hold gave more cells (`runs/top_hold_cells.rst`).
 - Figures worse than in release 1.0: the top's hold slack at FF in its whole sign-off (+2.1 ps against +11.8 ps, on the scan link from `u_clock_root.bank_rst_n[1]` into `u_bank_group1.wr_data_q[104]`), the partition's IR drop (0.587% against 0.405% VDD, inside its 1.0% share) and the two levels' VSS drop (1.62% against 1.22%), the partition's hold slack (+13.1 ps against +13.5 ps at FF, +25.6 against +27.4 at SS), the flat FF hold (+12.9 against +13.4 ps), the idle ratio (1.23% against 0.94%, since the full load fell more than the idle power) and the mutant draws (partition control 90% against 100%, top 90% and 90% against 100% and 95%). The draws are new because the RTL changed, and the locked bench takes no new tests; each survivor and its reason are in `runs/port_signoff.rst` and `runs/top_signoff.rst`. The area and power they come with are set out in the aims above.
-- Mutants uncaught in the draws: the top gate's enable stuck at 1 (no output differs), the transmit FIFO's `wgray_last[1]` stuck at 0, an event entry's key hit stuck at 1 on one lane, the key scan's wrap stuck at 0 and an aligner's miss-count condition, each explained in the records above.
+- Mutants uncaught in release 1.1's draws: the top gate's enable stuck at 1 (no output differs), the transmit FIFO's `wgray_last[1]` stuck at 0, an event entry's key hit stuck at 1 on one lane, the key scan's wrap stuck at 0 and an aligner's miss-count condition, each explained in the records above; the explanations of `wgray_last[1]` and of the miss-count condition were wrong (`runs/release_1_2_eco.rst`), and release 1.2's bench catches the first.
 - The simulator warns that `u_rewrite.key_hit` is written by several `always_ff` blocks, one for each scan step, each writing its own bits. Synthesis, the sign-off's RTL check and both simulators agree on the result; rewriting it with a variable for each block is left for after release 1.1.
-- Capture with `scan_clk` is no mode of the specification and is reported only (`make top-capture-report`): at FF, hold misses by up to 11.0 ps on the transmit FIFO's core-to-tx crossings, most in partitions 3 and 7, which test pattern generation must mask (`doc/integration.rst`).
-- Partition chain 0 shifts one cycle fewer than its 6,721 flops, since its falling-edge flops follow a rising-edge one with no latch; test pattern generation must model it.
+- Capture with `scan_clk` is no mode of the specification and is reported only (`make top-capture-report`, `make eco-capture-report`): at FF, hold misses by up to 11.0 ps in release 1.1 and 15.8 ps in release 1.2 on the transmit FIFO's core-to-tx crossings, most in partitions 3 and 7, which test pattern generation must mask (`doc/integration.rst`).
+- Partition chain 0 shifts one cycle fewer than its 6,723 flops (6,721 in release 1.1), since its falling-edge flops follow a rising-edge one with no latch; test pattern generation must model it.
 - DRC ran on the sign-off's sample of windows, and the kit has no LVS deck, so LVS traced metal and vias to the pins.
 - Figures on bank paths and the banks' power rest on the bank's typical-only view and are estimates.
 
-Figures of release 1.2 come from the ECO'd layouts of commit 129f682 and the runs that each row names; those of release 1.1 from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged; the 1.0 columns from release 1.0, commit 526c442.
+Figures of release 1.2 come from the release runs of commit a901bd9 (layouts equal to the working build's) and the runs that each row names; those of release 1.1 from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged; the 1.0 columns from release 1.0, commit 526c442.
 
 ## Use
 
