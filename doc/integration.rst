@@ -530,8 +530,9 @@ Software brings a port up in this order:
 #. Wait until bit n of ``PORT_STATE`` reads 1, and bits 3 and 4 of
    ``PORT_STATUS`` read 1 (both FIFO readers running).
 #. Wait until ``ALIGN_STATUS`` shows every lane in frame, at most two frame
-   periods (46.7 us) after data with FAS starts, then clear ``LOSS_STATUS``
-   and ``MARKER_ERROR``.
+   periods and 20 core cycles (52,244 cycles, 46.7 us) after data with FAS
+   starts at the receive pins, then clear ``LOSS_STATUS`` and
+   ``MARKER_ERROR``.
 
 ``DELAY``, ``XBAR_SEL`` and ``EVENT`` may be changed in traffic with the
 outcomes that the interface specification gives. Clearing bit n of

@@ -153,6 +153,9 @@ Integration requirements
   phase can be anything and may differ after each start of the SerDes.
 * A reset is seen only in its own clock domain, so its clock must run for the
   reset's minimum length.
+* A SerDes may stop and restart while its port is enabled if its domain's
+  reset is asserted while its clock runs and released at least 16 cycles after
+  the clock restarts. Data then return as after that reset.
 * The die pins of each port's receive group and transmit group sit next to
   the matching partition pins, with clock and data stubs matched within 10 ps.
 
@@ -402,8 +405,9 @@ crossbar (j = 0 to 19). Entries are e = 0 to ``EVENT_ENTRIES`` - 1.
      - RO
      - see below
      - [0] receive domain in reset, [1] transmit domain in reset, [2] datapath
-       enabled, [3] receive FIFO reader running, [4] transmit FIFO reader
-       running, [5] receive gate open, [6] transmit gate open
+       enabled, [3] receive FIFO reader running (0 while the port is
+       disabled), [4] transmit FIFO reader running, [5] receive gate open,
+       [6] transmit gate open
    * - 0x004
      - ``PARITY_COUNT``
      - RO, WC
@@ -425,12 +429,16 @@ crossbar (j = 0 to 19). Entries are e = 0 to ``EVENT_ENTRIES`` - 1.
      - ``LOSS_STATUS``
      - W1C
      - 0
-     - [19:0] sticky, input lane i left in-frame after 5 misses
+     - [19:0] sticky, input lane i left in-frame after 5 misses, set at most
+       8 core cycles after stage S holds the bit that decides it (bit 39 of
+       the fifth missed FAS)
    * - 0x014
      - ``MARKER_ERROR``
      - W1C
      - 0
-     - [19:0] sticky, input lane i failed the +20 check of LLM or MFAS
+     - [19:0] sticky, input lane i captured an LLM above 239 or failed the
+       +20 check of LLM or MFAS, set at most 8 core cycles after stage S holds
+       the bit that decides it (bit 55 of the captured frame)
    * - 0x040 + 4i
      - ``LANE_INFO[i]``
      - RO
@@ -459,7 +467,9 @@ Every port register is reset by the core reset. Bits not listed read zero
 and ignore writes. The receive and transmit bits of ``PORT_STATUS`` pass two
 synchronizer flops into the core domain. After a core reset, once the port's
 gates have closed, ``PORT_STATUS`` reads zero except for bits 0 and 1 while a
-receive or transmit reset is held.
+receive or transmit reset is held. A datapath clear and a receive reader stop
+return ``ALIGN_STATUS[i]`` and ``LANE_INFO[i]`` to 0. While the port is
+disabled both hold their last values.
 
 Parity injection
 ----------------
@@ -482,8 +492,11 @@ the word are unchanged.
 * A word checked with [9] at 1 never clears the arm, even where a write whose
   ``cfg_ack`` comes while that word is on the bank write bus sets [9] to 0.
 * With [9] at 1 every word of the lane is inverted while [8] is set.
-* ``PARITY_COUNT`` counts each inverted word once, when the read side reads it
-  back after the lane's delay.
+* ``PARITY_COUNT`` counts every read of a word with a parity error, so a word
+  read again after Q grows counts again. The read at a change of Q is not
+  checked, although the last R bits of its word are sent in the next output
+  word, and a read still in the pipeline when the port is disabled is not
+  counted.
 
 The outcomes where a write meets a word of the lane are listed under "Where
 requests meet".
@@ -631,21 +644,31 @@ Where requests meet
      - The new value is sampled at the lane's next read, five cycles ahead of
        its read slot, and Q and R change together there. A change of Q gives
        one empty 100-bit word. A change of R alone repeats or drops the
-       difference in bits at the word boundary.
+       difference in bits at the word boundary. Where the change cuts a frame
+       head or repeats bits of it, each bit of that head may show its
+       entries' rewrite or not.
    * - write of ``XBAR_SEL[j]`` during traffic
      - Takes effect between two 5-bit groups of output lane j. Several output
-       lanes may take the same input lane.
+       lanes may take the same input lane. Let u be the core cycle in which
+       stage O holds the group with the first bit of FAS byte 1 of a frame
+       head, whose tag is at stage X in cycle u + 1. Stage X takes that group
+       through the select of cycle u, so a write whose ``cfg_ack`` is in cycle
+       u or earlier sends the new lane's group of cycle u on output lane j,
+       and the head that leaves on lane j is matched against its own lane's
+       LLM and MFAS.
    * - write of ``EVENT[e]`` during traffic
-     - Entries are sampled at each frame tag. A frame whose tag has passed
-       finishes with the old entry, and the next tag on that lane uses the new
-       one.
+     - Entries are sampled at each frame tag. With u as in the row above, a
+       write whose ``cfg_ack`` is in cycle u + 1 or earlier reaches the tag
+       that stage O holds in cycle u, and the whole frame head uses the new
+       entry. A write whose ``cfg_ack`` is in cycle u + 2 or later does not,
+       and the head finishes with the old entry.
    * - several entries on one byte of one frame
      - Applied in ascending entry order (replace sets, XOR flips).
    * - write of ``PARITY_INJECT`` with [8] set and [9] at 0
      - The first word of the named input lane on the bank write bus after the
        cycle of ``cfg_ack`` gets parity bit 100 inverted and the arm clears.
-       The word's data is unchanged, and it is counted once in
-       ``PARITY_COUNT`` if it is read. A write whose ``cfg_ack`` comes in the
+       The word's data is unchanged, and ``PARITY_COUNT`` counts each read
+       of it. A write whose ``cfg_ack`` comes in the
        cycle after that word lands in the cycle in which the arm clears and
        takes precedence, so its arm stands for the following word.
    * - write of ``PARITY_INJECT`` with [8] and [9] set
@@ -655,7 +678,7 @@ Where requests meet
        each of them as it is read back, and saturates at 0xFFFF.
    * - write of ``PARITY_INJECT`` while a word of the armed lane is on the
        bank write bus in the cycle of ``cfg_ack``
-     - That word follows the old value, so it is inverted and counted once.
+     - That word follows the old value, so it is inverted.
        The new value applies from the next word of its lane, 20 cycles later.
        The word's clear removes the written arm only when the old and the
        written [9] are both 0. So a single shot written while a continuous run
@@ -673,8 +696,8 @@ Where requests meet
        after that cycle is inverted and the arm then clears, also when a word
        of the old lane's continuous run is on the bus in the cycle of
        ``cfg_ack``. Only where that word is the old lane's single shot does its
-       clear remove the new arm (row above). ``PARITY_COUNT`` counts every
-       inverted word of either lane once.
+       clear remove the new arm (row above). ``PARITY_COUNT`` counts the reads of
+       inverted words of either lane.
    * - write of [8] to 0 while [8] and [9] are set
      - The last inverted word is the lane's last word on the bank write bus up
        to and including the cycle of ``cfg_ack``, and no later word is
@@ -712,9 +735,10 @@ Software sequence
 * Set the port's bit in ``PORT_ENABLE``. The port is enabled when its bit of
   ``PORT_STATE[7:0]`` reads 1, and its FIFOs run when ``PORT_STATUS[3]`` and
   ``PORT_STATUS[4]`` read 1.
-* A lane is in frame at most two frame periods (46.7 us) after data with FAS
-  starts, shown in ``ALIGN_STATUS``. Clear ``LOSS_STATUS`` and
-  ``MARKER_ERROR`` once all lanes are in frame.
+* A lane is in frame, shown in ``ALIGN_STATUS``, at most two frame periods and
+  20 core cycles (52,244 cycles, 46.7 us) after data with FAS starts at the
+  receive pins. Clear ``LOSS_STATUS`` and ``MARKER_ERROR`` once all lanes are
+  in frame.
 * Delays, crossbar and events may be changed during traffic with the outcomes
   above.
 * Clear the port's bit in ``PORT_ENABLE`` to disable it. ``tx_data`` goes to

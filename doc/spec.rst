@@ -269,10 +269,12 @@ has an aligner, which works on the S groups.
   enters in-frame, and a miss returns to search.
 * In frame it checks each expected FAS. Five misses in a row return it to
   search and set the sticky loss flag.
-* LLM (frame bits 40 to 47) and MFAS (48 to 55) are captured at each expected
-  frame outside search. When two captures in one lock do not step by 20, or
-  LLM exceeds 239, the sticky marker-error flag is set. The frame state does
-  not change.
+* LLM (frame bits 40 to 47) and MFAS (48 to 55) are captured at the frame
+  that the search finds and at each expected frame after it until the aligner
+  returns to search, also where that frame's FAS check misses. The sticky
+  marker-error flag is set by every capture whose LLM exceeds 239 and by every
+  capture that does not step by 20 from the previous capture of the lock. The
+  frame state does not change.
 
 The delay, crossbar and transmit paths pass data whether or not a lane is in
 frame. Only the rewriter needs the frame position.
@@ -293,7 +295,8 @@ lane bits and 10 parity bits (even parity over each 10-bit group). Bits 110 to
   (s - i) mod 20, so the word of lane i is complete in slot i.
 * Each lane counts the words written since the last clear (its fill count,
   saturating at 63) and keeps a ring index, the word count mod 51. Both
-  advance when the word is loaded into the write register W1.
+  advance when the word is loaded into the write register W1. The first word
+  after a clear is written at ring index 0.
 
 The delay d of lane i is split into d = 100Q + R. In the lane's read slot, with
 k the newest word written, the scheduler reads word k - Q. The word is joined
@@ -339,21 +342,23 @@ The crossbar register (stage X) gives output lane j the data group, empty
 flag, FAS tag and tag offset of input lane ``XBAR_SEL[j]``. A value of 20 or
 more gives a zero lane with no tag. A change of ``XBAR_SEL`` takes effect
 between two groups. The LLM and MFAS that the rewriter keys on are not
-carried through the crossbar. The rewriter's key scan visits two output lanes
-a cycle and takes their aligner bytes through ``XBAR_SEL`` a cycle ahead, so
-that it reads the values that stage X would hold for those lanes.
+carried through the crossbar. Each entry's key is compared in the cycle
+before a tag reaches stage X, using the entry as it will stand in the tag's
+cycle and the aligner bytes of the input lane that ``XBAR_SEL`` names for the
+entry's output lane in the cycle of the compare.
 
 The scatter output marks the group that holds the first bit of FAS byte 1,
-with the bit's offset in the group. A tag is given only on a non-empty word
-of a lane that is in frame.
+with the bit's offset in the group. A tag is given at each place where the
+aligner expects FAS, found or missed, on a non-empty word of a lane that is in
+frame when that group reaches stage O.
 
 The rewriter holds ``EVENT_ENTRIES`` entries. Each names an output lane
 position, a key (LLM or MFAS value), a byte (FAS byte 1 to 5, LLM or MFAS),
 an operation (replace or XOR) and a value.
 
 * An entry matches a tag on output lane j when it is enabled, its lane is j
-  and its key equals the LLM or MFAS carried with the tag. The carried values
-  are those received, so a rewrite of the MFAS byte does not change which
+  and its key equals the LLM or MFAS captured on the tag's input lane. These
+  are the received values, so a rewrite of the MFAS byte does not change which
   entries match.
 * Entries are sampled at the tag and act on the whole frame head after it.
 * Byte b covers frame bits 8b to 8b + 7 after the FAS start (FAS bytes are
@@ -396,8 +401,16 @@ frame period on a lane                       130,560 bits = 26,112 cycles
                                              (23.35 us)
 longest delay                                4,800 bits = 48 words = 960
                                              cycles (858.6 ns)
-lock time from the start of data, at most    two frame periods, 52,224 cycles
-                                             (46.7 us)
+worst start of data                          one bit after a FAS start
+first whole FAS                              130,559 bits after the start of
+                                             data
+end of the confirming FAS                    261,158 bits (52,232 cycles)
+                                             after the start of data
+receive pipeline to S and aligner's check    about 10 cycles (7 + δrx to S)
+lock time, at most                           two frame periods and 20 core
+                                             cycles (52,244 cycles, 46.7 us)
+                                             after data with FAS starts at
+                                             the receive pins
 ============================================ ==================================
 
 A lane carries FAS once in 26,112 core cycles, so a testbench gives each
