@@ -1,8 +1,11 @@
-# Sign-off of the ECO'd levels of release 1.2, and the project's own checks on their layouts.
+# Sign-off of the levels of release 1.3 (the new partition and the top's ECO), and the project's own checks on their
+# layouts.
 # Release 1.1's reports stay where they are: every result here goes to a folder under build/eco or to a sign-off
 # folder of its own.
 ECO_THREADS ?= $(THREADS)
 ECO_PORT_OUT := $(ECO_BUILD)/port
+# The partition's flow extracts its wires in the views' sessions, as release 1.1's top reads them.
+ECO_PORT_SPEF := $(ECO_PORT_OUT)/views_SS.spef
 ECO_TOP_OUT := $(ECO_BUILD)/top
 ECO_PORT_REPORT := $(BUILD)/signoff/arda_port_eco/report.json
 ECO_TOP_REPORT := $(BUILD)/signoff/arda_mlse_eco/report.json
@@ -44,12 +47,17 @@ eco-power-held:
 		--out $(BUILD)/signoff/eco_top_power_held
 
 # CLOCK REPORT
-# Release 1.1's per-region report on the ECO'd top, with the ECO'd partition flat under each instance, set beside
-# release 1.1's report. Each new register of the partition's change list adds one sink to every partition region
-# and nothing else may change a region's count. The top's change list names no new register, and one named there
+# Release 1.1's per-region report on the top of release 1.3, with the new partition flat under each instance, set
+# beside release 1.1's report. Each register that the partition has and release 1.1's has not adds one sink to
+# every partition region, each that it has no more takes one away, and nothing else may change a region's count.
+# The removed registers are the rewriter's key scan: 160 key results (the new compare keeps the names of the first
+# eight), the scan step and the scanned bytes. The top's change list names no new register, and one named there
 # fails the comparison until its region is written here.
 ECO_CLOCK_REPORT := $(ECO_TOP_OUT)/clock_report.txt
-ECO_NEW_PORT_REGISTERS := $(shell awk '$$1 == "new" {print $$2}' eco/port_changes.txt)
+ECO_NEW_PORT_REGISTERS := u_regs.inject_cont$$_DFFE_PP_ u_regs.inject_cont_hit$$_DFF_P_
+ECO_REMOVED_PORT_REGISTERS := $(foreach bit,$(shell seq 8 159),u_rewrite.key_hit[$(bit)]$$_DFF_P_) \
+	$(foreach bit,$(shell seq 0 15),u_rewrite.scan_llm[$(bit)]$$_DFF_P_ u_rewrite.scan_mfas[$(bit)]$$_DFF_P_) \
+	$(foreach bit,0 1 2 3,u_rewrite.scan_step[$(bit)]$$_DFF_P_)
 ECO_NEW_TOP_REGISTERS := $(shell awk '$$1 == "new" {print $$2}' eco/top_changes.txt)
 
 define ECO_CLOCK_PROGRAM
@@ -58,12 +66,13 @@ import fnmatch
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Sinks of each clock region, release 1.1 against the ECO.")
+parser = argparse.ArgumentParser(description="Sinks of each clock region, release 1.1 against release 1.3.")
 parser.add_argument("--before", required=True)
 parser.add_argument("--after", required=True)
-parser.add_argument("--netlist", required=True, help="the ECO'd partition's netlist, which holds the new registers")
-parser.add_argument("--base-netlist", required=True, help="release 1.1's partition netlist, which does not")
+parser.add_argument("--netlist", required=True, help="the new partition's netlist, which holds the new registers")
+parser.add_argument("--base-netlist", required=True, help="release 1.1's partition netlist, which holds the removed ones")
 parser.add_argument("--added", action="append", default=[], help="REGIONS=REGISTER, one new sink in each region")
+parser.add_argument("--removed", action="append", default=[], help="REGIONS=REGISTER, one sink fewer in each region")
 parser.add_argument("--unassigned", action="append", default=[], help="a new register of no known region")
 args = parser.parse_args()
 
@@ -109,62 +118,70 @@ def instances(path, names):
 
 
 added = [item.split("=", 1) for item in args.added]
-names = [name for _, name in added]
+removed = [item.split("=", 1) for item in args.removed]
+names = [name for _, name in added + removed]
 present = instances(args.netlist, names)
 earlier = instances(args.base_netlist, names)
-for name in names:
+for _, name in added:
     if name not in present:
         fail(f"new register {name} is not in {args.netlist}")
     if name in earlier:
         fail(f"new register {name} is already in {args.base_netlist}")
+for _, name in removed:
+    if name in present:
+        fail(f"removed register {name} is still in {args.netlist}")
+    if name not in earlier:
+        fail(f"removed register {name} is not in {args.base_netlist}")
 for name in args.unassigned:
     fail(f"new register {name} of the top has no region to be counted in")
 
 before, before_total = read(args.before)
 after, after_total = read(args.after)
-print(f"{'region':10s} {'sinks 1.1':>9s} {'ECO':>7s} {'change':>7s} {'new':>4s} {'max ps 1.1':>10s} {'ECO':>6s}  "
-      f"new registers")
+print(f"{'region':10s} {'sinks 1.1':>9s} {'1.3':>7s} {'change':>7s} {'new':>4s} {'gone':>5s} {'max ps 1.1':>10s} "
+      f"{'1.3':>6s}  new registers")
 expected_core = 0
 for region in list(before) + [region for region in after if region not in before]:
     new = [name for pattern, name in added if fnmatch.fnmatchcase(region, pattern)]
+    gone = [name for pattern, name in removed if fnmatch.fnmatchcase(region, pattern)]
     if not region.startswith(("rx_clk", "tx_clk")):
-        expected_core += len(new)
+        expected_core += len(new) - len(gone)
     if region not in before or region not in after:
-        fail(f"region {region} is only in the {'ECO' if region in after else 'release 1.1'} report")
+        fail(f"region {region} is only in the {'1.3' if region in after else 'release 1.1'} report")
         continue
     change = after[region][0] - before[region][0]
-    mark = "" if change == len(new) else "  FAIL"
+    mark = "" if change == len(new) - len(gone) else "  FAIL"
     if mark:
-        fail(f"region {region}: {change:+d} sinks, {len(new)} new registers")
-    print(f"{region:10s} {before[region][0]:9d} {after[region][0]:7d} {change:+7d} {len(new):4d} {before[region][1]:>10s} "
-          f"{after[region][1]:>6s}  {' '.join(new)}{mark}")
-for pattern, name in added:
+        fail(f"region {region}: {change:+d} sinks, {len(new)} new and {len(gone)} removed registers")
+    print(f"{region:10s} {before[region][0]:9d} {after[region][0]:7d} {change:+7d} {len(new):4d} {len(gone):5d} "
+          f"{before[region][1]:>10s} {after[region][1]:>6s}  {' '.join(new)}{mark}")
+for pattern, name in added + removed:
     if not any(fnmatch.fnmatchcase(region, pattern) for region in after):
-        fail(f"new register {name}: no region {pattern} in the ECO report")
+        fail(f"register {name}: no region {pattern} in the report of release 1.3")
 if before_total is not None and after_total is not None:
     print(f"core_clk across the block: {before_total} and {after_total} sinks "
-          f"({after_total - before_total:+d}, {expected_core} new)")
+          f"({after_total - before_total:+d}, {expected_core:+d} from the registers)")
     if after_total - before_total != expected_core:
-        fail(f"core_clk has {after_total - before_total:+d} sinks, {expected_core} new registers")
+        fail(f"core_clk has {after_total - before_total:+d} sinks, {expected_core:+d} from the registers")
 for text in failures:
     print(f"FAIL {text}")
 if failures:
     print(f"clock region comparison FAIL: {len(failures)} findings")
     sys.exit(1)
-print(f"clock region comparison PASS: {len(after)} regions, {expected_core} new core_clk sinks")
+print(f"clock region comparison PASS: {len(after)} regions, {expected_core:+d} core_clk sinks from the registers")
 endef
 
 # $(call eco_clock_compare,BEFORE,AFTER[,MORE_OPTIONS])
 eco_clock_compare = python3 -c "$$ECO_CLOCK_SCRIPT" --before $(1) --after $(2) \
 	--netlist $(ECO_PORT_OUT)/final.v --base-netlist $(PORT_BUILD)/final.v \
 	$(foreach register,$(ECO_NEW_PORT_REGISTERS),--added 'g_port*=$(register)') \
+	$(foreach register,$(ECO_REMOVED_PORT_REGISTERS),--removed 'g_port*=$(register)') \
 	$(foreach register,$(ECO_NEW_TOP_REGISTERS),--unassigned '$(register)') $(3)
 
 eco-clock-report eco-clock-compare eco-clock-compare-test: export ECO_CLOCK_SCRIPT = $(ECO_CLOCK_PROGRAM)
 eco-clock-report: export CLOCK_REPORT_LIBS = $(call top_libs,RVT LVT SLVT) $(TOP_SRAM_LIB)
 eco-clock-report: export CLOCK_REPORT_PORT_LIB = $(ECO_TOP_OUT)/views/arda_port_SS.lib
 eco-clock-report: export CLOCK_REPORT_PORT_NETLIST = $(ECO_PORT_OUT)/final.v
-eco-clock-report: export CLOCK_REPORT_PORT_SPEF = $(ECO_PORT_OUT)/final.spef
+eco-clock-report: export CLOCK_REPORT_PORT_SPEF = $(ECO_PORT_SPEF)
 eco-clock-report: export CLOCK_REPORT_NETLIST = $(ECO_TOP_OUT)/final.v
 eco-clock-report: export CLOCK_REPORT_SPEF = $(ECO_TOP_OUT)/final.spef
 eco-clock-report: export CLOCK_REPORT_SDC = $(TOP_FUNC_SDC)
@@ -181,7 +198,8 @@ eco-clock-report:
 eco-clock-compare:
 	@$(call eco_clock_compare,$(TOP_BUILD)/clock_report.txt,$(ECO_CLOCK_REPORT))
 
-# The comparison's own test: the ECO's report must pass, and each faulty copy of it must fail.
+# The comparison's own test: the report of release 1.3 must pass, and each faulty copy of it must fail, as must a
+# removed register that is still there.
 ECO_CLOCK_TEST := $(ECO_BUILD)/clock_compare_test
 ECO_CLOCK_FAULTS := bank_sink port_unchanged region_dropped unread_line no_total total_off empty missing
 eco-clock-compare-test:
@@ -203,6 +221,10 @@ eco-clock-compare-test:
 	if $(call eco_clock_compare,$(TOP_BUILD)/clock_report.txt,$$report,--added 'g_port*=u_regs.no_such_register') \
 		> $$folder/unknown_register.log 2>&1; then status=1; echo "FAIL unknown_register passes"; \
 		else failed=$$((failed + 1)); echo "unknown_register: fails"; fi; \
+	tried=$$((tried + 1)); \
+	if $(call eco_clock_compare,$(TOP_BUILD)/clock_report.txt,$$report,--removed 'g_port*=u_regs.inject_arm$$_DFFE_PP_') \
+		> $$folder/kept_register.log 2>&1; then status=1; echo "FAIL kept_register passes"; \
+		else failed=$$((failed + 1)); echo "kept_register: fails"; fi; \
 	if $(call eco_clock_compare,$(TOP_BUILD)/clock_report.txt,$$report,--unassigned u_reg_hub.revision_q) \
 		> $$folder/top_register.log 2>&1; then status=1; echo "FAIL top_register passes"; \
 		else failed=$$((failed + 1)); echo "top_register: fails"; fi; \
@@ -212,7 +234,7 @@ eco-clock-compare-test:
 # Release 1.1's sessions on both ECO'd levels, with their reports under the ECO'd top.
 ECO_FLAT := $(ECO_TOP_OUT)/flat
 eco-flat-timing eco-capture-report: export FLAT_PORT_NETLIST = $(ECO_PORT_OUT)/final.v
-eco-flat-timing eco-capture-report: export FLAT_PORT_SPEF = $(ECO_PORT_OUT)/final.spef
+eco-flat-timing eco-capture-report: export FLAT_PORT_SPEF = $(ECO_PORT_SPEF)
 eco-flat-timing eco-capture-report: export FLAT_NETLIST = $(ECO_TOP_OUT)/final.v
 eco-flat-timing eco-capture-report: export FLAT_SPEF = $(ECO_TOP_OUT)/final.spef
 eco-flat-timing eco-capture-report: export FLAT_REPORTS = $(ECO_FLAT)
@@ -356,7 +378,7 @@ ECO_HANDOFF_ROWS := \
 	arda_port.lef,eco-port-views,flow/port/abstract.tcl,$(ECO_PORT_OUT)/arda_port.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),arda_port_$(corner).lib,eco-port-views,flow/port/views.tcl,$(ECO_PORT_OUT)/arda_port_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),arda_port_$(corner).spef,eco-port-views,flow/port/views.tcl,$(ECO_PORT_OUT)/views_$(corner).spef) \
-	arda_port.v,eco-port,flow/eco/port_eco.tcl,$(ECO_PORT_OUT)/final.v \
+	arda_port.v,eco-port,flow/port/final.tcl,$(ECO_PORT_OUT)/final.v \
 	$(foreach mode,$(HANDOFF_MODES),arda_port_$(mode).sdc,eco-handoff,flow/handoff/sdc.tcl,constraints/arda_port_$(mode).sdc) \
 	arda_mlse.gds,eco-top,flow/eco.mk,$(ECO_TOP_OUT)/final.gds \
 	arda_mlse.lef,eco-handoff,flow/top/abstract.tcl,$(ECO_TOP_OUT)/final.odb \

@@ -1,11 +1,9 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 
-.PHONY: eco-source eco-port-synth eco-top-synth eco-synth-equivalence eco-synth-check
+.PHONY: eco-source eco-top-synth eco-synth-check
 eco-source: $(ECO_BUILD)/source.done
-eco-port-synth: $(ECO_BUILD)/port/synth.v
 eco-top-synth: $(ECO_BUILD)/top/synth.v
-eco-synth-equivalence: $(ECO_BUILD)/port/synth_equivalence.pass
 
 # SOURCE
 # The frozen folders are copied and the change's patches applied to the copy, each only where its file exists.
@@ -72,26 +70,7 @@ ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL) rtl/common/tie_cell.
 
 $(sort $(ECO_PORT_RTL) $(ECO_TOP_RTL)): $(ECO_BUILD)/source.done ;
 
-$(eval $(call eco_port_synth,$(ECO_BUILD)/port,$(ECO_PORT_RTL)))
 $(eval $(call eco_top_synth,$(ECO_BUILD)/top,$(ECO_TOP_RTL)))
-
-# EQUIVALENCE
-# The patched partition's synthesized netlist against the patched RTL, as the flow proves its placed netlist, with
-# the netlist standing in the job's place for the placed one.
-ECO_EQUIVALENCE = $(realpath $(ECO_BUILD))/port/synth_equivalence
-$(ECO_BUILD)/port/synth_equivalence.key: $(ECO_PORT_RTL) $(ECO_BUILD)/port/synth.v tools/port_equivalence.yaml FORCE
-	$(call stage_key,$(filter-out FORCE,$^),SYNTH_LIB_FILES SLOW_LIB_FILES)
-
-$(ECO_BUILD)/port/synth_equivalence.pass: $(ECO_BUILD)/port/synth_equivalence.key
-	test -n "$(realpath $(ECO_BUILD))"
-	rm -rf $(ECO_EQUIVALENCE) && mkdir -p $(ECO_EQUIVALENCE)/in
-	$(call synthesis_reference,$(DESIGN_NAME),$(ECO_EQUIVALENCE)/in/reference.v,scan_out,$(SYNTH_LIB_FILES),$(ECO_PORT_RTL)) \
-		> $(ECO_EQUIVALENCE)/reference.log 2>&1
-	python3 flow/port/remove_ports.py $(ECO_BUILD)/port/synth.v $(ECO_EQUIVALENCE)/in/placed.v --port scan_out
-	cp -r $(ECO_BUILD)/port/synth/stages $(ECO_EQUIVALENCE)/in/stages
-	$(call equivalence_job,tools/port_equivalence.yaml,$(SLOW_LIB_FILES),$(ECO_EQUIVALENCE)/job.yaml)
-	$(call equivalence,$(ECO_EQUIVALENCE),job.yaml,$@.new)
-	mv $@.new $@
 
 # CHECK OF THE RULES
 # The same rules on the frozen sources must give release 1.1's netlists byte for byte.

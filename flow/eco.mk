@@ -1,4 +1,4 @@
-# ECO of release 1.2 on the routed databases of release 1.1.
+# The partition of release 1.3 and the top's ECO on release 1.1's routed top.
 ECO_BUILD := $(BUILD)/eco
 # The ECO stages' own router procedures, apart from the hooks that release 1.1's stages read.
 export ECO_HOOKS := tools/eco_hooks.tcl
@@ -8,7 +8,6 @@ export ECO_HOOKS := tools/eco_hooks.tcl
 ECO_THREADS ?= 8
 ECO_PORT_BUILD := $(ECO_BUILD)/port
 ECO_TOP_BUILD := $(ECO_BUILD)/top
-ECO_TRIAL_BUILD := $(ECO_BUILD)/port_trial
 SPARE_CELLS := SDFHx1_ASAP7_75t_R=1 INVx1_ASAP7_75t_R=2 NAND2x1_ASAP7_75t_R=2 NOR2x1_ASAP7_75t_R=2 \
 	AOI21x1_ASAP7_75t_R=1 OAI21x1_ASAP7_75t_R=1 AO22x1_ASAP7_75t_R=1 XOR2x1_ASAP7_75t_R=1 BUFx2_ASAP7_75t_R=1 \
 	TIEHIx1_ASAP7_75t_R=1
@@ -17,7 +16,7 @@ eco_empty :=
 eco_space := $(eco_empty) $(eco_empty)
 SPARE_MIX := $(subst $(eco_space),$(eco_comma),$(strip $(SPARE_CELLS)))
 
-.PHONY: eco-port-trial eco-spare-sites
+.PHONY: eco-spare-sites
 
 # SPARE SITES
 # Generated from release 1.1's final layouts and committed: every register of the partition within 30 um
@@ -29,77 +28,32 @@ eco-spare-sites:
 	python3 flow/eco/spare_sites.py --def $(TOP_BUILD)/final.def --distance 60 --pitch 4 --mix $(SPARE_MIX) \
 		$(foreach region,$(ECO_TOP_REGIONS),--region $(region)) --out eco/spares_top.txt
 
-# TRIAL
-# The spares alone on release 1.1's partition, to count the nets that adding cells reroutes.
-eco-port-trial: $(ECO_TRIAL_BUILD)/final.def
+# PARTITION
+# Release 1.3 changes the rewriter's key compare, which an ECO of release 1.2's partition would take only by unstitching
+# 196 scan flops and removing ten clock gates of its tree, so the partition is laid out anew from the patched copy. The
+# partition's own flow runs with release 1.1's settings, floorplan and pins, in a folder of its own, and the top's
+# ECO takes its views. Release 1.2's ECO of the partition (flow/eco/port_eco.tcl with eco/port_changes.txt and
+# eco/spares_port.txt) is no longer run; it runs at commit e94c823.
+ECO_PORT_FLOW = $(MAKE) --no-print-directory PORT_BUILD=$(ECO_PORT_BUILD) PORT_RTL="$(ECO_PORT_RTL)"
+.PHONY: eco-port eco-port-views eco-port-check eco-port-equivalence eco-port-abstract
+eco-port: eco-source
+	$(ECO_PORT_FLOW) port-final port-views
 
-$(ECO_TRIAL_BUILD)/final.def: $(PORT_BUILD)/final.odb eco/spares_port.txt flow/eco/port_eco.tcl flow/eco/spares.tcl
-	mkdir -p $(@D) && : > $(@D)/patch.tcl
-	PORT_BUILD=$(@D) ECO_START=$(PORT_BUILD)/final.odb ECO_START_CHAINS=$(PORT_BUILD)/scan_chains.txt \
-	ECO_PATCH=$(@D)/patch.tcl ECO_SPARES=eco/spares_port.txt PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
-	$(call layout,flow/eco/port_eco.tcl,$(@D)/eco.json) > $(@D)/eco.log 2>&1
+# The top's ECO keeps release 1.1's routed top, which holds only while the abstract is release 1.1's.
+ECO_ABSTRACT ?= $(ECO_PORT_BUILD)/arda_port.lef
+eco-port-abstract:
+	cmp $(PORT_BUILD)/arda_port.lef $(ECO_ABSTRACT) && echo "abstract of release 1.3 equals release 1.1's: pass"
 
-# PARTITION ECO
-# The patch holds the input cones of the changed registers, taken from the resynthesized partition.
-.PHONY: eco-port eco-port-views
-eco-port: $(ECO_PORT_BUILD)/final.def $(ECO_PORT_BUILD)/final.gds eco-port-views
+eco-port-views: eco-port
 
-ECO_LEFS := $(SC_LEF)
-$(ECO_PORT_BUILD)/patch.tcl: $(ECO_PORT_BUILD)/synth.v eco/port_changes.txt flow/eco/cone_patch.py
-	python3 flow/eco/cone_patch.py --netlist $< --changes eco/port_changes.txt \
-		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@ > $(ECO_PORT_BUILD)/patch.log
-	@cat $(ECO_PORT_BUILD)/patch.log
+eco-port-check: eco-source
+	$(ECO_PORT_FLOW) port-check
 
-ECO_PORT_SETTINGS := ECO_SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT FILL_CELLS \
-	ROUTE_SEED SETUP_MARGIN HOLD_MARGIN $(PORT_CORNER_SETTINGS)
-$(ECO_PORT_BUILD)/eco.key: $(PORT_BUILD)/final.def $(PORT_BUILD)/scan_chains.txt $(ECO_PORT_BUILD)/patch.tcl \
-		eco/spares_port.txt flow/eco/port_eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl $(ECO_HOOKS) $(PORT_TIMED_SCRIPTS) FORCE
-	$(call stage_key,$(filter-out FORCE,$^),$(ECO_PORT_SETTINGS))
-
-$(ECO_PORT_BUILD)/final.def: $(ECO_PORT_BUILD)/eco.key
-	PORT_BUILD=$(@D) ECO_START=$(PORT_BUILD)/final.odb ECO_START_CHAINS=$(PORT_BUILD)/scan_chains.txt \
-	ECO_PATCH=$(@D)/patch.tcl ECO_SPARES=eco/spares_port.txt PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
-	$(call layout,flow/eco/port_eco.tcl,$(@D)/eco.json) > $(@D)/eco.log 2>&1
-	@grep -E '^(tree|eco) ' $(@D)/eco.log
-
-$(ECO_PORT_BUILD)/final.odb: $(ECO_PORT_BUILD)/final.def ;
-
-$(ECO_PORT_BUILD)/final.gds: $(ECO_PORT_BUILD)/final.def flow/port/gds.py
-	python3 flow/port/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(foreach lef,$(TECH_LEF) $(SC_LEF),--lef $(lef)) $(foreach gds,$(PORT_GDS_FILES),--gds $(gds)) \
-		--out $@ > $(ECO_PORT_BUILD)/gds.log 2>&1
-
-# PARTITION VIEWS
-# The same abstract and timing views as release 1.1's, from the ECO'd database.
-ECO_PORT_VIEWS := $(ECO_PORT_BUILD)/arda_port.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(ECO_PORT_BUILD)/arda_port_$(corner).lib)
-eco-port-views: $(ECO_PORT_VIEWS)
-
-$(ECO_PORT_BUILD)/views.sdc: $(PORT_FUNC_SDC)
-	sed '/^set_driving_cell/d' $< > $@
-
-$(ECO_PORT_BUILD)/arda_port.lef: $(ECO_PORT_BUILD)/final.odb flow/port/abstract.tcl
-	PORT_BUILD=$(@D) $(call layout,flow/port/abstract.tcl,$(@D)/abstract.json) > $(@D)/abstract.log 2>&1
-
-$(ECO_PORT_BUILD)/arda_port_%.lib: export VIEW_CORNER = $*
-$(ECO_PORT_BUILD)/arda_port_%.lib: export VIEW_LIB_FILES = $(PORT_VIEW_LIBS_$*)
-$(ECO_PORT_BUILD)/arda_port_%.lib: export VIEW_SDC = $(ECO_PORT_BUILD)/views.sdc
-$(ECO_PORT_BUILD)/arda_port_%.lib: $(ECO_PORT_BUILD)/final.odb $(ECO_PORT_BUILD)/views.sdc flow/port/views.tcl
-	PORT_BUILD=$(@D) $(call layout,flow/port/views.tcl) > $(@D)/views_$*.log 2>&1
-
-# PATCH ALONE
-# The patch without placement or routing, for the cells that it removes and the nets that it touches,
-# from which the frozen check's bounds are derived before a full round.
-.PHONY: eco-port-dry
-eco-port-dry: $(ECO_PORT_BUILD)/patch.tcl
-	mkdir -p $(ECO_BUILD)/port_dry
-	ECO_PATCH_ONLY=1 PORT_BUILD=$(ECO_BUILD)/port_dry ECO_START=$(PORT_BUILD)/final.odb \
-	ECO_START_CHAINS=$(PORT_BUILD)/scan_chains.txt ECO_PATCH=$< ECO_SPARES=eco/spares_port.txt \
-	PORT_SDC=$(PORT_FUNC_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
-	$(call layout,flow/eco/port_eco.tcl) > $(ECO_BUILD)/port_dry/eco.log 2>&1
-	@grep -E '^eco' $(ECO_BUILD)/port_dry/eco.log
+eco-port-equivalence: eco-source
+	$(ECO_PORT_FLOW) port-equivalence
 
 # TOP ECO
-# The top takes the ECO'd partition's views and its own patch, the hub's read data bits of the revision.
+# The top takes the new partition's views and its own patch of release 1.2, the hub's read data bits of the revision.
 .PHONY: eco-top eco-top-dry
 eco-top: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds eco-port-views
 
@@ -175,10 +129,12 @@ eco-top-trial: $(ECO_TOP_TREE_LIB_SS)
 	@grep -E '^(eco|final|[0-9]+ markers)' $(ECO_TOP_TRIAL_BUILD)/eco.log
 
 # PICTURES
-# Start cells grey, the patch's cells red and spare cells blue, each new cell marked a few pixels wide.
-runs/eco_port.png: $(PORT_BUILD)/final.def $(ECO_PORT_BUILD)/final.def flow/eco/eco_picture.py
-	python3 flow/eco/eco_picture.py --start $(PORT_BUILD)/final.def --final $(ECO_PORT_BUILD)/final.def \
-		--um-per-pixel 0.2 --out $@
+# The partition as the routed picture of its own flow. At the top, start cells grey, the patch's cells red and
+# spare cells blue, each new cell marked a few pixels wide.
+runs/port_1_3.png: $(ECO_PORT_BUILD)/final.def flow/port/picture.tcl
+	PORT_PICTURE_DEF=$< PORT_PICTURE=$(ECO_PORT_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/port/picture.tcl > $(ECO_PORT_BUILD)/picture.log 2>&1
+	magick $(ECO_PORT_BUILD)/routed.png -colors 64 $@
 
 runs/eco_top.png: $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.def flow/eco/eco_picture.py
 	python3 flow/eco/eco_picture.py --start $(TOP_BUILD)/final.def --final $(ECO_TOP_BUILD)/final.def \

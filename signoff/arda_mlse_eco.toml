@@ -36,7 +36,10 @@ reason = "spare flops stand on no clock; the removed gates are the old input con
 # touched) and a trial of the spares alone on release 1.1's top (make eco-top-trial: 868 spare cells, 806 counted,
 # 6,011 nets rerouted). Of the trial's nets, 5,949 are unchanged nets to which the router's incremental pass adds M1
 # patches at pins, which release 1.1's final top lacks; the patch adds its own nets and one neighbour each. Hold
-# repair may add two buffers at each of the eight endpoints that the patch changes.
+# repair may add two buffers at each of the eight endpoints that the patch changes. The partition of release 1.3 gives
+# some input pins tighter slew limits than release 1.1's (293.8 against 312.4 ps at SS on one), so slew repair at the
+# top buffers unchanged nets into partition pins. Its first round on that partition found 105 such nets, and the bound
+# on added cells takes one buffer for each (952 + 105).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -51,7 +54,7 @@ max = 43
 
 [[goal]]
 figure = "cells_added"
-max = 952
+max = 1057
 
 [[goal]]
 figure = "nets_rerouted"

@@ -16,41 +16,10 @@ synth = "$eco/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
-# FROZEN
-# The ECO starts from release 1.1's routed partition, which make rebuilds and compares with its committed hashes.
-[frozen]
-start = "build/port/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.inject_cont$_DFFE_PP_", "u_regs.inject_cont_hit$_DFF_P_", "spare_*_sdfhx1_*",
-    "_40966_", "_40967_", "_40968_", "_40969_", "_40970_", "_40971_", "_40972_", "_40973_", "_40974_", "_40975_", "_40976_", "_40977_", "_40978_", "_40979_", "_40980_", "_40981_", "_40982_", "_40983_", "_40984_", "_40985_", "_40986_", "_40987_", "_40988_", "_40989_", "_40990_", "_40991_", "_64615_", "_64616_"]
-reason = "the new PARITY_INJECT[9] register and its one-cycle copy join the tree beside the arm register; spare flops stand on no clock; the 28 gates are the old input cones of the arm register and read data bit 9, left without a load when the patch rewired those D pins (make eco-port-dry lists them)"
-
-# ECO BOUNDS
-# Written before the first full round from the patch alone (make eco-port-dry: 226 cells added, 28 removed, 324
-# nets touched) and a trial of the spares alone on release 1.1's partition (make eco-port-trial: 39 nets rerouted,
-# 18 of them neighbours of the 21 new nets). Hold repair may add two buffers at each of the five endpoints that
-# the patch changes (three D pins and two scan inputs). Neighbouring nets are allowed at the trial's 0.86 a new net.
-# The patch was revised once after these bounds, for the bench's finding on a single shot written during continuous
-# injection: it adds 222 cells, one flop more, removes the same 28 and touches 320 nets, inside the same bounds.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 28
-
-[[goal]]
-figure = "cells_added"
-max = 530
-
-[[goal]]
-figure = "nets_rerouted"
-max = 661
+# LAYOUT
+# The partition of release 1.3 is a new run of the partition's flow on the patched copy, with release 1.1's
+# floorplan, pins and settings, so no part of release 1.1's layout is held frozen. Its abstract equals release 1.1's
+# byte for byte, which keeps the top's ECO on release 1.1's routed top.
 
 [[mode]]
 name = "func"
