@@ -59,7 +59,7 @@ index 27c1a3c..cab7d4b 100644
    end
  
 diff --git a/rtl/port/marker_rewrite.sv b/rtl/port/marker_rewrite.sv
-index 1c98ce7..9013662 100644
+index 1c98ce7..18ee932 100644
 --- a/rtl/port/marker_rewrite.sv
 +++ b/rtl/port/marker_rewrite.sv
 @@ -6,14 +6,14 @@ module marker_rewrite
@@ -79,7 +79,7 @@ index 1c98ce7..9013662 100644
    output logic [LANES*GROUP_BITS-1:0]           rw_data
  );
  
-@@ -41,82 +41,39 @@ module marker_rewrite
+@@ -41,82 +41,36 @@ module marker_rewrite
      end
    end
  
@@ -89,20 +89,7 @@ index 1c98ce7..9013662 100644
 -  // reaches this unit.
 -  localparam int SCAN_LANES = 2;
 -  localparam int SCAN_STEPS = LANES / SCAN_LANES;
-+  // KEY COMPARE
-+  // Each entry's key is compared in the cycle before the tag reaches stage X, with the table that the entry
-+  // will hold in the tag's cycle (event_next) and the bytes of the input lane that the crossbar takes into
-+  // the entry's output lane in that cycle. A match at a tag therefore uses the entry as it stands at the tag
-+  // and the LLM or MFAS of the lane whose tag it is, whatever EVENT or XBAR_SEL writes came before. The
-+  // aligner bytes are those of the tag's frame, captured well over a cycle before its tag reaches stage X and
-+  // held until the lane's next frame. A select value without a lane gives zero, as in the crossbar.
-+  logic [EVENT_ENTRIES-1:0][4:0] next_lane;
-+  logic [EVENT_ENTRIES-1:0]      next_key_mfas;
-+  logic [EVENT_ENTRIES-1:0][7:0] next_key;
-+  logic [EVENT_ENTRIES-1:0][4:0] key_source;
-+  logic [EVENT_ENTRIES-1:0][7:0] key_byte;
-+  logic [EVENT_ENTRIES-1:0]      key_hit;
- 
+-
 -  logic [3:0]                               scan_step;
 -  logic [3:0]                               scan_next;
 -  logic [SCAN_LANES-1:0][4:0]               pick_sel;
@@ -122,31 +109,43 @@ index 1c98ce7..9013662 100644
 -  // Only the two output lanes of the next step are taken through the crossbar's select, a cycle
 -  // ahead, so that scan_llm and scan_mfas hold what the crossbar's output register would hold for
 -  // them. A select value without a lane gives zero, as in the crossbar.
-   always_comb begin
+-  always_comb begin
 -    pick_sel = '0;
 -    for (int p = 0; p < SCAN_STEPS; p++) begin
 -      for (int l = 0; l < SCAN_LANES; l++) begin
 -        pick_sel[l] = pick_sel[l] | ({5{scan_next == 4'(p)}} & xbar_sel[SCAN_LANES * p + l]);
+-      end
+-    end
+-  end
++  // KEY COMPARE
++  // Each entry's key is compared in the cycle before the tag reaches stage X, with the table that the entry
++  // will hold in the tag's cycle (event_next) and the bytes of the input lane that the crossbar takes into
++  // the entry's output lane in that cycle. A match at a tag therefore uses the entry as it stands at the tag
++  // and the LLM or MFAS of the lane whose tag it is, whatever EVENT or XBAR_SEL writes came before. The
++  // aligner bytes are those of the tag's frame, captured well over a cycle before its tag reaches stage X and
++  // held until the lane's next frame. A select value without a lane gives zero, as in the crossbar.
++  logic [EVENT_ENTRIES-1:0][4:0] next_lane;
++  logic [EVENT_ENTRIES-1:0]      next_key_mfas;
++  logic [EVENT_ENTRIES-1:0][7:0] next_key;
++  logic [EVENT_ENTRIES-1:0][4:0] key_source;
++  logic [EVENT_ENTRIES-1:0][7:0] key_byte;
++  logic [EVENT_ENTRIES-1:0]      key_hit;
+ 
+   always_comb begin
+-    pick_llm  = '0;
+-    pick_mfas = '0;
+-    for (int l = 0; l < SCAN_LANES; l++) begin
+-      for (int i = 0; i < LANES; i++) begin
+-        pick_llm[l]  = pick_llm[l] | ({8{pick_sel[l] == 5'(i)}} & sc_llm[i]);
+-        pick_mfas[l] = pick_mfas[l] | ({8{pick_sel[l] == 5'(i)}} & sc_mfas[i]);
 +    for (int e = 0; e < EVENT_ENTRIES; e++) begin
 +      next_lane[e]     = event_next[e][28:24];
 +      next_key_mfas[e] = event_next[e][23];
 +      next_key[e]      = event_next[e][15:8];
-+      key_source[e]    = '0;
-+      for (int j = 0; j < LANES; j++) begin
-+        key_source[e] = key_source[e] | ({5{next_lane[e] == 5'(j)}} & xbar_sel[j]);
-       end
--    end
--  end
--
--  always_comb begin
--    pick_llm  = '0;
--    pick_mfas = '0;
--    for (int l = 0; l < SCAN_LANES; l++) begin
-+      key_byte[e] = '0;
-       for (int i = 0; i < LANES; i++) begin
--        pick_llm[l]  = pick_llm[l] | ({8{pick_sel[l] == 5'(i)}} & sc_llm[i]);
--        pick_mfas[l] = pick_mfas[l] | ({8{pick_sel[l] == 5'(i)}} & sc_mfas[i]);
-+        key_byte[e] = key_byte[e] | ({8{key_source[e] == 5'(i)}} & (next_key_mfas[e] ? sc_mfas[i] : sc_llm[i]));
++      key_source[e]    = (next_lane[e] < 5'(LANES)) ? xbar_sel[next_lane[e]] : 5'(LANES);
++      key_byte[e]      = '0;
++      if (key_source[e] < 5'(LANES)) begin
++        key_byte[e] = next_key_mfas[e] ? sc_mfas[key_source[e]] : sc_llm[key_source[e]];
        end
      end
    end
@@ -185,7 +184,7 @@ index 1c98ce7..9013662 100644
      end
    end
  
-@@ -136,7 +93,7 @@ module marker_rewrite
+@@ -136,7 +90,7 @@ module marker_rewrite
          entry_offset[e]    = entry_offset[e] | ({3{entry_at_tag[e][j]}} & xb_tag_off[j]);
        end
        entry_load[e]    = |entry_at_tag[e];
@@ -195,7 +194,7 @@ index 1c98ce7..9013662 100644
      end
    end
 diff --git a/rtl/port/port_regs.sv b/rtl/port/port_regs.sv
-index 4e24440..8b22638 100644
+index 4e24440..5596a51 100644
 --- a/rtl/port/port_regs.sv
 +++ b/rtl/port/port_regs.sv
 @@ -39,6 +39,7 @@ module port_regs
@@ -206,15 +205,24 @@ index 4e24440..8b22638 100644
    output logic                                 inject_arm,
    output logic [4:0]                           inject_lane
  );
-@@ -186,12 +187,20 @@ module port_regs
+@@ -186,12 +187,29 @@ module port_regs
    end
  
    // EVENT TABLE
-+  // event_next is the table of the next cycle, for the rewriter's key compare. It leaves out the reset, which
-+  // clears every entry's enable.
++  // event_next is the table of the next cycle, for the rewriter's key compare. Its write strobe is decoded from the
++  // bus pins a cycle ahead, which keeps the address decode off the compare's path. The reset, which clears every
++  // entry's enable, is left out of it.
++  logic [EVENT_ENTRIES-1:0] event_write;
++
++  always_ff @(posedge core_clk) begin
++    for (int e = 0; e < EVENT_ENTRIES; e++) begin
++      event_write[e] <= !core_rst && cfg_req && cfg_write && cfg_addr == 10'(ADDR_EVENT + e);
++    end
++  end
++
 +  always_comb begin
 +    for (int e = 0; e < EVENT_ENTRIES; e++) begin
-+      event_next[e] = (write_access && addr_q == 10'(ADDR_EVENT + e)) ? (wdata_q & EVENT_FIELDS) : event_table[e];
++      event_next[e] = event_write[e] ? (wdata_q & EVENT_FIELDS) : event_table[e];
 +    end
 +  end
 +
