@@ -50,11 +50,13 @@ eco-power-held:
 # Release 1.1's per-region report on the top of release 1.3, with the new partition flat under each instance, set
 # beside release 1.1's report. Each register that the partition has and release 1.1's has not adds one sink to
 # every partition region, each that it has no more takes one away, and nothing else may change a region's count.
-# The removed registers are the rewriter's key scan: 160 key results (the new compare keeps the names of the first
-# eight), the scan step and the scanned bytes. The top's change list names no new register, and one named there
+# The new registers are the two of continuous parity injection and the event table's eight write strobes, and the
+# removed ones the rewriter's key scan: 160 key results (the new compare keeps the names of the first eight), the
+# scan step and the scanned bytes. The top's change list names no new register, and one named there
 # fails the comparison until its region is written here.
 ECO_CLOCK_REPORT := $(ECO_TOP_OUT)/clock_report.txt
-ECO_NEW_PORT_REGISTERS := u_regs.inject_cont$$_DFFE_PP_ u_regs.inject_cont_hit$$_DFF_P_
+ECO_NEW_PORT_REGISTERS := u_regs.inject_cont$$_DFFE_PP_ u_regs.inject_cont_hit$$_DFF_P_ \
+	$(foreach entry,0 1 2 3 4 5 6 7,u_regs.event_write[$(entry)]$$_SDFF_PP0_)
 ECO_REMOVED_PORT_REGISTERS := $(foreach bit,$(shell seq 8 159),u_rewrite.key_hit[$(bit)]$$_DFF_P_) \
 	$(foreach bit,$(shell seq 0 15),u_rewrite.scan_llm[$(bit)]$$_DFF_P_ u_rewrite.scan_mfas[$(bit)]$$_DFF_P_) \
 	$(foreach bit,0 1 2 3,u_rewrite.scan_step[$(bit)]$$_DFF_P_)
@@ -269,11 +271,11 @@ ECO_XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 eco-xprop: eco-source
 	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(ECO_XPROP_RTL)" CHECKS_BUILD=$(SPARE_CHECKS_BUILD)
 
-# The ECO keeps release 1.1's floorplan, so the partition's starting utilization is read from it.
+# The partition's starting utilization is read from its own floorplan, in release 1.1's outline.
 ECO_TARGETS_LEFS := $(filter-out $(BUILD)/port/arda_port.lef,$(TARGETS_LEFS)) $(ECO_PORT_OUT)/arda_port.lef
 
 eco-targets:
-	python3 flow/check_targets.py --port-floorplan $(PORT_BUILD)/floorplan.def --port-def $(ECO_PORT_OUT)/final.def \
+	python3 flow/check_targets.py --port-floorplan $(ECO_PORT_OUT)/floorplan.def --port-def $(ECO_PORT_OUT)/final.def \
 		--top-def $(ECO_TOP_OUT)/final.def $(addprefix --lef ,$(ECO_TARGETS_LEFS)) \
 		--port-report $(ECO_PORT_REPORT) --top-report $(ECO_TOP_REPORT) \
 		--port-limits signoff/arda_port_eco.limits.toml --top-limits signoff/arda_mlse_eco.limits.toml
