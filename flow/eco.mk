@@ -30,7 +30,7 @@ eco-spare-sites:
 
 # PARTITION
 # Release 1.3 changes the rewriter's key compare, which an ECO of release 1.2's partition would take only by unstitching
-# 196 scan flops and removing ten clock gates of its tree, so the partition is laid out anew from the patched copy. The
+# 188 scan flops and removing ten clock gates of its tree, so the partition is laid out anew from the patched copy. The
 # partition's own flow runs with release 1.1's settings, floorplan and pins, in a folder of its own, and the top's
 # ECO takes its views. Release 1.2's ECO of the partition (flow/eco/port_eco.tcl with eco/port_changes.txt and
 # eco/spares_port.txt) is no longer run; it runs at commit e94c823.
