@@ -27,7 +27,166 @@
            e = predict_cur(p, j, m);
            if (grp !== e)
              lane_error("data", p, j, m, e, grp);
-@@ -2683,6 +2687,635 @@
+@@ -1100,6 +1104,8 @@
+ 
+   task automatic apb_call(input bit write, input int addr, input logic [31:0] wdata, input bit checked,
+                           input bit exp_err, input bit compare, input logic [31:0] value, input logic [31:0] mask, input string what);
++    if (srv_req)
++      bench_error($sformatf("bench: access of %04h started during the access of %04h", addr, srv_addr));
+     srv_write   = write;
+     srv_addr    = addr;
+     srv_wdata   = wdata;
+@@ -2199,7 +2205,7 @@
+     // and the closing sequence clock the partition for longer than those heads take to pass.
+     while (rx_cyc[p] < stream_start[p] + (7 * FRAME_BITS + first_head) / 5 - 200)
+       @(posedge core_clk);
+-    set_enable(8'h00);
++    set_enable(port_enable_reg & ~(8'h1 << p));
+     wait_core(80);
+     parked[p] = 1'b1;
+     for (int round = 0; round < 2; round++) begin
+@@ -2506,32 +2512,122 @@
+     end
+   endtask
+ 
+-  // EVENT KEY
+-  // Port 0 alone until the heads of frame 1 have left. Entry 0 stands on output lane 3 with the LLM of frame 0 as
+-  // its key, which the tagged frame 1 of that lane does not carry, so its head must pass unchanged.
++  // EVENT KEY AND IDLE ENTRIES
++  // Ports 0 and 7 run until the heads of frame 1 have left, and each entry stands on an output lane whose tagged
++  // head of frame 1 it must leave unchanged. Entry 0 of port 0 is on output lane 3 with the LLM of frame 0 as its
++  // key. Every other entry takes one of eight kinds by its index and port: disabled, keyed on frame 0, keyed on the
++  // next lane's LLM, an MFAS key with the LLM's value, no byte, the reset value (output lane 0, FAS byte 1,
++  // replace), a disabled XOR and an XOR keyed on the MFAS of frame 2. A replace clears its byte before the flip, so
++  // a replace entry names a byte that the head does not carry as 0. Other ports would add about a second each.
++  localparam logic [7:0] IDLE_PORTS = 8'h81;
++  localparam int         IDLE_KINDS = 8;
++  localparam int         IDLE_RESET = 5;
++
++  function automatic string idle_text(int kind);
++    case (kind)
++      0:          return "disabled replace";
++      1:          return "replace keyed on frame 0";
++      2:          return "replace keyed on the next lane";
++      3:          return "replace with an MFAS key of the LLM";
++      4:          return "replace on no byte";
++      IDLE_RESET: return "reset value";
++      6:          return "disabled XOR";
++      default:    return "XOR keyed on the MFAS of frame 2";
++    endcase
++  endfunction
++
++  function automatic logic [31:0] idle_entry(int p, int lane, int kind, int byte_sel);
++    logic [55:0] head;
++    logic [7:0]  llm;
++    logic [7:0]  value;
++    head = lane_marker(p, lane, 1);
++    llm = head[15:8];
++    value = ~head[55 - 8 * byte_sel -: 8];
++    case (kind)
++      0:          return event_word(lane, byte_sel, 1'b0, llm, value) & ~32'h80000000;
++      1:          return event_word(lane, byte_sel, 1'b0, frame_llm(p, lane, 0), value);
++      2:          return event_word(lane, byte_sel, 1'b0, frame_llm(p, (lane + 1) % n_lanes, 1), value);
++      3:          return event_word(lane, byte_sel, 1'b0, llm, value) | 32'h00800000;
++      4:          return event_word(lane, 7, 1'b0, llm, value);
++      IDLE_RESET: return '0;
++      6:          return event_word(lane, byte_sel, 1'b1, llm, 8'hFF) & ~32'h80000000;
++      default: begin
++        head = lane_marker(p, lane, 2);
++        return event_word(lane, byte_sel, 1'b1, head[7:0], 8'hFF) | 32'h00800000;
++      end
++    endcase
++  endfunction
++
+   task automatic run_event_key();
+     logic [55:0] head;
+-    int          p;
++    logic [31:0] word;
++    bit          used [LANES];
++    int          kind;
++    int          lane;
++    int          byte_sel;
+     int          last_head;
+-    p = 0;
+     for (int q = 0; q < n_ports; q++) begin
+       default_stream(q, q);
+-      stream_wanted[q] = (q == p);
++      stream_wanted[q] = IDLE_PORTS[q];
+     end
+     startup_reset();
+     for (int q = 0; q < n_ports; q++)
+-      parked[q] = (q != p);
+-    head = lane_marker(p, 3, 0);
+-    apb_write(port_reg(p, R_EVENT), {1'b1, 2'b00, 5'd3, 1'b0, 3'd5, 1'b0, 3'b000, head[15:8], 8'h00});
+-    set_enable(8'h1 << p);
+-    wait_settled(8'h1 << p, 3000, "event key start");
+-    last_head = 0;
+-    for (int i = 0; i < n_lanes; i++)
+-      if (lane_f0[p][i] > last_head)
+-        last_head = lane_f0[p][i];
+-    while (rx_cyc[p] < stream_start[p] + (FRAME_BITS + last_head + 56) / 5 + 100)
+-      @(posedge core_clk);
+-    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "every lane of port 0 in frame after frame 1");
++      parked[q] = 1'b1;
++    head = lane_marker(0, 3, 0);
++    apb_write(port_reg(0, R_EVENT), {1'b1, 2'b00, 5'd3, 1'b0, 3'd5, 1'b0, 3'b000, head[15:8], 8'h00});
++    $display("EVENT KEY port 0 entry 0 output lane 3 byte 5: replace keyed on frame 0");
++
++    // idle entries, each on a lane of its own but for the reset value's lane 0
++    for (int q = 0; q < n_ports; q++) begin
++      if (!IDLE_PORTS[q])
++        continue;
++      for (int i = 0; i < n_lanes; i++)
++        used[i] = (i == 0 || (q == 0 && i == 3));
++      for (int e = (q == 0) ? 1 : 0; e < event_entries; e++) begin
++        kind = (e + 3 * q) % IDLE_KINDS;
++        lane = 0;
++        if (kind != IDLE_RESET)
++          for (int n = 0; n < n_lanes; n++)
++            if (!used[(5 * q + e + n) % n_lanes]) begin
++              lane = (5 * q + e + n) % n_lanes;
++              break;
++            end
++        used[lane] = 1'b1;
++        head = lane_marker(q, lane, 1);
++        if (kind == 3 && head[7:0] == head[15:8]) begin
++          lane_mfas0[q][lane] = (lane_mfas0[q][lane] + 1) % 256;
++          head = lane_marker(q, lane, 1);
++        end
++        byte_sel = (e + q) % 7;
++        if (head[55 - 8 * byte_sel -: 8] == 8'h00)
++          byte_sel = 0;
++        word = idle_entry(q, lane, kind, byte_sel);
++        if (kind != IDLE_RESET)
++          apb_write(port_reg(q, R_EVENT + 4 * e), word);
++        $display("EVENT KEY port %0d entry %0d output lane %0d byte %0d: %s, %08h", q, e, int'(word[28:24]),
++                 int'(word[22:20]), idle_text(kind), word);
++      end
++    end
++    for (int q = 0; q < n_ports; q++)
++      parked[q] = !IDLE_PORTS[q];
++    set_enable(IDLE_PORTS);
++    wait_settled(IDLE_PORTS, 3000, "event key start");
++
++    // every head of frame 1 unchanged, and tagged
++    for (int q = 0; q < n_ports; q++) begin
++      if (!IDLE_PORTS[q])
++        continue;
++      last_head = 0;
++      for (int i = 0; i < n_lanes; i++)
++        if (lane_f0[q][i] > last_head)
++          last_head = lane_f0[q][i];
++      while (rx_cyc[q] < stream_start[q] + (FRAME_BITS + last_head + 56) / 5 + 100)
++        @(posedge core_clk);
++    end
++    for (int q = 0; q < n_ports; q++)
++      if (IDLE_PORTS[q])
++        apb_expect(port_reg(q, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF,
++                   $sformatf("every lane of port %0d in frame after frame 1", q));
+   endtask
+ 
+   // EVENT WRITE TIMING
+@@ -2683,6 +2779,736 @@
      apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "every lane of port 6 in frame after frame 1");
    endtask
  
@@ -660,10 +819,111 @@
 +    wait_settled(8'h1 << p, 3000, "LLM out of range");
 +  endtask
 +
++  // LOSS AFTER FIVE MISSES
++  // Every lane of port 2 misses the FAS of frames 2 to 5, and its heads from frame 6 on come five bits late, so the
++  // check of frame 6 is the fifth miss and the late head lies in the next group, which the search compares first.
++  // The lane must lose the frame, find the late head at once, confirm it at frame 7 and then stay in frame through
++  // the missed FAS of frame 8. An aligner that keeps its miss count across that search loses frame 8.
++  // Beside the frames run, this part's heads follow port 0's by LOSS_LEAD core cycles, which puts its reads of
++  // frames 6 and 7 after the frames run's own reads of those frames.
++  localparam int LOSS_PORT     = 2;
++  localparam int LOSS_LEAD     = 6000;
++  localparam int LOSS_SLIP     = 5;
++  localparam int LOSS_DEADLINE = 8;
++  localparam logic [31:0] LOSS_MISSES = 32'h13C;   // frames 2 to 5 and 8
++
++  task automatic wait_rx(int p, int bits);
++    while (rx_cyc[p] < stream_start[p] + bits / 5 + 40)
++      @(posedge core_clk);
++  endtask
++
++  task automatic run_frame_loss(bit alone);
++    logic [31:0] rd;
++    logic [19:0] want;
++    logic [55:0] head;
++    longint      read_edge [LANES];
++    int          sample [LANES];
++    int          p;
++    int          origin;
++    int          last_f0;
++    longint      n;
++    p = LOSS_PORT;
++    if (alone) begin
++      for (int q = 0; q < n_ports; q++) begin
++        default_stream(q, q);
++        stream_wanted[q] = 1'b0;
++      end
++      startup_reset();
++      for (int q = 0; q < n_ports; q++)
++        parked[q] = (q != p);
++    end else begin
++      while (!stream_on[0])
++        @(posedge core_clk);
++      wait_core(LOSS_LEAD - STREAM_DELAY);
++      parked[p] = 1'b0;
++    end
++    set_enable(port_enable_reg | (8'h1 << p));
++
++    // reads of frame 6, then the frame starts that put bit 39 of each lane's fifth missed FAS on its read
++    origin = core_cyc + STREAM_DELAY;
++    n = longint'(apb_cyc) + longint'(6 * FRAME_BITS / 5) * period_ps / APB_PS;
++    for (int i = 0; i < n_lanes; i++) begin
++      while (write_gap(n, n) < 0 ||
++             landing_ack(n) - 1 - LOSS_DEADLINE < origin + STAGE_S_EDGE + (6 * FRAME_BITS + 200 + 39) / 5)
++        n++;
++      read_edge[i] = n;
++      sample[i] = landing_ack(n) - 1;
++      lane_f0[p][i] = 5 * (sample[i] - LOSS_DEADLINE - origin - STAGE_S_EDGE) + i % 5 - 39 - 6 * FRAME_BITS;
++      fas_bad[p][i] = LOSS_MISSES;
++      n += LANDING_SPACING;
++    end
++    last_f0 = lane_f0[p][n_lanes - 1];
++    if (lane_f0[p][0] < 160 || last_f0 > FRAME_BITS - 200)
++      bench_error($sformatf("bench: frame loss plan puts frame starts at %0d to %0d bits", lane_f0[p][0], last_f0));
++    start_stream(p, origin - rx_core_offset(p));
++
++    // four misses keep every lane in frame
++    wait_rx(p, FRAME_BITS + last_f0 + 56);
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "frame loss: ALIGN_STATUS after frame 1");
++    wait_rx(p, 5 * FRAME_BITS + last_f0 + 56);
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF, "frame loss: ALIGN_STATUS after four misses");
++    apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "frame loss: LOSS_STATUS after four misses");
++    for (int i = 0; i < n_lanes; i++)
++      frame_start[p][i] += LOSS_SLIP;
++
++    // fifth miss
++    want = '0;
++    for (int i = 0; i < n_lanes; i++) begin
++      read_after_edge(read_edge[i], port_reg(p, R_LOSS_STATUS), rd);
++      want[i] = 1'b1;
++      if (rd[19:0] !== want)
++        bench_error($sformatf("frame loss: port %0d LOSS_STATUS reads %05h in core cycle %0d, %0d cycles after stage S held bit 39 of lane %0d's fifth missed FAS; expected %05h",
++                              p, rd[19:0], sample[i], LOSS_DEADLINE, i, want));
++    end
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'h0, 32'hFFFFFFFF, "frame loss: ALIGN_STATUS after the fifth miss");
++    for (int i = 0; i < n_lanes; i++) begin
++      head = lane_marker(p, i, 6);
++      apb_expect(port_reg(p, R_LANE_INFO + 4 * i), {8'h00, head[7:0], head[15:8], 8'h01}, 32'hFFFFFFFF,
++                 $sformatf("frame loss: LANE_INFO of lane %0d in confirm on its late head of frame 6", i));
++    end
++    apb_write(port_reg(p, R_LOSS_STATUS), 32'hFFFFF);
++    apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "frame loss: LOSS_STATUS cleared");
++
++    // confirm at frame 7, then one miss at frame 8
++    wait_rx(p, 7 * FRAME_BITS + LOSS_SLIP + last_f0 + 56);
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF,
++               "frame loss: ALIGN_STATUS after the confirm of frame 7");
++    wait_rx(p, 8 * FRAME_BITS + LOSS_SLIP + last_f0 + 56);
++    apb_expect(port_reg(p, R_LOSS_STATUS), 32'h0, 32'hFFFFFFFF, "frame loss: LOSS_STATUS after one miss in the new lock");
++    apb_expect(port_reg(p, R_ALIGN_STATUS), 32'hFFFFF, 32'hFFFFFFFF,
++               "frame loss: ALIGN_STATUS after one miss in the new lock");
++    wait_settled(8'h1 << p, 3000, "frame loss");
++  endtask
++
    // Every state array gets its value here, because gate-level runs fill
    // uninitialized bench variables at random.
    function automatic void clear_state();
-@@ -2713,6 +3346,7 @@
+@@ -2713,6 +3539,7 @@
        for (int j = 0; j < n_lanes; j++) begin
          lst[p][j] = L_GAP;
          replay_from[p][j] = 0;
@@ -671,7 +931,7 @@
        end
      end
      clear_heads();
-@@ -2740,8 +3374,8 @@
+@@ -2740,11 +3567,12 @@
      case (test_name)
        "workload":    watchdog_ns = 120000;
        "idle":        watchdog_ns = 20000;
@@ -681,13 +941,26 @@
 +      "xbar_events": watchdog_ns = 220000;
        "registers":   watchdog_ns = 220000;
        "reset_min":   watchdog_ns = 90000;
-       "frames":      watchdog_ns = 220000;
-@@ -2764,8 +3398,24 @@
+-      "frames":      watchdog_ns = 220000;
++      "frames":      watchdog_ns = 260000;
++      "frame_loss":  watchdog_ns = 240000;
+       default:       watchdog_ns = 60000;
+     endcase
+     $display("RUN %s seed %0d period %0d ps core phase %0d ps apb phase %0d ps", test_name, seed, period_ps,
+@@ -2763,9 +3591,31 @@
+       "enable_seq":  run_enable_seq();
        "resets":      run_resets();
        "reset_min":   run_reset_min();
-       "frames":      run_frames();
+-      "frames":      run_frames();
 -      "align":       run_directed("tests/cases/align.hex");
 -      "xbar_events": run_directed("tests/cases/xbar_events.hex");
++      // The frames run takes the loss part on another port beside it.
++      "frames": begin
++        fork
++          run_frames();
++          run_frame_loss(1'b0);
++        join
++      end
 +      // The alignment run takes the LLM range part ahead of its vectors, and the crossbar and rewriter run the
 +      // writes at a tag.
 +      "align": begin
@@ -709,11 +982,12 @@
        // The register map's run also takes the continuous injection, transmit start, event key and event write
        // checks, since the bench has twelve runs at most.
        "registers": begin
-@@ -2795,6 +3445,8 @@
+@@ -2795,6 +3645,9 @@
        "transmit_start": run_transmit_start();
        "event_key":      run_event_key();
        "event_write":    run_event_write();
 +      "llm_range":      run_llm_range();
++      "frame_loss":     run_frame_loss(1'b1);
 +      "event_landing":  run_event_landing();
        default:       bench_error($sformatf("unknown test %s", test_name));
      endcase
