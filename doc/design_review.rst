@@ -8,7 +8,8 @@ row says. Rows 1 to 9 come from the first review and rows 10 to 14 from the
 second. Rows 15 to 17 record later changes, each with the case that called for it. Rows 18 to 22 come from
 a review of the plan of release 1.1, the area and power recovery, against the records of release 1.0. Rows 23 to
 28 come from a review of the plan of release 1.2, the ECO on release 1.1's routed layouts, and rows 29 and 30
-were found while it was built. Bench runs are named by their ``+test=`` argument, and area, timing and clock rows
+were found while it was built. Rows 32 and 33 are the faults that release 1.3 mends, and row 34 was found while it
+was built. Bench runs are named by their ``+test=`` argument, and area, timing and clock rows
 by the run record that carries their figures.
 
 .. list-table::
@@ -330,3 +331,31 @@ by the run record that carries their figures.
      - The ECO's nets are routed from M2 at both levels.
      - the DRC of the top's whole sign-off (11 markers of V0.M1.AUX.3, all in
        spare groups, with the route from M1, and none from M2)
+   * - 32
+     - An ``EVENT`` or ``XBAR_SEL`` write that lands shortly before a tag
+       meets a key compare made up to ten cycles earlier, for the old table
+       or crossbar: the new key is missed, the old key's hit drives the new
+       action, or the old lane's bytes decide for the new lane.
+     - high
+     - Each entry's key is compared in the cycle before stage X, from the
+       table of the tag's cycle and the bytes of the lane that the crossbar
+       takes into the entry's lane then. The interface specification gives
+       the last ``cfg_ack`` cycle that reaches a tag.
+     - ``test=xbar_events`` (83 trials at every landing from u - 12 to
+       u + 2), ``test=event_landing`` alone
+   * - 33
+     - A found frame with an LLM above 239 does not set ``MARKER_ERROR``,
+       because the range test waits for a previous capture.
+     - medium
+     - The range test applies at every capture.
+     - ``test=align`` (LLM 240 to 255 at the found frame on 16 lanes),
+       ``test=llm_range`` alone
+   * - 34
+     - The first form of the compare made the partition 7,026 um2, 53.17% of
+       release 1.1's outline, outside the 52% +- 1 rule, so the top's routed
+       layout could not stay.
+     - high
+     - Indexed selects and a write strobe decoded a cycle ahead from the bus
+       pins take the compare's path off the address decode: 6,986 um2,
+       52.90%.
+     - ``make eco-port-check`` (layout check), ``runs/release_1_3.rst``

@@ -22,20 +22,24 @@ Each figure names its record and, where the run table has one, its run. The
 pin tables, scan chains, clock insertion and IR drop are read from the
 layouts of commit 794b9c1.
 
-Release 1.2 is an ECO on those layouts. What it changes for the integrator is
-set out in section "Release 1.2", and the rest of these notes holds for it
-where that section says nothing else.
+Releases 1.2 and 1.3 change the function and keep release 1.1's top
+layout under an ECO. What they change for the integrator is set out in
+section "Release 1.3", and the rest of these notes holds for it where that
+section says nothing else.
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 adds continuous parity injection in ``PARITY_INJECT[9]`` and the
-revision in ``CONFIG[23:16]`` (interface specification, sections "Global
-registers" and "Parity injection"). As an ECO on the routed layouts of release
-1.1 it keeps every pin, both outlines, the place of every cell of release 1.1
-and the clock trees (specification, section "Change of release 1.2"). The
-figures below come from the release runs of commit a901bd9 (run record
-"Release 1.2"), and each names its run.
+Release 1.2 added continuous parity injection in ``PARITY_INJECT[9]`` and the
+revision in ``CONFIG[23:16]`` as an ECO on the routed layouts of release 1.1.
+Release 1.3 mends the rewriter's key compare and the aligner's LLM range test
+(specification, section "Change of release 1.3"; interface specification,
+section "Where requests meet", for the last ``cfg_ack`` cycle that reaches a
+tag). Its partition is laid out anew in release 1.1's outline and pins, and
+the top is release 1.1's routed top with the ECO of release 1.2, run on the
+new partition's views. The figures below come from the whole sign-offs with
+``--record`` of both levels on the layouts of commit 2546e15 (run record
+"Release 1.3") and the runs that each names.
 
 Views
 -----
@@ -45,111 +49,99 @@ Views
    :widths: 30 70
 
    * - view
-     - release 1.2
+     - release 1.3
    * - partition abstract ``arda_port.lef``
-     - Unchanged, the same as release 1.1's byte for byte (compared with
-       ``cmp`` on the released partition). The partition's pin table stands.
+     - Unchanged, the same as release 1.1's byte for byte (``make
+       eco-port-abstract``). The partition's pin table stands.
    * - partition timing views at SS, TT and FF
-     - Written again from the ECO'd layout by release 1.1's script, with the
-       same pins and arcs and the delays and checks of the ECO'd layout.
+     - Written from the new partition by release 1.1's script, with the same
+       pins and arcs. Some input pins have other slew limits than in release
+       1.1, and the top's ECO buffers the nets that they ask it to.
    * - partition GDS, netlist and extracted wires
-     - From the ECO'd layout.
+     - From the new partition.
    * - top GDS, netlist, extracted wires, abstract and timing views
      - From the ECO'd top. The frozen check holds the top's ports, pins, pin
-       order and outline to release 1.1's, so the die's pin table stands.
+       order, outline, placement and clock tree to release 1.1's, so the
+       die's pin table stands.
    * - constraints of both levels and modes
      - Unchanged.
 
-Release 1.1's hand-off folder stays as it is. Release 1.2's is gathered by
+Release 1.1's hand-off folder stays as it is. Release 1.3's is gathered by
 ``make eco-handoff`` into a folder of its own and read back by ``make
-eco-check-handoff``. In the release it gathered 20 files, and every session of
-the read-back passed.
+eco-check-handoff``: it gathered 20 files, and the manifest and every session of the read-back passed.
 
 Timing
 ------
 
 The pin windows and constraints of both modes are those of release 1.1. The
-top's own setup slack falls by 15.4 ps, on the path from
-``u_reg_hub.core_addr[2]`` to ``u_reg_hub.result_rdata[7]``, because that
-address register now also drives the copied read data cone. Every clock keeps
-its insertion and skew within 3 ps, and ``core_clk`` reaches 16 more sinks,
-the two new registers of each of the eight partitions. The top's hold slack at
-FF rises from +2.1 to +9.0 ps, since two hold cells went in at the bank-group
-scan inputs that held the worst path.
+partition's worst setup path is now the key compare, from the register
+file's table and crossbar select into ``u_rewrite.key_hit``. ``core_clk``
+reaches 1,424 fewer sinks, 178 fewer in each partition: the key scan's 188
+flops are gone, and the event table's eight write strobes and release 1.2's
+two registers are new.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 22 22 32
 
    * - figure
-     - release 1.1
      - release 1.2
+     - release 1.3
      - run
    * - top, functional mode
-     - +90.5 ps SS setup, +39.6 ps SS hold, +2.1 ps FF hold
      - +75.1 ps SS setup, +40.5 ps SS hold, +9.0 ps FF hold
-     - release run of ``signoff/arda_mlse_eco.toml``
+     - +75.1 ps SS setup, +40.5 ps SS hold, +8.9 ps FF hold
+     - whole run of ``signoff/arda_mlse_eco.toml``
    * - top, shift mode
-     - +4,088 ps SS setup, +2.1 ps FF hold
      - +4,087.8 ps SS setup, +9.0 ps FF hold
+     - +4,087.8 ps SS setup, +8.9 ps FF hold
      - the same run
    * - partition, both modes
-     - +90.4 ps SS setup, +25.6 ps SS hold, +13.1 ps FF hold
      - +90.4 ps SS setup, +25.9 ps SS hold, +13.1 ps FF hold
-     - release run of ``signoff/arda_port_eco.toml``
+     - +72.3 ps SS setup, +26.4 ps SS hold, +13.3 ps FF hold
+     - whole run of ``signoff/arda_port_eco.toml``
    * - flat, functional mode
-     - +86.8 ps SS setup, +12.9 ps FF hold
      - +76.8 ps SS setup, +12.9 ps FF hold
+     - +85.8 ps SS setup, +12.9 ps FF hold
      - ``make eco-flat-timing``
    * - flat, shift mode
-     - +4,410 ps SS setup, +12.9 ps FF hold
      - +4,411.1 ps SS setup, +12.9 ps FF hold
+     - +4,407.7 ps SS setup, +12.9 ps FF hold
      - ``make eco-flat-timing``
    * - ``core_clk``
-     - 511.7 to 563.6 ps to 103,785 sinks, skew 51.9 ps
      - 514.1 to 563.1 ps to 103,801 sinks, skew 49.0 ps
+     - 512.1 to 563.1 ps to 102,361 sinks, skew 51.0 ps
      - ``make eco-clock-report``, beside release 1.1's report
    * - ``rx_clk``\ n, ``tx_clk``\ n
-     - 170.1 to 175.5 ps, 147.1 to 156.0 ps
-     - the same
+     - at most 175.5 ps and 156.0 ps
+     - at most 183.8 ps and 168.9 ps
      - ``make eco-clock-report``
    * - capture on ``scan_clk`` at FF, reported only
-     - hold -11.0 ps, TNS -134.1 ps
      - hold -15.8 ps, TNS -333.5 ps
+     - hold -19.3 ps, TNS -2,221.4 ps
      - ``make eco-capture-report``
 
-The release runs of both ECO'd levels give the same power and static IR drop
-as release 1.1 within rounding: the partition 26.21 mW and 0.587% VDD, the top
-501.1 mW and 1.275% VDD, so the figures of section "Supply" stand. The capture
-report's worst paths are the Gray pointer crossings of partition 3's transmit
-FIFO, as in release 1.1, and test pattern generation masks them.
+The capture report's worst paths are the Gray pointer crossings and read
+registers of partition 3's transmit FIFO, as in releases 1.1 and 1.2, and
+test pattern generation masks them (section "Scan").
+
+Power and supply
+----------------
+
+One partition draws 25.68 mW on the workload, against 26.21 mW in releases 1.1
+and 1.2, and its static drop is 0.447% on VDD. The top draws 496.9 mW on the
+workload, against 501.1 mW, with a static drop of 1.275% on VDD, so the two
+levels drop 1.723% on VDD together. The idle-to-full-load ratio is 1.41%,
+1.40% with the resets held. The grid of section "Supply" is unchanged.
 
 Scan chains
 -----------
 
-The two new registers of the partition, ``u_regs.inject_cont`` and
-``u_regs.inject_cont_hit``, are scan flops (SDFHx1) stitched into partition
-chain 0 just ahead of ``u_regs.inject_arm``, in that order. The top stitches
-no flop, so each top chain that passes a partition's chain 0 is two flops
-longer and shifts two cycles more, and the other chains are unchanged. ATPG
-must take the chain order of the ECO'd netlist. The junction into the
-falling-edge capture flops of section "Scan" stays as it was.
-
-.. list-table::
-   :header-rows: 1
-
-   * - partition chain
-     - flops
-     - lockup latches
-     - shift cycles
-   * - 0 (core, receive)
-     - 6,723
-     - 1
-     - 6,722
-   * - 1 (core, transmit)
-     - 6,722
-     - 2
-     - 6,722
+The partition's chains are stitched by location as in release 1.1. Chain 0
+(core, receive) holds 6,632 flops and one lockup latch and shifts 6,631
+cycles, and chain 1 (core, transmit) holds 6,633 flops and two latches and
+shifts 6,633 cycles. The top stitches no flop of its own. ATPG must take the
+chain order of the new partition's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -163,131 +155,128 @@ falling-edge capture flops of section "Scan" stays as it was.
    * - 0
      - 484
      - ``u_port0`` chain 0
-     - 7,207
+     - 7,116
      - 2
-     - 7,206
+     - 7,115
    * - 1
      - 382
      - ``u_port0`` chain 1
-     - 7,104
+     - 7,015
      - 2
-     - 7,104
+     - 7,015
    * - 2
      - 271
      - ``u_port1`` chain 0
-     - 6,994
+     - 6,903
      - 1
-     - 6,993
+     - 6,902
    * - 3
      - 419
      - ``u_port1`` chain 1
-     - 7,141
+     - 7,052
      - 2
-     - 7,141
+     - 7,052
    * - 4
      - 153
      - ``u_port2`` chain 0
-     - 6,876
+     - 6,785
      - 1
-     - 6,875
+     - 6,784
    * - 5
      - 387
      - ``u_port2`` chain 1
-     - 7,109
+     - 7,020
      - 2
-     - 7,109
+     - 7,020
    * - 6
      - 139
      - ``u_port3`` chain 0
-     - 6,862
+     - 6,771
      - 1
-     - 6,861
+     - 6,770
    * - 7
      - 333
      - ``u_port3`` chain 1
-     - 7,055
+     - 6,966
      - 2
-     - 7,055
+     - 6,966
    * - 8
      - 144
      - ``u_port4`` chain 0
-     - 6,867
+     - 6,776
      - 1
-     - 6,866
+     - 6,775
    * - 9
      - 360
      - ``u_port4`` chain 1
-     - 7,082
+     - 6,993
      - 2
-     - 7,082
+     - 6,993
    * - 10
      - 247
      - ``u_port5`` chain 0
-     - 6,970
+     - 6,879
      - 1
-     - 6,969
+     - 6,878
    * - 11
      - 423
      - ``u_port5`` chain 1
-     - 7,145
+     - 7,056
      - 2
-     - 7,145
+     - 7,056
    * - 12
      - 171
      - ``u_port6`` chain 0
-     - 6,894
+     - 6,803
      - 1
-     - 6,893
+     - 6,802
    * - 13
      - 371
      - ``u_port6`` chain 1
-     - 7,093
+     - 7,004
      - 2
-     - 7,093
+     - 7,004
    * - 14
      - 144
      - ``u_port7`` chain 0
-     - 6,867
+     - 6,776
      - 1
-     - 6,866
+     - 6,775
    * - 15
      - 329
      - ``u_port7`` chain 1
-     - 7,051
+     - 6,962
      - 2
-     - 7,051
+     - 6,962
 
-The tables are the output of the scan shift check on the ECO'd layouts of
-commit 129f682 (``make check-scan-port-eco`` and ``make check-scan-top-eco``),
-whose chains the released layouts keep (the check passed again in the release),
-which found every pattern back after these numbers of shift cycles. The
-lockup latches are those of release 1.1. A full load takes
-7,206 shift cycles, 72.1 us at 100 MHz.
+The tables are the output of the scan shift check on the layouts of release
+1.3 (``make check-scan-port-eco`` and ``make check-scan-top-eco``), which
+found every pattern back after these numbers of shift cycles. A full load
+takes 7,115 shift cycles, 71.2 us at 100 MHz.
 
-Each spare group holds one SDFHx1 on no chain, with D, SE, SI and CLK tied
-low, 21 in each partition and 62 at the top. Such a flop is never clocked and
-drives nothing, and ATPG should take it as a non-scan cell.
+Each spare group at the top holds one SDFHx1 on no chain, with D, SE, SI and
+CLK tied low, 62 in all. Such a flop is never clocked and drives nothing, and
+ATPG should take it as a non-scan cell.
 
 Revision
 --------
 
-``CONFIG`` (0x004) reads 0x00010808 in release 1.2, with the revision 0x01 in
-bits [23:16], and 0x00000808 in releases 1.0 and 1.1. Software can tell the
-releases apart by that field. Each revision bit comes from a tie cell of its
-own under ``u_reg_hub.g_revision[k].u_tie``, so that a later revision can be
-set in metal alone.
+``CONFIG`` (0x004) reads 0x00010808 in releases 1.2 and 1.3, with the
+revision 0x01 in bits [23:16], and 0x00000808 in releases 1.0 and 1.1.
+Software can tell releases 1.2 and 1.3 from 1.0 and 1.1 by that field, but
+not from each other. Each revision bit comes from a tie cell of its own under
+``u_reg_hub.g_revision[k].u_tie``, so that a later revision can be set in
+metal alone.
 
 Spare cells
 -----------
 
-The ECO adds groups of 14 spare cells for later changes in metal, 21 groups
-(294 cells) in each partition and 62 groups (868 cells) at the top, 3,220
-cells for the block. They are named ``spare_*``, their inputs are tied low
-by a tie cell of their group and their outputs are open, so they have no
-function. They are in the netlists, the GDS and the layout checks like any
-other cell. We estimate them at 345.4 um2 and 0.34 uW of leakage at TT for the
-block (specification, section "Size"). The placed cells of the block rise from
-386,093 to 390,933.
+The top holds 62 groups of 14 spare cells (868 cells) for later changes in
+metal. They are named ``spare_*``, their inputs are tied low by a tie cell of
+their group and their outputs are open, so they have no function. They are in
+the netlists, the GDS and the layout checks like any other cell. The
+partition of release 1.3 holds none. The placed cells of the block are
+401,814 (eight partitions of 46,240 and the top's 31,894).
 
 Pins
 ====
@@ -870,13 +859,11 @@ bank clock.
 Open
 ====
 
-- The mutant draws of release 1.1 leave five survivors in the partition's
-  and the top's runs, the top gate held open among them, since no run of the
-  locked bench shows them (records "Sign-off of the port partition" and
-  "Sign-off of the top").
+- The mutant draws leave survivors that no bench run shows, each listed with
+  its reason in the run records ("Release 1.3" for the current draws).
 - Capture on ``scan_clk`` is reported only, as above.
 - Every figure on a bank path is an estimate until the bank has views at
   every corner.
-- The top's whole sign-off of release 1.2 failed its DRC on 11 markers in
-  spare groups, and release 1.2 is not yet rebuilt from a clean clone
-  (section "Release 1.2").
+- Release 1.3 keeps the revision of release 1.2 in ``CONFIG[23:16]``.
+- The partition of release 1.3 has no spare cells.
+- Release 1.3 is not yet rebuilt from a clean clone by ``make release``.

@@ -373,7 +373,7 @@ offset    name            access reset           fields
 0x000     ``ID``          RO     0x4D4C5345      "MLSE"
 0x004     ``CONFIG``      RO     0x00010808      [7:0] ports (8), [15:8] ``EVENT_ENTRIES``
                                                  (8 in the reset value shown), [23:16]
-                                                 revision, 0x01 in release 1.2
+                                                 revision, 0x01 in releases 1.2 and 1.3
 0x010     ``PORT_ENABLE`` RW     0x00000000      [7:0] enable of port n
 0x014     ``PORT_STATE``  RO     0x00000000      [7:0] ``port_enable`` of port n, [15:8]
                                                  port n's gates open

@@ -36,8 +36,8 @@ Size
 
 The plan gave each partition 28,000 cells at 16 event entries and the top's
 own logic 15,000, about 239,000 placed cells for the block with the hold
-cells. The block has 386,093 placed cells, 1.6 times the plan. Release 1.0
-had 523,279.
+cells. The block has 401,814 placed cells in release 1.3, 1.7 times the plan,
+against 386,093 in release 1.1 and 523,279 in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,24 @@ had 523,279.
      -
      - 327,274
      - 390,935
+   * - partition ``arda_port``, release 1.3
+     -
+     -
+     -
+     - 41,332
+     - 46,240
+   * - top's own logic, release 1.3
+     -
+     -
+     -
+     - 11,074
+     - 31,894
+   * - block, release 1.3
+     -
+     -
+     -
+     - 341,730
+     - 401,814
 
 The synthesized counts are the sign-off's count of each level's synthesis
 netlist (figure ``synth_cells`` in ``runs/signoff.csv``, for release 1.0
@@ -94,7 +112,8 @@ but fillers, taps, decaps, banks and partitions. Release 1.0 is
 commit 526c442; the other columns are the layouts of commit 794b9c1, which
 release 1.1 (commit b6164bc) rebuilds unchanged. The rows of release 1.2 are
 the released layouts of commit a901bd9, counted the same way. The sign-off's
-synthesized counts of release 1.2 come from its release runs.
+synthesized counts of release 1.2 come from its release runs, and those of
+release 1.3 from the whole runs on the layouts of commit 2546e15.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave
@@ -939,17 +958,45 @@ Test
 ----
 
 Scan chain 2p + c passes a segment of the top's flops near bank group p and
-then chain c of partition p, 16 chains in all. In release 1.2 partition chain
-0 holds 6,723 flops and chain 1 holds 6,722, against 6,721 and 6,722 in
-release 1.1 and 6,865 and 6,866 in release 1.0. The two new flops of release
-1.2 stand in chain 0 just ahead of ``u_regs.inject_arm``, so each top chain
-that passes a partition's chain 0 is two flops longer. The top stitches no
-flop of its own. Spare flops are tied and stand on no chain (section "Change
-of release 1.2"). A lockup latch stands where a chain passes from a
+then chain c of partition p, 16 chains in all. In release 1.3 partition chain
+0 holds 6,632 flops and chain 1 holds 6,633, stitched by location as in
+release 1.1, against 6,723 and 6,722 in release 1.2, 6,721 and 6,722 in
+release 1.1 and 6,865 and 6,866 in release 1.0. The top stitches no flop of
+its own. The top's spare flops are tied and stand on no chain (section
+"Change of release 1.2"). A lockup latch stands where a chain passes from a
 rising-edge flop of one clock to a rising-edge flop of another.
 Where a rising-edge flop feeds a falling-edge flop, or the reverse, the two
 are stitched directly, because launch and capture are already half a shift
 cycle apart. Such a chain shifts half a cycle fewer at each of these links.
+
+Change of release 1.3
+=====================
+
+Release 1.3 changes the rewriter's key compare and the aligner's marker
+check, which now work as sections "Crossbar and rewriter" and "Split and
+alignment" give. The interface specification gives the last ``cfg_ack``
+cycle that reaches a tag (section "Where requests meet").
+
+* The change is a second set of patches in ``eco/`` (``rtl_1_3.patch``,
+  ``model_1_3.patch``, ``tb_1_3.patch``), applied after those of release 1.2.
+* Each entry's key is compared in the cycle before the tag reaches stage X,
+  from ``event_next``, the table of the next cycle, which the register file
+  forms from a write strobe decoded a cycle ahead from the bus pins. The
+  entry's source lane is indexed through ``XBAR_SEL`` and the LLM or MFAS
+  through the source lane, so the compare's path starts at a register. The
+  key scan's 160 result flops, its step and scanned bytes (36 flops) and its
+  ten clock gates are gone, and eight result flops and eight write strobes
+  are new.
+* An ECO of release 1.2's partition would have had to remove 188 flops from
+  the scan chains and ten gates from the clock tree, so the partition is laid
+  out anew by its own flow, with release 1.1's settings, outline, pins and
+  floorplan, in ``build/eco/port``. Its abstract must equal release 1.1's
+  byte for byte (``make eco-port-abstract``), which keeps release 1.1's
+  routed top and the top's ECO of release 1.2 (section "Change of release
+  1.2"), now run on the new partition's views.
+* The partition starts placement at 52.90% utilization in that outline.
+* The new partition carries no spare groups. Release 1.2 added them in its
+  ECO stage, which the partition's own flow does not have.
 
 Change of release 1.2
 =====================
@@ -1093,8 +1140,9 @@ written, for ``u_regs.inject_cont_hit``, and stays inside them.
 Revision
 --------
 
-``CONFIG[23:16]`` reads the revision, 0x01 in release 1.2 and 0 in releases
-1.0 and 1.1. Each bit comes from a kit tie cell of its own, instantiated in
+``CONFIG[23:16]`` reads the revision, 0x01 in releases 1.2 and 1.3 and 0 in
+releases 1.0 and 1.1. Release 1.3 keeps the value, so software cannot tell it
+from release 1.2 by this field. Each bit comes from a kit tie cell of its own, instantiated in
 the RTL behind the wrapper ``tie_cell`` as the clock gates stand behind
 theirs, so that synthesis and layout keep it as a cell under its RTL name.
 
@@ -1115,7 +1163,9 @@ no gate.
 Spare cells
 -----------
 
-Each level carries groups of 14 spare cells for later changes in metal.
+The top carries groups of 14 spare cells for later changes in metal. The
+partition of release 1.2 carried them too, and that of release 1.3 carries
+none (section "Change of release 1.3").
 
 ========================= ======= ===========================================
 cell (all _ASAP7_75t_R)   count   use

@@ -63,3 +63,10 @@ arda_mlse,eco_1_2_top_129f682,sign-off (DRC failed),76.1,0,2.7,,11,4473
 arda_mlse,eco_1_2_top_9a21f4f,sign-off (hold failed),,,-0.7,,0,4473
 arda_port,release_1_2_port_a901bd9,sign-off release,90.4,0,13.1,,0,8362
 arda_mlse,release_1_2_top_a901bd9,sign-off release,75.1,0,9.0,,0,4473
+arda_port,release_1_3_port_synth_a_9879e0c,synthesis,,,,,,7026
+arda_port,release_1_3_port_synth_d_2546e15,synthesis,,,,,,6986
+arda_port,release_1_3_port_eco_a_9879e0c,eco,71.2,0,14.3,,,
+arda_port,release_1_3_port_eco_d_2546e15,eco,68.3,0,13.4,,,
+arda_mlse,release_1_3_top_eco_a_9879e0c,eco,87.3,0.0,12.9,,0,
+arda_mlse,release_1_3_top_eco_d_2546e15,eco,87.3,0.0,12.9,,0,
+arda_port,release_1_3_port_signoff_2546e15,sign-off,72.3,0,13.3,,0,8453
