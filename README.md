@@ -58,7 +58,7 @@ Open or listed:
 - Release 1.3 is not yet rebuilt from a clean clone by `make release`, so its figures come from the whole runs with `--record` on the working build, not from release runs.
 - Release 1.3 keeps the revision of release 1.2 (`CONFIG[23:16]` reads 0x01), so software cannot tell the two apart by that field; setting a new revision in metal was not part of this change.
 - The partition of release 1.3, laid out anew, has no spare groups; release 1.2 added them in its ECO stage, which the partition's own flow does not have. The top keeps its 62 groups.
-- Figures of release 1.3 worse than release 1.2's: the partition's setup slack (+72.3 against +90.4 ps), on the new key compare from the register file's table and crossbar select into `u_rewrite.key_hit`, and the capture report on `scan_clk` (no mode of the specification, report only), which misses FF hold by 19.3 ps (TNS -2,221.4 ps) against 15.8 ps, on the transmit FIFO's Gray pointer crossings and read registers of partition 3; test pattern generation masks them, and we did not trace what moved them.
+- Figures of release 1.3 worse than release 1.2's: the partition's setup slack (+72.3 against +90.4 ps), on the new key compare from the register file's table and crossbar select into `u_rewrite.key_hit`, and the capture report on `scan_clk` (no mode of the specification, report only), which misses FF hold by 19.3 ps (TNS -2,221.4 ps) against 15.8 ps, on the transmit FIFO's Gray pointer crossings and read registers of partition 3; test pattern generation masks them, and we did not trace what moved them. The SLVT share rose from 3.18% to 6.45% (6.98% of the new partition's cells, inside the 28% limit), and the idle ratios from 1.23% to 1.41% and 1.40%, the partition's idle share from 0.78% to 0.97%; neither was traced to its cells.
 - The reference model does not capture LLM and MFAS at a confirm that misses, where the RTL and the specification do, so a missed confirm with an LLM above 239 sets `MARKER_ERROR` in the RTL and not in the model; no vector drives it. The bench's new checks leave MFAS keys and the next frame's tag after a write untried.
 - Mutants: the whole runs' draws (bench of commit 6d6f21d) caught 100%/90% in the partition and 93.3%/90% at the top. Bench checks added after those runs (commit f60a5cc) catch the partition's 108 and the top's 29, each seen failing on its mutant by hand; on that bench the draws give 100%/95% and 96.7%/90% (`--only` runs of the partition and CI's run of the top). The top's survivors 7, 96 and 107 change no output, with reasons in `runs/release_1_3.rst`. The partition's 107 (the SEARCH case match of lane 0's miss count inverted) still survives: the form applied by hand, in which the search clears the count without a hit, changes the output after a search hit at once after a loss and the frame loss part catches it, so the sign-off applies the mutation in another form, which we did not trace, nor whether that form can change an output.
 - The router's timing reads some bank-group scan inputs at the top 10 to 13 ps better at FF than the sign-off does, so the top's ECO adds hold cells at the endpoints listed in `eco/hold_cells_top.txt`, which we took from the sign-off's report of release 1.2; the cause of the difference was not traced.
