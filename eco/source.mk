@@ -9,7 +9,8 @@ eco-top-synth: $(ECO_BUILD)/top/synth.v
 # The frozen folders are copied and the change's patches applied to the copy, each only where its file exists.
 # A patch must apply exactly, without fuzz, or the build stops. The directed vectors are then written anew by
 # the patched model's generator.
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/rtl_1_3.patch eco/model_1_3.patch eco/tb_1_3.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/rtl_1_3.patch eco/model_1_3.patch eco/tb_1_3.patch \
+	eco/rtl_1_4.patch eco/tb_1_4.patch)
 ECO_FROZEN := $(shell find rtl model tb tests/cases -type f ! -path '*/__pycache__/*' | sort)
 
 $(ECO_BUILD)/source.key: $(ECO_FROZEN) $(ECO_PATCHES) eco/source.mk FORCE
