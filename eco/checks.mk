@@ -1,4 +1,4 @@
-# Sign-off of the levels of release 1.3 (the new partition and the top's ECO), and the project's own checks on their
+# Sign-off of the levels of release 1.4 (the new partition and the top's ECO), and the project's own checks on their
 # layouts.
 # Release 1.1's reports stay where they are: every result here goes to a folder under build/eco or to a sign-off
 # folder of its own.
@@ -47,19 +47,26 @@ eco-power-held:
 		--out $(BUILD)/signoff/eco_top_power_held
 
 # CLOCK REPORT
-# Release 1.1's per-region report on the top of release 1.3, with the new partition flat under each instance, set
+# Release 1.1's per-region report on the top of release 1.4, with the new partition flat under each instance, set
 # beside release 1.1's report. Each register that the partition has and release 1.1's has not adds one sink to
 # every partition region, each that it has no more takes one away, and nothing else may change a region's count.
-# The new registers are the two of continuous parity injection and the event table's eight write strobes, and the
-# removed ones the rewriter's key scan: 160 key results (the new compare keeps the names of the first eight), the
-# scan step and the scanned bytes. The top's change list names no new register, and one named there
+# The new registers are the two of continuous parity injection, the event table's eight write strobes and the
+# rewriter's entry and spare windows. The removed ones are the rewriter's key scan (160 key results, of which the
+# key compare keeps the names of the first eight, the scan step and the scanned bytes) and its windows of release
+# 1.1 (lane, wait count, flip and clear windows). The top's change list names no new register, and one named there
 # fails the comparison until its region is written here.
 ECO_CLOCK_REPORT := $(ECO_TOP_OUT)/clock_report.txt
 ECO_NEW_PORT_REGISTERS := u_regs.inject_cont$$_DFFE_PP_ u_regs.inject_cont_hit$$_DFF_P_ \
-	$(foreach entry,0 1 2 3 4 5 6 7,u_regs.event_write[$(entry)]$$_SDFF_PP0_)
+	$(foreach entry,0 1 2 3 4 5 6 7,u_regs.event_write[$(entry)]$$_SDFF_PP0_) \
+	$(foreach bit,$(shell seq 0 159),u_rewrite.entry_window[$(bit)]$$_DFF_P_) \
+	$(foreach bit,0 1 2 3 4 5 6 7 8 15 16 17 18 19,u_rewrite.spare_window[$(bit)]$$_DFFE_PP_) \
+	$(foreach bit,9 10 11 12 13 14,u_rewrite.spare_window[$(bit)]$$_DFF_P_)
 ECO_REMOVED_PORT_REGISTERS := $(foreach bit,$(shell seq 8 159),u_rewrite.key_hit[$(bit)]$$_DFF_P_) \
 	$(foreach bit,$(shell seq 0 15),u_rewrite.scan_llm[$(bit)]$$_DFF_P_ u_rewrite.scan_mfas[$(bit)]$$_DFF_P_) \
-	$(foreach bit,0 1 2 3,u_rewrite.scan_step[$(bit)]$$_DFF_P_)
+	$(foreach bit,0 1 2 3,u_rewrite.scan_step[$(bit)]$$_DFF_P_) \
+	$(foreach bit,$(shell seq 0 39),u_rewrite.active_lane[$(bit)]$$_DFFE_PP_) \
+	$(foreach bit,$(shell seq 0 31),u_rewrite.wait_count[$(bit)]$$_DFFE_PP_) \
+	$(foreach bit,$(shell seq 0 95),u_rewrite.flip_window[$(bit)]$$_DFFE_PP_ u_rewrite.clear_window[$(bit)]$$_DFFE_PP_)
 ECO_NEW_TOP_REGISTERS := $(shell awk '$$1 == "new" {print $$2}' eco/top_changes.txt)
 
 define ECO_CLOCK_PROGRAM
@@ -68,7 +75,7 @@ import fnmatch
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Sinks of each clock region, release 1.1 against release 1.3.")
+parser = argparse.ArgumentParser(description="Sinks of each clock region, release 1.1 against release 1.4.")
 parser.add_argument("--before", required=True)
 parser.add_argument("--after", required=True)
 parser.add_argument("--netlist", required=True, help="the new partition's netlist, which holds the new registers")
@@ -139,8 +146,8 @@ for name in args.unassigned:
 
 before, before_total = read(args.before)
 after, after_total = read(args.after)
-print(f"{'region':10s} {'sinks 1.1':>9s} {'1.3':>7s} {'change':>7s} {'new':>4s} {'gone':>5s} {'max ps 1.1':>10s} "
-      f"{'1.3':>6s}  new registers")
+print(f"{'region':10s} {'sinks 1.1':>9s} {'1.4':>7s} {'change':>7s} {'new':>4s} {'gone':>5s} {'max ps 1.1':>10s} "
+      f"{'1.4':>6s}  new registers")
 expected_core = 0
 for region in list(before) + [region for region in after if region not in before]:
     new = [name for pattern, name in added if fnmatch.fnmatchcase(region, pattern)]
@@ -148,7 +155,7 @@ for region in list(before) + [region for region in after if region not in before
     if not region.startswith(("rx_clk", "tx_clk")):
         expected_core += len(new) - len(gone)
     if region not in before or region not in after:
-        fail(f"region {region} is only in the {'1.3' if region in after else 'release 1.1'} report")
+        fail(f"region {region} is only in the {'1.4' if region in after else 'release 1.1'} report")
         continue
     change = after[region][0] - before[region][0]
     mark = "" if change == len(new) - len(gone) else "  FAIL"
@@ -158,7 +165,7 @@ for region in list(before) + [region for region in after if region not in before
           f"{before[region][1]:>10s} {after[region][1]:>6s}  {' '.join(new)}{mark}")
 for pattern, name in added + removed:
     if not any(fnmatch.fnmatchcase(region, pattern) for region in after):
-        fail(f"register {name}: no region {pattern} in the report of release 1.3")
+        fail(f"register {name}: no region {pattern} in the report of release 1.4")
 if before_total is not None and after_total is not None:
     print(f"core_clk across the block: {before_total} and {after_total} sinks "
           f"({after_total - before_total:+d}, {expected_core:+d} from the registers)")
@@ -200,7 +207,7 @@ eco-clock-report:
 eco-clock-compare:
 	@$(call eco_clock_compare,$(TOP_BUILD)/clock_report.txt,$(ECO_CLOCK_REPORT))
 
-# The comparison's own test: the report of release 1.3 must pass, and each faulty copy of it must fail, as must a
+# The comparison's own test: the report of release 1.4 must pass, and each faulty copy of it must fail, as must a
 # removed register that is still there.
 ECO_CLOCK_TEST := $(ECO_BUILD)/clock_compare_test
 ECO_CLOCK_FAULTS := bank_sink port_unchanged region_dropped unread_line no_total total_off empty missing
