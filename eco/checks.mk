@@ -12,7 +12,7 @@ ECO_TOP_REPORT := $(BUILD)/signoff/arda_mlse_eco/report.json
 
 .PHONY: eco-function-top eco-function-port signoff-port-eco signoff-top-eco eco-power-idle eco-power-held \
 	eco-clock-report eco-clock-compare eco-clock-compare-test eco-flat-timing eco-capture-report eco-checks eco-scan \
-	eco-xprop eco-targets eco-power-ratio eco-power-ratio-held eco-handoff eco-check-handoff
+	eco-xprop eco-cfg-req-spacing eco-targets eco-power-ratio eco-power-ratio-held eco-handoff eco-check-handoff
 
 # FUNCTION
 # The ECO configurations on the patched copy, run as CI runs release 1.1's: mutants and coverage are judged at the
@@ -267,7 +267,7 @@ eco-capture-report:
 		grep -E '^(flat|MISSING|FAIL|REPORTED)' $(ECO_FLAT)/capture_$(corner).log;) exit $$status
 
 # OWN CHECKS
-eco-checks: eco-scan eco-xprop eco-targets eco-power-ratio eco-power-ratio-held
+eco-checks: eco-scan eco-xprop eco-cfg-req-spacing eco-targets eco-power-ratio eco-power-ratio-held
 
 eco-scan: check-scan-port-eco check-scan-top-eco
 
@@ -277,6 +277,30 @@ ECO_XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 eco-xprop: eco-source
 	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(ECO_XPROP_RTL)" CHECKS_BUILD=$(SPARE_CHECKS_BUILD)
+
+# REGISTER REQUEST SPACING
+# The rewriter's one spare window needs 15 core cycles or more between register requests at each partition's pin.
+# The sign-off's bench may not reach inside the design, so the bench's monitor of those pins is bound into the top
+# here, and every run of the ECO's bench goes through the simulator's four states with it. Each run prints the
+# closest pulses it saw.
+ECO_SPACING_BUILD := $(ECO_BUILD)/cfg_req_spacing
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/arda_mlse_eco.json"))["bench"]["plusargs"]))' \
+	| tr ' ' ',')
+
+eco-cfg-req-spacing: eco-source
+	@mkdir -p $(ECO_SPACING_BUILD)
+	@{ printf '%s\n' $(ECO_XPROP_RTL) $(ECO_SRC)/tb/arda_mlse_tb.sv $(ECO_SRC)/tb/cfg_req_spacing.sv; \
+		printf -- '-v %s\n' $(XPROP_CELLS); } > $(ECO_SPACING_BUILD)/files.f
+	@status=0; for run in $(ECO_BENCH_RUNS); do \
+		args=$${run//,/ }; log=$(ECO_SPACING_BUILD)/$$(echo $$args | tr -d '+' | tr ' =' '_-').log; \
+		$(call four_state_run,$(ECO_SPACING_BUILD)/files.f,arda_mlse_tb,$(ECO_SPACING_BUILD)/cache,$(ECO_THREADS),$$args \
+			+period_ns=0.894) > $$log 2>&1; result=$$?; \
+		closest=$$(awk '$$1 == "CFG_REQ" && $$6 >= 0 {print $$6}' $$log | sort -n | head -1); \
+		if [ $$result != 0 ] || [ "$$(grep -E '^BENCH' $$log | tail -1)" != "BENCH PASS" ] || ! grep -q '^CFG_REQ' $$log; then \
+			echo "FAIL $$args ($$log)"; status=1; \
+		elif [ -z "$$closest" ]; then echo "pass $$args, no pin took two requests"; \
+		else echo "pass $$args, closest requests $$closest core cycles apart"; fi; \
+	done; exit $$status
 
 # The partition's starting utilization is read from its own floorplan, in release 1.1's outline.
 ECO_TARGETS_LEFS := $(filter-out $(BUILD)/port/arda_port.lef,$(TARGETS_LEFS)) $(ECO_PORT_OUT)/arda_port.lef
