@@ -25,7 +25,7 @@ THREADS ?= 4
 .PHONY: help model-test signoff-function-port signoff-function-top
 help:
 	@echo "make ci        what CI runs: function checks, partition flow to global placement, checks, early sign-off"
-	@echo "make signoff   release 1.1's levels rebuilt and checked against their hashes, the partition of release 1.3 laid out, the top's ECO applied, and both levels signed off"
+	@echo "make signoff   release 1.1's levels rebuilt and checked against their hashes, the partition of release 1.4 laid out, the top's ECO applied, and both levels signed off"
 	@echo "make release   the same from a clean checkout, under the release bars"
 
 model-test:
@@ -70,10 +70,10 @@ signoff-power-held:
 	signoff run signoff/arda_port.toml --only power $(HELD_POWER) -j $(THREADS) --out $(BUILD)/signoff/port_power_held
 	signoff run signoff/arda_mlse.toml --only power $(HELD_POWER) -j $(THREADS) --out $(BUILD)/signoff/top_power_held
 
-# Release 1.3 keeps release 1.1's routed top, which was signed off in its own release, and lays out a new partition.
+# Release 1.4 keeps release 1.1's routed top, which was signed off in its own release, and lays out a new partition.
 # Release 1.1's levels are rebuilt where a key changed and held to their committed hashes. Then the patched copy's
 # partition runs through its own flow and must keep release 1.1's abstract, the top's ECO of release 1.2 takes its
-# views, each level of release 1.3 is signed off whole, and the power runs and the project's own checks follow.
+# views, each level of release 1.4 is signed off whole, and the power runs and the project's own checks follow.
 # Release 1.1's clock report is written first, since the new one is compared with it and the rebuild does not make
 # it. signoff-port and signoff-top stay for rebuilding release 1.1 from its own commit.
 signoff:

@@ -6,7 +6,7 @@ eco-proof-top: $(ECO_BUILD)/proof/top.pass
 # outputs taken off both sides as the flow's proof does. A copy of the top's netlist takes the revision's bit 0 as 0,
 # so that CONFIG[23:16] reads 0 as in release 1.1. The partitions are compared at their pins, and their scan inputs
 # are held at 0 in both copies, as the top's sign-off holds them in its functional comparison. Spare cells stay in
-# the proof. The partition of release 1.3 changes the key compare and the marker check, so it is proved against the
+# the proof. The partition of release 1.4 changes the rewriter and the marker check, so it is proved against the
 # patched RTL by the flow's own proof (make eco-port-equivalence). Release 1.2's proof of its ECO'd partition against
 # release 1.1's runs at commit e94c823.
 # Release 1.1's database and the top's netlist are read by their hashes and are no prerequisites, so that a proof

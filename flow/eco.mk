@@ -1,4 +1,4 @@
-# The partition of release 1.3 and the top's ECO on release 1.1's routed top.
+# The partition of release 1.4 and the top's ECO on release 1.1's routed top.
 ECO_BUILD := $(BUILD)/eco
 # The ECO stages' own router procedures, apart from the hooks that release 1.1's stages read.
 export ECO_HOOKS := tools/eco_hooks.tcl
@@ -29,10 +29,10 @@ eco-spare-sites:
 		$(foreach region,$(ECO_TOP_REGIONS),--region $(region)) --out eco/spares_top.txt
 
 # PARTITION
-# Release 1.3 changes the rewriter's key compare, which an ECO of release 1.2's partition would take only by unstitching
-# 188 scan flops and removing ten clock gates of its tree, so the partition is laid out anew from the patched copy. The
-# partition's own flow runs with release 1.1's settings, floorplan and pins, in a folder of its own, and the top's
-# ECO takes its views. Release 1.2's ECO of the partition (flow/eco/port_eco.tcl with eco/port_changes.txt and
+# Releases 1.3 and 1.4 change the rewriter's key compare and windows, which an ECO of release 1.2's partition would
+# take only by unstitching hundreds of scan flops and removing clock gates of its tree, so the partition is laid out
+# anew from the patched copy. The partition's own flow runs with release 1.1's settings, floorplan and pins, in a
+# folder of its own, and the top's ECO takes its views. Release 1.2's ECO of the partition (flow/eco/port_eco.tcl with eco/port_changes.txt and
 # eco/spares_port.txt) is no longer run; it runs at commit e94c823.
 ECO_PORT_FLOW = $(MAKE) --no-print-directory PORT_BUILD=$(ECO_PORT_BUILD) PORT_RTL="$(ECO_PORT_RTL)"
 .PHONY: eco-port eco-port-views eco-port-check eco-port-equivalence eco-port-abstract
@@ -42,7 +42,7 @@ eco-port: eco-source
 # The top's ECO keeps release 1.1's routed top, which holds only while the abstract is release 1.1's.
 ECO_ABSTRACT ?= $(ECO_PORT_BUILD)/arda_port.lef
 eco-port-abstract:
-	cmp $(PORT_BUILD)/arda_port.lef $(ECO_ABSTRACT) && echo "abstract of release 1.3 equals release 1.1's: pass"
+	cmp $(PORT_BUILD)/arda_port.lef $(ECO_ABSTRACT) && echo "abstract of the new partition equals release 1.1's: pass"
 
 eco-port-views: eco-port
 
@@ -131,7 +131,7 @@ eco-top-trial: $(ECO_TOP_TREE_LIB_SS)
 # PICTURES
 # The partition as the routed picture of its own flow. At the top, start cells grey, the patch's cells red and
 # spare cells blue, each new cell marked a few pixels wide.
-runs/port_1_3.png: $(ECO_PORT_BUILD)/final.def flow/port/picture.tcl
+runs/port_1_4.png: $(ECO_PORT_BUILD)/final.def flow/port/picture.tcl
 	PORT_PICTURE_DEF=$< PORT_PICTURE=$(ECO_PORT_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/port/picture.tcl > $(ECO_PORT_BUILD)/picture.log 2>&1
 	magick $(ECO_PORT_BUILD)/routed.png -colors 64 $@

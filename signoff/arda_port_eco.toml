@@ -17,7 +17,7 @@ def = "$eco/final.def"
 gds = "$eco/final.gds"
 
 # LAYOUT
-# The partition of release 1.3 is a new run of the partition's flow on the patched copy, with release 1.1's
+# The partition of release 1.4 is a new run of the partition's flow on the patched copy, with release 1.1's
 # floorplan, pins and settings, so no part of release 1.1's layout is held frozen. Its abstract equals release 1.1's
 # byte for byte, which keeps the top's ECO on release 1.1's routed top.
 
