@@ -9,7 +9,7 @@ second. Rows 15 to 17 record later changes, each with the case that called for i
 a review of the plan of release 1.1, the area and power recovery, against the records of release 1.0. Rows 23 to
 28 come from a review of the plan of release 1.2, the ECO on release 1.1's routed layouts, and rows 29 and 30
 were found while it was built. Rows 32 and 33 are the faults that release 1.3 mends, and row 34 was found while it
-was built. Bench runs are named by their ``+test=`` argument, and area, timing and clock rows
+was built. Row 35 is the fault that release 1.4 mends. Bench runs are named by their ``+test=`` argument, and area, timing and clock rows
 by the run record that carries their figures.
 
 .. list-table::
@@ -359,3 +359,16 @@ by the run record that carries their figures.
        pins take the compare's path off the address decode: 6,986 um2,
        52.90%.
      - ``make eco-port-check`` (layout check), ``runs/release_1_3.rst``
+   * - 35
+     - An ``EVENT`` write that moves an entry to another output lane, or
+       writes it to 0, after the tag of the head that the entry matched on
+       its old lane lets the next tag on the new lane reload the entry's only
+       window, so the old head's LLM or MFAS byte leaves unrewritten.
+     - high
+     - Each entry keeps one window, and a write hands it to one spare window
+       that finishes the old head. Requests at a partition pin are at least
+       15 cycles apart and a handed window ends within 12, so one spare
+       serves every write.
+     - ``test=xbar_events`` (79 trials, cfg_ack from u_b + 2 to u_c + 1 at
+       spacings 1 to 9), ``test=entry_move`` alone; ``make
+       eco-cfg-req-spacing`` (closest requests 89 cycles)

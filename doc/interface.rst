@@ -373,7 +373,7 @@ offset    name            access reset           fields
 0x000     ``ID``          RO     0x4D4C5345      "MLSE"
 0x004     ``CONFIG``      RO     0x00010808      [7:0] ports (8), [15:8] ``EVENT_ENTRIES``
                                                  (8 in the reset value shown), [23:16]
-                                                 revision, 0x01 in releases 1.2 and 1.3
+                                                 revision, 0x01 in releases 1.2 to 1.4
 0x010     ``PORT_ENABLE`` RW     0x00000000      [7:0] enable of port n
 0x014     ``PORT_STATE``  RO     0x00000000      [7:0] ``port_enable`` of port n, [15:8]
                                                  port n's gates open
@@ -563,6 +563,9 @@ port. One register access is in flight at a time in the whole block.
 * The hub drops the clock request after the acknowledge has come back through
   the spine, so the partition's clock runs for at least 2 cycles after
   ``cfg_ack``.
+* Two requests at one partition pin are at least 15 cycles apart, because the
+  hub takes the next request only after the APB side has seen the
+  acknowledge and lowered its request. The rewriter relies on this spacing.
 
 ================================== ======================
 event                              core cycle
@@ -661,7 +664,9 @@ Where requests meet
        write whose ``cfg_ack`` is in cycle u + 1 or earlier reaches the tag
        that stage O holds in cycle u, and the whole frame head uses the new
        entry. A write whose ``cfg_ack`` is in cycle u + 2 or later does not,
-       and the head finishes with the old entry.
+       and the head finishes with the old entry, also where the write moves
+       the entry to another output lane or disables it. The new lane's heads
+       take the written entry by the same boundary.
    * - several entries on one byte of one frame
      - Applied in ascending entry order (replace sets, XOR flips).
    * - write of ``PARITY_INJECT`` with [8] set and [9] at 0
