@@ -23,7 +23,7 @@ hold figure is the worst of both modes. Each decisive run has a record beside it
        ``top_grid_ir.rst``, ``top_closure.rst``, ``top_buffers.rst``, ``top_hold_cells.rst``
    * - both levels
      - ``mutant_tests.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2_eco.rst``,
-       ``release_1_2.rst``, ``release_1_3.rst``
+       ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``
 
 ``handoff.rst`` records the hand-off folder of both levels and its read-back check.
 

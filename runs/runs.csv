@@ -70,3 +70,7 @@ arda_port,release_1_3_port_eco_d_2546e15,eco,68.3,0,13.4,,,
 arda_mlse,release_1_3_top_eco_a_9879e0c,eco,87.3,0.0,12.9,,0,
 arda_mlse,release_1_3_top_eco_d_2546e15,eco,87.3,0.0,12.9,,0,
 arda_port,release_1_3_port_signoff_2546e15,sign-off,72.3,0,13.3,,0,8453
+arda_port,release_1_4_port_synth_9125b88,synthesis,,,,,,6939
+arda_port,release_1_4_port_eco_cf0d612,eco,80.6,0,10.2,,,
+arda_mlse,release_1_4_top_eco_cf0d612,eco,87.3,0.0,12.9,,0,
+arda_port,release_1_4_port_signoff_cf0d612,sign-off,47.7,0,13.4,,0,8402

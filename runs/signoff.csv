@@ -66,16 +66,16 @@ arda_port_eco,bench_locks,8
 arda_port_eco,bench_measure_end_ns,35343.5
 arda_port_eco,bench_measure_start_ns,33555.5
 arda_port_eco,bench_throughput_gbps,894.9
-arda_port_eco,cell_area_um2,8452.75
+arda_port_eco,cell_area_um2,8401.62
 arda_port_eco,core_area_um2,15032.1
 arda_port_eco,die_area_um2,15590.2
 arda_port_eco,excepted_endpoints,446
 arda_port_eco,exceptions,20
-arda_port_eco,hold_slack_ns,0.013338
+arda_port_eco,hold_slack_ns,0.013432
 arda_port_eco,max_delays_ns,0.894
 arda_port_eco,period_ns,0.894
-arda_port_eco,power_mw,25.6812
-arda_port_eco,setup_slack_ns,0.072325
-arda_port_eco,synth_cells,41332
-arda_port_eco,timed_endpoints,53846
-arda_port_eco,wire_length_um,323212
+arda_port_eco,power_mw,25.5699
+arda_port_eco,setup_slack_ns,0.047685
+arda_port_eco,synth_cells,40632
+arda_port_eco,timed_endpoints,53510
+arda_port_eco,wire_length_um,318840

@@ -1,0 +1,215 @@
+Release 1.4
+===========
+
+Release 1.4 mends a fault of the partition's rewriter, found in simulation of the patched RTL of release 1.3
+(commit fa0c69b). Each entry had one set of window registers (``active_lane``, ``wait_count``, ``flip_window``,
+``clear_window``), loaded at every tag on the lane that the entry named in the current table. A write that moved
+the entry to another output lane, or wrote it to 0 (which names lane 0), with ``cfg_ack`` at u + 2 or later,
+left the old head to the old entry as the boundary says, but the next tag on the new lane reloaded the window
+while the old head's late byte (LLM or MFAS) was still ahead, so that byte left unrewritten. In the case first
+seen, lane 10's head carried LLM 153 under ``EVENT[0]`` = 0x8A5899B9 (XOR 0xB9 on the LLM), lane 0's head reached
+stage O 4 cycles later, and a write of 0 to ``EVENT[0]`` acknowledged at u + 5 sent lane 10's LLM out as 153.
+
+The change is a third set of patches, ``eco/rtl_1_4.patch`` and ``eco/tb_1_4.patch``, applied after release
+1.3's. The frozen sources stay as locked.
+
+RTL
+---
+
+Each entry keeps one window of 20 flops (lane, place, value in transmit order, replace). The place starts at
+8 x byte + offset + 8 and falls by one group a cycle, and bit k of a group takes value bit k + 8 - place. Every tag
+on the entry's lane loads the window as before. A write to the entry, marked by the register file's write strobe
+``u_regs.event_write[e]`` of release 1.3, hands the entry's next window to one spare window and empties the
+entry's own, so the old head finishes from the spare. The latest byte ends 12 cycles after it is handed, and
+requests at a partition pin are at least 15 cycles apart, since the hub takes the next request only after the
+APB side has seen the acknowledge. One spare therefore serves every write.
+
+We synthesized two forms in release 1.1's outline (15,032 um2 of core, rule 52% +- 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - synthesized cells
+     - area (um2)
+     - start utilization
+   * - release 1.3
+     - 41,332
+     - 6,985.6
+     - 52.90%
+   * - five spare windows, for writes 3 cycles apart (cells and area not kept)
+     -
+     -
+     - 54.01% (fails)
+   * - one spare window (release 1.4)
+     - 40,632
+     - 6,939.4
+     - 52.56%
+
+The compact window replaces 33 flops an entry (264 a partition) with 20 an entry and 20 for the spare (180), and
+synthesis reaches the group's bits through one compare of the place for each bit instead of the shifting windows.
+Synthesis reported -49.6 ps of slack before layout, against -77.2 ps for release 1.3.
+
+Bench
+-----
+
+``tests/README.rst``, section "Checks of release 1.4", describes the new part. The crossbar and rewriter run (and
+``+test=entry_move`` alone) takes the frame 1 heads of two output lanes b and c of one port, c's head 1 to 9 cycles
+after b's at stage O, and moves an entry on b's LLM or MFAS byte to c, or writes it to 0, with ``cfg_ack`` at every
+cycle from u_b + 2 to u_c + 1: 45 moves to a matching head, 17 to a head that the new entry does not match and 17
+writes of 0, on all eight ports. Each head is judged by the boundary, b's always with the old entry. On the RTL
+without ``rtl_1_4.patch`` all 79 b heads failed and every c head passed; in 72 trials the whole late byte left
+unrewritten, in the other 7 (spacing 9, LLM byte) its last 3 to 7 bits. The first failure::
+
+   BENCH FAIL [xbar_events] t=67030000 entry written to 0: port 0 output lane 1, EVENT[0] written with cfg_ack
+   at u+2 (core cycle 74954, head at stage O in cycle 74952, offset 0): head f6f6f628287950 seen, f6f6f628288650
+   expected from the old entry; first group differs at tx cycle 74969 (01111 seen, 10000 expected)
+
+With the change all 158 heads pass, and the twelve runs pass in Verilator (the sign-off's bench check of the top's
+ECO configuration, 33 of 33 items) and in the simulator. The run grows from 149 to 188 us of simulated time.
+
+A monitor bound into the top, ``cfg_req_spacing``, fails a run when two ``cfg_req`` pulses at one partition pin
+come closer than 15 core cycles. The sign-off's bench may not reach inside the design, so ``make
+eco-cfg-req-spacing`` runs the twelve runs with it in four states, and ``make eco-checks`` runs that. The closest
+requests were 89 cycles apart (minimum reset run), 100 in the other runs with accesses. With the bound set to 200
+by hand the register map and minimum reset runs failed on the monitor's message. The model and the vectors do not
+change, and ``make eco-vector-diff`` passes with the same 10 records.
+
+Layout
+------
+
+The partition is laid out anew by its own flow, as in release 1.3, with release 1.1's settings, outline, pins and
+floorplan (``make eco-port``). Its abstract equals release 1.1's (``make eco-port-abstract``), the layout check
+passes at 52.56% with chains of 6,590 and 6,591 flops, and the flow's proof holds the placed netlist equal to the
+patched RTL (``make eco-port-equivalence``: EQUIVALENT). The top's ECO of release 1.2 ran on the new views
+(``make eco-top``): 1,009 cells added against the bound of 1,057, 345 nets routed again, 0 router markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup SS (ps)
+     - hold SS, FF (ps)
+     - notes
+   * - partition, release 1.3, whole sign-off
+     - +72.3
+     - +26.4, +13.3
+     - worst path the key compare
+   * - partition, release 1.4, router's last report
+     - +80.6
+     - +10.2 (router's corner)
+     -
+   * - partition, release 1.4, ``signoff --only slack,electrical``
+     - +47.7
+     - +13.4 (FF)
+     - worst path ``cfg_addr[5]`` to ``u_regs.event_write[3]``
+   * - top ECO, release 1.3
+     - +87.3
+     - +41.1, +12.9
+     - 1,028 cells added, 383 nets rerouted
+   * - top ECO, release 1.4
+     - +87.3
+     - +41.1, +12.9
+     - 1,009 cells added, 345 nets rerouted
+
+The partition's worst setup path is now the input path from the register bus pins into the event table's write
+strobes, which the rewriter takes since this release. We did not trace why it lost slack against release 1.3.
+
+Sign-off
+--------
+
+We ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` in a clean clone of commit cf0d612, with an empty
+build folder. It rebuilt release 1.1's levels to their 26 hashes, wrote the vectors anew (10 records differ, as
+before), laid out the partition and the top's ECO, proved both and ran the partition's whole sign-off. The final
+DEF, GDS and timing views of both levels equal those of the working build byte for byte.
+
+The top's whole run was killed by the kernel's out-of-memory handler 19 minutes in (the sign-off's own process held
+25 GB), while a power run of the idle bench ran on the working build beside it, which stopped ``make signoff``.
+We reran the top's whole run by name in the same clone (``make signoff-top-eco``). It ran for more than two hours,
+against 91 minutes for release 1.3 at the same thread count (its bench runs are longer and the project's own checks ran
+beside it from 03:47), and it had not ended when the working session had to stop, so release 1.4 has no verdict at
+the top. Every check that had ended passed: rebuilt, lock (not applicable), size, structure, design, equiv, rtl,
+antenna, bench, frozen, coverage, placement, gatesim, crossings, mutants, parasitics, electrical, slack, corners,
+lvs, grid, power, clocks, exceptions, constrained, sdc, drc and macros. The static IR drop, routing, goals, levels,
+faults and record had not ended. The remaining steps of ``make signoff`` other than the power runs were run by name
+in the clone beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start and end (UTC, 2026-12-27)
+     - time
+     - verdict
+   * - release 1.1's levels, synthesis to GDS, and their hashes
+     - 00:15 to 00:28
+     - 13 min
+     - 26 of 26 files as released
+   * - vector difference, partition layout, abstract and layout check, top's ECO, both proofs
+     - 00:28 to 00:37
+     - 9 min
+     - passed, abstract equal to release 1.1's, equivalent at both levels
+   * - partition, whole run with ``--record``
+     - 00:37 to 01:31
+     - 54 min at ``-j 10``, with CI's run beside it
+     - ``SIGNOFF PASS arda_port_eco: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
+       faults, record``
+   * - top, whole run with ``--record``
+     - 01:31 to 01:50
+     -
+     - killed (out of memory)
+   * - top, whole run with ``--record``, by name
+     - 02:09 to past 04:20
+     - more than 2 h 10 min at ``-j 10``
+     - not ended; every check that ended passed
+
+The lock is not applicable in the clone, since no locked limits lie beside it. The record check is not applicable
+with ``--record``, which wrote the partition's figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS, hold SS and FF, functional (ps)
+     - shift setup SS, hold FF (ps)
+     - IR VDD, power
+     - lines, branches
+     - mutants all, control
+   * - partition
+     - +47.7, +26.9, +13.4
+     - +810.7, +13.4
+     - 0.413%, 25.57 mW
+     - 99.36%, 99.08%
+     - 100%, 95%
+
+The project's own checks on these layouts, run in the clone:
+
+- ``make eco-port-equivalence``: EQUIVALENT (placed netlist against the patched RTL). ``make eco-proof-top``:
+  EQUIVALENT against release 1.1's top with the revision's bit 0 held.
+- ``make eco-port-check``: pass, start utilization 52.56%, chains of 6,590 and 6,591 flops. ``make
+  eco-port-abstract``: equal to release 1.1's.
+- ``make eco-flat-timing``: functional SS setup +82.3 ps, FF hold +12.9 ps; shift SS setup +4,411.9 ps, FF hold
+  +12.9 ps; every corner PASS.
+- ``make eco-clock-report``: ``core_clk`` 516.6 to 563.1 ps to 101,689 sinks, skew 46.5 ps; ``rx_clk`` at most
+  175.2 ps, ``tx_clk`` at most 166.3 ps. The comparison with release 1.1's report passed with -2,096 sinks, -262
+  in each partition region (190 new registers, 452 removed), and its test failed all 11 faulty inputs.
+- ``make eco-capture-report`` (report only): FF hold -19.5 ps, TNS -2,185.4 ps, at
+  ``u_port3/u_tx_fifo.tx_data[52]`` and the transmit FIFO's synchronizers, against -19.3 ps in release 1.3.
+- ``make eco-scan``: every chain of both levels passes; partition chains of 6,590 and 6,591 flops, a full load in
+  7,073 shift cycles.
+- ``make eco-xprop``: four-state reset pass.
+- ``make eco-cfg-req-spacing``: all twelve runs pass, closest requests 89 core cycles.
+- ``make eco-targets``: not run, since it reads the top's whole run.
+- ``make eco-handoff eco-check-handoff``: not run for release 1.4.
+- ``make eco-power-ratio``, ``make eco-power-ratio-held``: not run, since they read the top's whole run. The idle
+  power runs on the working build, whose layouts equal the clone's, gave 0.2246 mW for a partition (0.88% of its
+  25.57 mW on the workload, against 0.97% in release 1.3) and 165.44 mW for the top, 164.12 mW of it the banks.
+  The runs with held resets were stopped to give the top's whole run the memory.
+
+Mutants
+-------
+
+The partition's draw caught 30 of 30 (one other proved equivalent) and 19 of 20 control mutants. The survivor,
+108, is the SEARCH case match of lane 0's miss count inverted (``lane_align.sv`` line 173), the mutation that
+release 1.3's record lists as 107 and whose form in the sign-off we did not trace. The top's draw passed its check
+in the unfinished run; its figures are in that run's report only.
