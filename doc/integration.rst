@@ -22,24 +22,28 @@ Each figure names its record and, where the run table has one, its run. The
 pin tables, scan chains, clock insertion and IR drop are read from the
 layouts of commit 794b9c1.
 
-Releases 1.2 and 1.3 change the function and keep release 1.1's top
+Releases 1.2 to 1.4 change the function and keep release 1.1's top
 layout under an ECO. What they change for the integrator is set out in
-section "Release 1.3", and the rest of these notes holds for it where that
+section "Release 1.4", and the rest of these notes holds for it where that
 section says nothing else.
 
-Release 1.3
+Release 1.4
 ===========
 
 Release 1.2 added continuous parity injection in ``PARITY_INJECT[9]`` and the
 revision in ``CONFIG[23:16]`` as an ECO on the routed layouts of release 1.1.
-Release 1.3 mends the rewriter's key compare and the aligner's LLM range test
-(specification, section "Change of release 1.3"; interface specification,
-section "Where requests meet", for the last ``cfg_ack`` cycle that reaches a
-tag). Its partition is laid out anew in release 1.1's outline and pins, and
+Release 1.3 mended the rewriter's key compare and the aligner's LLM range
+test, and release 1.4 mends the rewriter's windows, so that a head whose tag
+has passed finishes with the entry as it stood at its tag when a write moves
+or disables that entry (specification, sections "Change of release 1.3" and
+"Change of release 1.4"; interface specification, section "Where requests
+meet"). The partition is laid out anew in release 1.1's outline and pins, and
 the top is release 1.1's routed top with the ECO of release 1.2, run on the
-new partition's views. The figures below come from the whole sign-offs with
-``--record`` of both levels on the layouts of commit 2546e15 (run record
-"Release 1.3") and the runs that each names.
+new partition's views. The figures below come from ``make signoff`` with
+``--record`` in a clean clone of commit cf0d612 (run record "Release
+1.4") and the runs that each names. The top's whole sign-off of release 1.4
+did not finish, so the top's figures are those of its ECO stage, and release
+1.4 is not signed off at the top.
 
 Views
 -----
@@ -49,7 +53,7 @@ Views
    :widths: 30 70
 
    * - view
-     - release 1.3
+     - release 1.4
    * - partition abstract ``arda_port.lef``
      - Unchanged, the same as release 1.1's byte for byte (``make
        eco-port-abstract``). The partition's pin table stands.
@@ -66,7 +70,7 @@ Views
    * - constraints of both levels and modes
      - Unchanged.
 
-Release 1.1's hand-off folder stays as it is. Release 1.3's is gathered by
+Release 1.1's hand-off folder stays as it is. Release 1.4's is gathered by
 ``make eco-handoff`` into a folder of its own and read back by ``make
 eco-check-handoff``: it gathered 20 files, and the manifest and every session of the read-back passed.
 
@@ -74,73 +78,75 @@ Timing
 ------
 
 The pin windows and constraints of both modes are those of release 1.1. The
-partition's worst setup path is now the key compare, from the register
-file's table and crossbar select into ``u_rewrite.key_hit``. ``core_clk``
-reaches 1,424 fewer sinks, 178 fewer in each partition: the key scan's 188
-flops are gone, and the event table's eight write strobes and release 1.2's
-two registers are new.
+partition's worst setup path is now the input path from the register bus
+pins into the event table's write strobes ``u_regs.event_write``, which the
+rewriter also takes. ``core_clk`` reaches 2,096 fewer sinks than in release
+1.1, 262 fewer in each partition: the key scan's 188 flops and the rewriter's
+windows of release 1.1 (264 flops) are gone, and the eight write strobes,
+release 1.2's two registers and the rewriter's entry and spare windows (180
+flops) are new.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 22 22 32
 
    * - figure
-     - release 1.2
      - release 1.3
+     - release 1.4
      - run
    * - top, functional mode
-     - +75.1 ps SS setup, +40.5 ps SS hold, +9.0 ps FF hold
      - +75.1 ps SS setup, +40.5 ps SS hold, +8.9 ps FF hold
+     - ECO stage only: +87.3 ps SS setup, +41.1 ps SS hold, +12.9 ps FF hold
      - whole run of ``signoff/arda_mlse_eco.toml``
    * - top, shift mode
-     - +4,087.8 ps SS setup, +9.0 ps FF hold
      - +4,087.8 ps SS setup, +8.9 ps FF hold
+     - ECO stage only: +4,094.9 ps SS setup, +12.9 ps FF hold
      - the same run
    * - partition, both modes
-     - +90.4 ps SS setup, +25.9 ps SS hold, +13.1 ps FF hold
      - +72.3 ps SS setup, +26.4 ps SS hold, +13.3 ps FF hold
+     - +47.7 ps SS setup, +26.9 ps SS hold, +13.4 ps FF hold
      - whole run of ``signoff/arda_port_eco.toml``
    * - flat, functional mode
-     - +76.8 ps SS setup, +12.9 ps FF hold
      - +85.8 ps SS setup, +12.9 ps FF hold
+     - +82.3 ps SS setup, +12.9 ps FF hold
      - ``make eco-flat-timing``
    * - flat, shift mode
-     - +4,411.1 ps SS setup, +12.9 ps FF hold
      - +4,407.7 ps SS setup, +12.9 ps FF hold
+     - +4,411.9 ps SS setup, +12.9 ps FF hold
      - ``make eco-flat-timing``
    * - ``core_clk``
-     - 514.1 to 563.1 ps to 103,801 sinks, skew 49.0 ps
      - 512.1 to 563.1 ps to 102,361 sinks, skew 51.0 ps
+     - 516.6 to 563.1 ps to 101,689 sinks, skew 46.5 ps
      - ``make eco-clock-report``, beside release 1.1's report
    * - ``rx_clk``\ n, ``tx_clk``\ n
-     - at most 175.5 ps and 156.0 ps
      - at most 183.8 ps and 168.9 ps
+     - at most 175.2 ps and 166.3 ps
      - ``make eco-clock-report``
    * - capture on ``scan_clk`` at FF, reported only
-     - hold -15.8 ps, TNS -333.5 ps
      - hold -19.3 ps, TNS -2,221.4 ps
+     - hold -19.5 ps, TNS -2,185.4 ps
      - ``make eco-capture-report``
 
-The capture report's worst paths are the Gray pointer crossings and read
-registers of partition 3's transmit FIFO, as in releases 1.1 and 1.2, and
+The capture report's worst paths are the read registers of partition 3's
+transmit FIFO and its Gray pointer crossings, as in releases 1.1 to 1.3, and
 test pattern generation masks them (section "Scan").
 
 Power and supply
 ----------------
 
-One partition draws 25.68 mW on the workload, against 26.21 mW in releases 1.1
-and 1.2, and its static drop is 0.447% on VDD. The top draws 496.9 mW on the
-workload, against 501.1 mW, with a static drop of 1.275% on VDD, so the two
-levels drop 1.723% on VDD together. The idle-to-full-load ratio is 1.41%,
-1.40% with the resets held. The grid of section "Supply" is unchanged.
+One partition draws 25.57 mW on the workload, against 25.68 mW in
+release 1.3, and its static drop is 0.413% on VDD. The top's power, its
+static drop and the idle-to-full-load ratios of release 1.4 were not measured,
+since the top's whole run did not finish. The grid of section "Supply" is
+unchanged.
 
 Scan chains
 -----------
 
 The partition's chains are stitched by location as in release 1.1. Chain 0
-(core, receive) holds 6,632 flops and one lockup latch and shifts 6,631
-cycles, and chain 1 (core, transmit) holds 6,633 flops and two latches and
-shifts 6,633 cycles. The top stitches no flop of its own. ATPG must take the
+(core, receive) holds 6,590 flops and one lockup latch and shifts 6,589
+cycles, and chain 1 (core, transmit) holds 6,591 flops and two latches and
+shifts 6,591 cycles. The top stitches no flop of its own. ATPG must take the
 chain order of the new partition's netlist.
 
 .. list-table::
@@ -155,104 +161,104 @@ chain order of the new partition's netlist.
    * - 0
      - 484
      - ``u_port0`` chain 0
-     - 7,116
+     - 7,074
      - 2
-     - 7,115
+     - 7,073
    * - 1
      - 382
      - ``u_port0`` chain 1
-     - 7,015
+     - 6,973
      - 2
-     - 7,015
+     - 6,973
    * - 2
      - 271
      - ``u_port1`` chain 0
-     - 6,903
+     - 6,861
      - 1
-     - 6,902
+     - 6,860
    * - 3
      - 419
      - ``u_port1`` chain 1
-     - 7,052
+     - 7,010
      - 2
-     - 7,052
+     - 7,010
    * - 4
      - 153
      - ``u_port2`` chain 0
-     - 6,785
+     - 6,743
      - 1
-     - 6,784
+     - 6,742
    * - 5
      - 387
      - ``u_port2`` chain 1
-     - 7,020
+     - 6,978
      - 2
-     - 7,020
+     - 6,978
    * - 6
      - 139
      - ``u_port3`` chain 0
-     - 6,771
+     - 6,729
      - 1
-     - 6,770
+     - 6,728
    * - 7
      - 333
      - ``u_port3`` chain 1
-     - 6,966
+     - 6,924
      - 2
-     - 6,966
+     - 6,924
    * - 8
      - 144
      - ``u_port4`` chain 0
-     - 6,776
+     - 6,734
      - 1
-     - 6,775
+     - 6,733
    * - 9
      - 360
      - ``u_port4`` chain 1
-     - 6,993
+     - 6,951
      - 2
-     - 6,993
+     - 6,951
    * - 10
      - 247
      - ``u_port5`` chain 0
-     - 6,879
+     - 6,837
      - 1
-     - 6,878
+     - 6,836
    * - 11
      - 423
      - ``u_port5`` chain 1
-     - 7,056
+     - 7,014
      - 2
-     - 7,056
+     - 7,014
    * - 12
      - 171
      - ``u_port6`` chain 0
-     - 6,803
+     - 6,761
      - 1
-     - 6,802
+     - 6,760
    * - 13
      - 371
      - ``u_port6`` chain 1
-     - 7,004
+     - 6,962
      - 2
-     - 7,004
+     - 6,962
    * - 14
      - 144
      - ``u_port7`` chain 0
-     - 6,776
+     - 6,734
      - 1
-     - 6,775
+     - 6,733
    * - 15
      - 329
      - ``u_port7`` chain 1
-     - 6,962
+     - 6,920
      - 2
-     - 6,962
+     - 6,920
 
 The tables are the output of the scan shift check on the layouts of release
-1.3 (``make check-scan-port-eco`` and ``make check-scan-top-eco``), which
+1.4 (``make check-scan-port-eco`` and ``make check-scan-top-eco``), which
 found every pattern back after these numbers of shift cycles. A full load
-takes 7,115 shift cycles, 71.2 us at 100 MHz.
+takes 7,073 shift cycles, 70.7 us at 100 MHz.
 
 Each spare group at the top holds one SDFHx1 on no chain, with D, SE, SI and
 CLK tied low, 62 in all. Such a flop is never clocked and drives nothing, and
@@ -261,9 +267,9 @@ ATPG should take it as a non-scan cell.
 Revision
 --------
 
-``CONFIG`` (0x004) reads 0x00010808 in releases 1.2 and 1.3, with the
+``CONFIG`` (0x004) reads 0x00010808 in releases 1.2 to 1.4, with the
 revision 0x01 in bits [23:16], and 0x00000808 in releases 1.0 and 1.1.
-Software can tell releases 1.2 and 1.3 from 1.0 and 1.1 by that field, but
+Software can tell releases 1.2 to 1.4 from 1.0 and 1.1 by that field, but
 not from each other. Each revision bit comes from a tie cell of its own under
 ``u_reg_hub.g_revision[k].u_tie``, so that a later revision can be set in
 metal alone.
@@ -275,8 +281,8 @@ The top holds 62 groups of 14 spare cells (868 cells) for later changes in
 metal. They are named ``spare_*``, their inputs are tied low by a tie cell of
 their group and their outputs are open, so they have no function. They are in
 the netlists, the GDS and the layout checks like any other cell. The
-partition of release 1.3 holds none. The placed cells of the block are
-401,814 (eight partitions of 46,240 and the top's 31,894).
+partition of release 1.4 holds none. The placed cells of the block are
+396,715 (eight partitions of 45,605 and the top's 31,875).
 
 Pins
 ====
@@ -860,10 +866,15 @@ Open
 ====
 
 - The mutant draws leave survivors that no bench run shows, each listed with
-  its reason in the run records ("Release 1.3" for the current draws).
+  its reason in the run records ("Release 1.4" for the current draws).
 - Capture on ``scan_clk`` is reported only, as above.
 - Every figure on a bank path is an estimate until the bank has views at
   every corner.
-- Release 1.3 keeps the revision of release 1.2 in ``CONFIG[23:16]``.
-- The partition of release 1.3 has no spare cells.
-- Release 1.3 is not yet rebuilt from a clean clone by ``make release``.
+- Release 1.4 keeps the revision of release 1.2 in ``CONFIG[23:16]``.
+- The partition of release 1.4 has no spare cells.
+- The top's whole sign-off of release 1.4 did not finish, so release 1.4 is
+  not signed off at the top, and its power and idle ratios are not measured.
+- Release 1.4 is not yet rebuilt from a clean clone by ``make release``.
+- The rewriter's one spare window relies on the hub's spacing of register
+  requests at each partition pin (at least 15 cycles). A controller that
+  replaces the hub must keep it.

@@ -36,7 +36,7 @@ Size
 
 The plan gave each partition 28,000 cells at 16 event entries and the top's
 own logic 15,000, about 239,000 placed cells for the block with the hold
-cells. The block has 401,814 placed cells in release 1.3, 1.7 times the plan,
+cells. The block has 396,715 placed cells in release 1.4, 1.7 times the plan,
 against 386,093 in release 1.1 and 523,279 in release 1.0.
 
 .. list-table::
@@ -102,6 +102,24 @@ against 386,093 in release 1.1 and 523,279 in release 1.0.
      -
      - 341,730
      - 401,814
+   * - partition ``arda_port``, release 1.4
+     -
+     -
+     -
+     - 40,632
+     - 45,605
+   * - top's own logic, release 1.4
+     -
+     -
+     -
+     -
+     - 31,875
+   * - block, release 1.4
+     -
+     -
+     -
+     -
+     - 396,715
 
 The synthesized counts are the sign-off's count of each level's synthesis
 netlist (figure ``synth_cells`` in ``runs/signoff.csv``, for release 1.0
@@ -112,8 +130,11 @@ but fillers, taps, decaps, banks and partitions. Release 1.0 is
 commit 526c442; the other columns are the layouts of commit 794b9c1, which
 release 1.1 (commit b6164bc) rebuilds unchanged. The rows of release 1.2 are
 the released layouts of commit a901bd9, counted the same way. The sign-off's
-synthesized counts of release 1.2 come from its release runs, and those of
-release 1.3 from the whole runs on the layouts of commit 2546e15.
+synthesized counts of release 1.2 come from its release runs, those of
+release 1.3 from the whole runs on the layouts of commit 2546e15, and the
+partition's of release 1.4 from its whole run of ``make signoff`` in a clean
+clone of commit cf0d612. The top's whole run of release 1.4 did not finish,
+so its synthesized count and the block's are not given.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
 synthesis, and throughput does not depend on it. The first synthesis gave
@@ -958,9 +979,10 @@ Test
 ----
 
 Scan chain 2p + c passes a segment of the top's flops near bank group p and
-then chain c of partition p, 16 chains in all. In release 1.3 partition chain
-0 holds 6,632 flops and chain 1 holds 6,633, stitched by location as in
-release 1.1, against 6,723 and 6,722 in release 1.2, 6,721 and 6,722 in
+then chain c of partition p, 16 chains in all. In release 1.4 partition chain
+0 holds 6,590 flops and chain 1 holds 6,591, stitched by location as in
+release 1.1, against 6,632 and 6,633 in release 1.3, 6,723 and 6,722 in
+release 1.2, 6,721 and 6,722 in
 release 1.1 and 6,865 and 6,866 in release 1.0. The top stitches no flop of
 its own. The top's spare flops are tied and stand on no chain (section
 "Change of release 1.2"). A lockup latch stands where a chain passes from a
@@ -968,6 +990,38 @@ rising-edge flop of one clock to a rising-edge flop of another.
 Where a rising-edge flop feeds a falling-edge flop, or the reverse, the two
 are stitched directly, because launch and capture are already half a shift
 cycle apart. Such a chain shifts half a cycle fewer at each of these links.
+
+Change of release 1.4
+=====================
+
+Release 1.4 mends the rewriter's windows, so that a frame head whose tag has
+passed finishes with the entry as it stood at its tag, as section "Crossbar
+and rewriter" gives, whatever later writes do to that entry. The interface
+specification gives the boundary (section "Where requests meet").
+
+* The change is a third set of patches in ``eco/`` (``rtl_1_4.patch``,
+  ``tb_1_4.patch``), applied after those of release 1.3. The model and the
+  vectors do not change.
+* Each entry keeps one window of 20 flops: its output lane, the byte's place,
+  the value in transmit order and the replace flag. The place starts at
+  8b + offset + 8 bits after the first bit of the tagged group and falls by
+  5 each cycle, and bit k of a group takes value bit k + 8 - place while the
+  place lies from k + 1 to k + 8. Every tag on the entry's lane loads the
+  window, matched or not, and an unmatched load carries a zero value.
+* A write to an entry hands the entry's window, with a load of the same
+  cycle, to one spare window and empties the entry's own, so that the old
+  head finishes from the spare while tags on the entry's new lane load the
+  new entry. The latest byte (MFAS at offset 4) starts at place 60, so a
+  handed window ends within 12 cycles. Requests at a partition pin are at
+  least 15 cycles apart (interface specification, section "Register bus"),
+  so one spare serves every write.
+* The windows of release 1.1 (lane, wait count and 12-bit flip and clear
+  windows, 33 flops an entry) are gone. The entry windows and the spare take
+  180 flops a partition in place of 264, and the rewriter takes the event
+  table's write strobes of release 1.3 as an input.
+* The partition is laid out anew by its own flow as in release 1.3, with
+  release 1.1's settings, outline, pins and floorplan, and its abstract equals
+  release 1.1's. It starts placement at 52.56% utilization.
 
 Change of release 1.3
 =====================
@@ -1140,9 +1194,9 @@ written, for ``u_regs.inject_cont_hit``, and stays inside them.
 Revision
 --------
 
-``CONFIG[23:16]`` reads the revision, 0x01 in releases 1.2 and 1.3 and 0 in
-releases 1.0 and 1.1. Release 1.3 keeps the value, so software cannot tell it
-from release 1.2 by this field. Each bit comes from a kit tie cell of its own, instantiated in
+``CONFIG[23:16]`` reads the revision, 0x01 in releases 1.2 to 1.4 and 0 in
+releases 1.0 and 1.1. Releases 1.3 and 1.4 keep the value, so software cannot
+tell them from release 1.2 by this field. Each bit comes from a kit tie cell of its own, instantiated in
 the RTL behind the wrapper ``tie_cell`` as the clock gates stand behind
 theirs, so that synthesis and layout keep it as a cell under its RTL name.
 
@@ -1164,8 +1218,8 @@ Spare cells
 -----------
 
 The top carries groups of 14 spare cells for later changes in metal. The
-partition of release 1.2 carried them too, and that of release 1.3 carries
-none (section "Change of release 1.3").
+partition of release 1.2 carried them too, and those of releases 1.3 and 1.4
+carry none (section "Change of release 1.3").
 
 ========================= ======= ===========================================
 cell (all _ASAP7_75t_R)   count   use
