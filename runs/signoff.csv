@@ -26,16 +26,16 @@ arda_mlse_eco,bench_locks,8
 arda_mlse_eco,bench_measure_end_ns,35343.5
 arda_mlse_eco,bench_measure_start_ns,33555.5
 arda_mlse_eco,bench_throughput_gbps,894.9
-arda_mlse_eco,cell_area_um2,4478.14
+arda_mlse_eco,cell_area_um2,4477.45
 arda_mlse_eco,core_area_um2,301711
 arda_mlse_eco,die_area_um2,304405
 arda_mlse_eco,excepted_endpoints,238
 arda_mlse_eco,exceptions,18
-arda_mlse_eco,hold_slack_ns,0.008929
+arda_mlse_eco,hold_slack_ns,0.008928
 arda_mlse_eco,max_delays_ns,10.894
 arda_mlse_eco,period_ns,0.894
-arda_mlse_eco,power_mw,496.854
-arda_mlse_eco,setup_slack_ns,0.075081
+arda_mlse_eco,power_mw,495.961
+arda_mlse_eco,setup_slack_ns,0.075067
 arda_mlse_eco,synth_cells,11074
 arda_mlse_eco,timed_endpoints,32556
 arda_mlse_eco,wire_length_um,614817
