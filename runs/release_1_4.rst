@@ -125,14 +125,11 @@ DEF, GDS and timing views of both levels equal those of the working build byte f
 
 The top's whole run was killed by the kernel's out-of-memory handler 19 minutes in (the sign-off's own process held
 25 GB), while a power run of the idle bench ran on the working build beside it, which stopped ``make signoff``.
-We reran the top's whole run by name in the same clone (``make signoff-top-eco``). It ran for more than two hours,
-against 91 minutes for release 1.3 at the same thread count (its bench runs are longer and the project's own checks ran
-beside it from 03:47), and it had not ended when the working session had to stop, so release 1.4 has no verdict at
-the top. Every check that had ended passed: rebuilt, lock (not applicable), size, structure, design, equiv, rtl,
-antenna, bench, frozen, coverage, placement, gatesim, crossings, mutants, parasitics, electrical, slack, corners,
-lvs, grid, power, clocks, exceptions, constrained, sdc, drc and macros. The static IR drop, routing, goals, levels,
-faults and record had not ended. The remaining steps of ``make signoff`` other than the power runs were run by name
-in the clone beside it.
+We reran the top's whole run by name in the same clone (``make signoff-top-eco``). It took 2 h 28 min, against 91
+minutes for release 1.3 at the same thread count (its bench runs are longer and the project's own checks ran beside
+it from 03:47), and ended ``SIGNOFF PASS arda_mlse_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults,
+record``. It ended after the session's ``make signoff`` had stopped, so the power runs, targets, power ratios and
+hand-off folder of release 1.4 were not run. The other own checks were run by name in the clone beside it.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +156,9 @@ in the clone beside it.
      -
      - killed (out of memory)
    * - top, whole run with ``--record``, by name
-     - 02:09 to past 04:20
-     - more than 2 h 10 min at ``-j 10``
-     - not ended; every check that ended passed
+     - 02:09 to 04:37
+     - 2 h 28 min at ``-j 10``
+     - ``SIGNOFF PASS arda_mlse_eco: 29 passed``
 
 The lock is not applicable in the clone, since no locked limits lie beside it. The record check is not applicable
 with ``--record``, which wrote the partition's figures to ``runs/signoff.csv``.
@@ -181,6 +178,12 @@ with ``--record``, which wrote the partition's figures to ``runs/signoff.csv``.
      - 0.413%, 25.57 mW
      - 99.36%, 99.08%
      - 100%, 95%
+   * - top
+     - +75.1, +40.5, +8.9
+     - +4,087.8, +8.9
+     - 1.276%, 496.0 mW
+     - 99.53%, 99.02%
+     - 90%, 90%
 
 The project's own checks on these layouts, run in the clone:
 
@@ -211,5 +214,5 @@ Mutants
 
 The partition's draw caught 30 of 30 (one other proved equivalent) and 19 of 20 control mutants. The survivor,
 108, is the SEARCH case match of lane 0's miss count inverted (``lane_align.sv`` line 173), the mutation that
-release 1.3's record lists as 107 and whose form in the sign-off we did not trace. The top's draw passed its check
-in the unfinished run; its figures are in that run's report only.
+release 1.3's record lists as 107 and whose form in the sign-off we did not trace. The top's draw caught 90% and 90%, with
+survivors 5 and 26 in the new windows (no bench check catches them yet) and 7, 96 and 109 as in release 1.3.
