@@ -7,7 +7,7 @@
 -  localparam int LANDING_TRIALS  = 96;
 -  localparam int LANDING_WRITES  = 320;
 +  localparam int LANDING_TRIALS  = 160;
-+  localparam int LANDING_WRITES  = 400;
++  localparam int LANDING_WRITES  = 1400;
    localparam int LANDING_WINDOW  = 33;            // tx groups judged around a head, its first group in the middle
    localparam int LANDING_SPACING = 10;            // apb_clk edges from one planned write to the next
    localparam int STREAM_DELAY    = 300;           // core cycles from a port's enable to its stream
@@ -153,7 +153,7 @@
              $display("LANDING trial %0d %s: port %0d output lane %0d, input %0d to %0d, entry %0d, cfg_ack at %s in core cycle %0d",
                       t, case_text(lt_case[t]), lt_port[t], lt_lane[t], lt_from[t], lt_to[t], lt_entry[t],
                       landing_text(lt_landing[t]), lt_ack[t]);
-@@ -3332,10 +3375,300 @@
+@@ -3332,13 +3375,478 @@
        endcase
      end
      wait_core(80);
@@ -455,21 +455,200 @@
               lt_tag[lt_count - 1]);
    endtask
  
-@@ -3568,11 +3901,12 @@
++  // EVERY ENTRY ON EVERY OUTPUT LANE
++  // All eight entries of a port are written to the output lane of each frame 1 head in turn, so every entry window
++  // of every port acts on every output lane once. Seven entries replace a byte each by its complement, and the
++  // eighth XORs by A5 on the byte of the entry before it, so every byte of every head changes. The checker holds
++  // each rewritten head as the expected one and judges every group of the port's lanes.
++  localparam int SWEEP_GAP    = 20;     // core cycles from a head at stage O to its port's next write
++  localparam int SWEEP_LEAD   = 10;     // and from the last write's cfg_ack to the head
++  localparam int SWEEP_MARGIN = 1500;   // core cycles a port's first head may come after its planned cycle
++
++  // The stacked entry's partner is a replace, or an XOR by FF where it comes later in the table, because a later
++  // replace would hide the stacked XOR.
++  function automatic logic [WL_EVENTS-1:0][31:0] sweep_words(int p, int j, output int stacked);
++    logic [WL_EVENTS-1:0][31:0] words;
++    logic [55:0] head;
++    logic [7:0]  value;
++    int          byte_of [WL_EVENTS];
++    int          partner;
++    int          slot;
++    bit          xor_op;
++    bit          key_mfas;
++    head = lane_marker(p, j, 1);
++    stacked = (j + p) % WL_EVENTS;
++    partner = (stacked + WL_EVENTS - 1) % WL_EVENTS;
++    slot = 0;
++    for (int e = 0; e < WL_EVENTS; e++)
++      if (e != stacked) begin
++        byte_of[e] = (slot + j + p) % 7;
++        slot++;
++      end
++    byte_of[stacked] = byte_of[partner];
++    for (int e = 0; e < WL_EVENTS; e++) begin
++      xor_op = e == stacked || (e == partner && partner > stacked);
++      key_mfas = (e + j + p) % 2 == 1;
++      if (e == stacked)
++        value = 8'hA5;
++      else if (xor_op)
++        value = 8'hFF;
++      else
++        value = ~head[55 - 8 * byte_of[e] -: 8];
++      words[e] = event_word(j, byte_of[e], xor_op, key_mfas ? head[7:0] : head[15:8], value) |
++                 (key_mfas ? 32'h00800000 : 32'h0);
++    end
++    return words;
++  endfunction
++
++  task automatic plan_sweep(output bit ok, output int first_tag, output int last_tag);
++    logic [WL_EVENTS-1:0][31:0] words;
++    logic [55:0] head;
++    logic [55:0] want;
++    logic [55:0] clear;
++    logic [55:0] flip;
++    int          start_due [PORTS];
++    int          stop_due  [PORTS];
++    int          ramp;
++    int          head_cycles;
++    int          next_start;
++    int          next_stop;
++    int          target;
++    int          stacked;
++    int          offset;
++    int          f0;
++    int          u;
++    int          p;
++    int          r;
++    int          j;
++    longint      n;
++    longint      last;
++
++    for (int q = 0; q < n_ports; q++)
++      mvec_on[q] = 1'b1;
++    lt_count = 0;
++    lw_count = 0;
++    ok = 1'b1;
++    ramp = STAGE_O_EDGE + (FRAME_BITS + 160) / 5 + 16;
++    head_cycles = ((WL_EVENTS * LANDING_SPACING + 2) * APB_PS) / period_ps + SWEEP_GAP + SWEEP_LEAD;
++
++    // Port 0 starts at once, and each later port so that its first head can follow the last of the port before.
++    n = next_edge(longint'(apb_cyc) + 2, 0);
++    add_write(n, WRITE_START, 0, '0, -1);
++    stream_origin[0] = landing_ack(n) + STREAM_DELAY;
++    n = next_edge(n + LANDING_SPACING, 0);
++    for (int q = 1; q < n_ports; q++)
++      start_due[q] = stream_origin[0] + q * n_lanes * head_cycles - STREAM_DELAY - SWEEP_MARGIN;
++    next_start = 1;
++    next_stop = 0;
++    first_tag = -1;
++    u = 0;
++
++    for (int k = 0; k <= n_ports * n_lanes; k++) begin
++      p = k / n_lanes;
++      r = k % n_lanes;
++      target = (k == 0) ? 0 : u + SWEEP_GAP;
++
++      // starts and stops due before the head's writes
++      forever begin
++        if (next_start < n_ports && (start_due[next_start] <= target || next_start <= p) &&
++            (next_stop >= p || start_due[next_start] <= stop_due[next_stop])) begin
++          n = next_edge(n, start_due[next_start]);
++          add_write(n, WRITE_START, next_start, '0, -1);
++          stream_origin[next_start] = landing_ack(n) + STREAM_DELAY;
++          next_start++;
++        end else if (next_stop < p && (stop_due[next_stop] <= target || k == n_ports * n_lanes)) begin
++          n = next_edge(n, stop_due[next_stop]);
++          add_write(n, WRITE_STOP, next_stop, '0, -1);
++          next_stop++;
++        end else
++          break;
++        n = next_edge(n + LANDING_SPACING, 0);
++      end
++      if (k == n_ports * n_lanes)
++        break;
++
++      // the port's eight entries on the head's output lane
++      n = next_edge(n, target);
++      j = (7 * r + 3 * p) % LANES;
++      words = sweep_words(p, j, stacked);
++      for (int e = 0; e < WL_EVENTS; e++) begin
++        add_write(n, WRITE_REGISTER, port_reg(p, R_EVENT + 4 * e), words[e], -1);
++        last = n;
++        n = next_edge(n + LANDING_SPACING, 0);
++      end
++
++      // the head, at offset 0 to 4 in its group
++      offset = (r + p) % 5;
++      u = landing_ack(last) + SWEEP_LEAD;
++      f0 = 5 * (u - stream_origin[p] - STAGE_O_EDGE) + offset - FRAME_BITS;
++      if (f0 < 160) begin
++        u += (164 - f0) / 5;
++        f0 = 5 * (u - stream_origin[p] - STAGE_O_EDGE) + offset - FRAME_BITS;
++      end
++      if (f0 > FRAME_BITS - 200) begin
++        bench_error($sformatf("bench: no frame start puts the head of port %0d output lane %0d at stage O in cycle %0d",
++                              p, j, u));
++        ok = 1'b0;
++        return;
++      end
++      lane_f0[p][j] = f0;
++      head = lane_marker(p, j, 1);
++      want = head;
++      for (int e = 0; e < WL_EVENTS; e++) begin
++        entry_masks(words[e], j, head, clear, flip);
++        want = (want & ~clear) ^ flip;
++      end
++      mvec[p][j][1] = want;
++      mvec_valid[p][j][1] = 1'b1;
++      $display("SWEEP port %0d output lane %0d at stage O in cycle %0d, offset %0d: head %014h expected from %014h, entry %0d stacked on byte %0d",
++               p, j, u, offset, want, head, stacked, int'(words[stacked][22:20]));
++      if (first_tag < 0)
++        first_tag = u;
++      if (r == n_lanes - 1)
++        stop_due[p] = u + 200;
++    end
++    last_tag = u;
++  endtask
++
++  task automatic run_entry_sweep();
++    int first_tag;
++    int last_tag;
++    bit ok;
++    for (int q = 0; q < n_ports; q++) begin
++      default_stream(q, q);
++      stream_wanted[q] = 1'b0;
++      park_due[q] = -1;
++    end
++    startup_reset();
++    for (int q = 0; q < n_ports; q++)
++      parked[q] = 1'b1;
++    plan_sweep(ok, first_tag, last_tag);
++    if (!ok)
++      return;
++    run_landing_plan();
++    $display("SWEEP %0d heads on %0d ports, %0d entries each, stage O cycles %0d to %0d", n_ports * n_lanes, n_ports,
++             WL_EVENTS, first_tag, last_tag);
++  endtask
++
+   // LLM OUT OF RANGE AT THE FOUND FRAME
+   // Port 1 alone. The found frame of lanes 0 to 15 carries an LLM of 240 to 255, and lanes 16 to 19 carry LLMs in
+   // range. Each lane's frame start puts bit 55 of its found frame at stage S 8 core cycles before a read of
+@@ -3568,11 +4076,13 @@
        "workload":    watchdog_ns = 120000;
        "idle":        watchdog_ns = 20000;
        "align":       watchdog_ns = 220000;
 -      "xbar_events": watchdog_ns = 220000;
-+      "xbar_events": watchdog_ns = 300000;
++      "xbar_events": watchdog_ns = 480000;
        "registers":   watchdog_ns = 220000;
        "reset_min":   watchdog_ns = 90000;
        "frames":      watchdog_ns = 260000;
        "frame_loss":  watchdog_ns = 240000;
 +      "entry_move":  watchdog_ns = 100000;
++      "entry_sweep": watchdog_ns = 200000;
        default:       watchdog_ns = 60000;
      endcase
      $display("RUN %s seed %0d period %0d ps core phase %0d ps apb phase %0d ps", test_name, seed, period_ps,
-@@ -3614,6 +3948,11 @@
+@@ -3614,7 +4124,17 @@
          wait_core(100);
          clear_state();
          reset_checker_config();
@@ -479,13 +658,20 @@
 +        clear_state();
 +        reset_checker_config();
          run_directed("tests/cases/xbar_events.hex");
++        set_enable(8'h00);
++        wait_core(100);
++        clear_state();
++        reset_checker_config();
++        run_entry_sweep();
        end
        // The register map's run also takes the continuous injection, transmit start, event key and event write
-@@ -3648,6 +3987,7 @@
+       // checks, since the bench has twelve runs at most.
+@@ -3648,6 +4168,8 @@
        "llm_range":      run_llm_range();
        "frame_loss":     run_frame_loss(1'b1);
        "event_landing":  run_event_landing();
 +      "entry_move":     run_entry_move();
++      "entry_sweep":    run_entry_sweep();
        default:       bench_error($sformatf("unknown test %s", test_name));
      endcase
  
