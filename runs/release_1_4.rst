@@ -113,7 +113,10 @@ patched RTL (``make eco-port-equivalence``: EQUIVALENT). The top's ECO of releas
      - 1,009 cells added, 345 nets rerouted
 
 The partition's worst setup path is now the input path from the register bus pins into the event table's write
-strobes, which the rewriter takes since this release. We did not trace why it lost slack against release 1.3.
+strobes, which the rewriter takes since this release. Release 1.3's worst path, the key compare, is gone. In the
+sign-off's SS report the address pin's input delay counts from the tree's mean arrival (220.5 ps), the strobe's
+flop is clocked at 189.1 ps, 31.4 ps earlier, and the port buffer and four gates of the address decode take
+181.8 ps. Release 1.3's reports of this path were not kept, so we did not trace what it lost against them.
 
 Sign-off
 --------

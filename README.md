@@ -63,7 +63,7 @@ Open or listed:
 - The partition, laid out anew in releases 1.3 and 1.4, has no spare groups; release 1.2 added them in its ECO stage, which the partition's own flow does not have. The top keeps its 62 groups.
 - The rewriter's one spare window relies on the hub's spacing of register requests at each partition pin (at least 15 core cycles; the bench saw 89 at the closest). Two `EVENT` writes closer than 12 cycles would cut the first one's handed window, and a crossbar switch on the spare's lane is not followed by it; neither can happen under the hub. The spacing monitor runs in `make eco-cfg-req-spacing` within `make signoff`, not in the sign-off's bench, which may not reach inside the design, and not in CI.
 - The bench's part of release 1.4 leaves untried writes at 2 or more cycles after the new lane's head, spacings of 10 cycles or more, entries on FAS bytes 1 to 5, two entries on one byte of a moved head and heads of frame 2 and later. The crossbar and rewriter run grew from 149 to 188 us of simulated time.
-- Figures of release 1.4 worse than release 1.3's: the partition's setup slack (+47.7 against +72.3 ps), now on the input path from the register bus pins into the event table's write strobes, which the rewriter takes since this release; the flat functional setup slack (+82.3 against +85.8 ps); the capture report on `scan_clk` (no mode of the specification, report only), which misses FF hold by 19.5 ps against 19.3 ps (TNS -2,185.4 against -2,221.4 ps), on partition 3's transmit FIFO read registers and Gray pointer crossings, which test pattern generation masks. We did not trace what moved them.
+- Figures of release 1.4 worse than release 1.3's: the partition's setup slack (+47.7 against +72.3 ps), now on the input path from the register bus pins into the event table's write strobes, which the rewriter takes since this release (the strobe's flop is clocked 31.4 ps ahead of the tree's mean arrival, from which the input delay counts, and the address decode takes 181.8 ps); the flat functional setup slack (+82.3 against +85.8 ps); the capture report on `scan_clk` (no mode of the specification, report only), which misses FF hold by 19.5 ps against 19.3 ps (TNS -2,185.4 against -2,221.4 ps), on partition 3's transmit FIFO read registers and Gray pointer crossings, which test pattern generation masks. We did not trace what moved them.
 - The reference model does not capture LLM and MFAS at a confirm that misses, where the RTL and the specification do, so a missed confirm with an LLM above 239 sets `MARKER_ERROR` in the RTL and not in the model; no vector drives it.
 - Mutants: the partition's draw caught 100%/95%; its survivor 108 is the SEARCH case match of lane 0's miss count inverted, release 1.3's 107, whose form in the sign-off we did not trace. The top's draw caught 90% and 90% and left two new survivors in the rewriter's windows, 5 (port 0, `window_on_lane` of lane 10 and window 3 inverted in the clear) and 26 (port 6, `window_on_lane` of lane 10 and window 1 stuck at 0); no bench check yet catches them. Survivors 7, 96 and 109 are those of release 1.3 (7, 96, 107), with reasons in `runs/release_1_3.rst`.
 - The router's timing reads some bank-group scan inputs at the top 10 to 13 ps better at FF than the sign-off does, so the top's ECO adds hold cells at the endpoints listed in `eco/hold_cells_top.txt`, which we took from the sign-off's report of release 1.2; the cause of the difference was not traced.
