@@ -74,3 +74,6 @@ arda_port,release_1_4_port_synth_9125b88,synthesis,,,,,,6939
 arda_port,release_1_4_port_eco_cf0d612,eco,80.6,0,10.2,,,
 arda_mlse,release_1_4_top_eco_cf0d612,eco,87.3,0.0,12.9,,0,
 arda_port,release_1_4_port_signoff_cf0d612,sign-off,47.7,0,13.4,,0,8402
+arda_mlse,release_1_4_top_signoff_cf0d612,sign-off,75.1,0,8.9,,0,4477
+arda_port,release_1_4_port_signoff_1cf0c9e,sign-off,47.7,0,13.4,,0,8402
+arda_mlse,release_1_4_top_signoff_1cf0c9e,sign-off,75.1,0,8.9,,0,4477

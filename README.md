@@ -27,7 +27,7 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 | static IR drop, VDD, partition, top and both | 1.0%, 2.0%, 3% | 0.447%, 1.275%, 1.723% | 0.413%, 1.276%, 1.689% | whole runs, `make eco-targets` |
 | power on the workload's window, partition and top | | 25.68, 496.9 mW | 25.57, 496.0 mW | whole runs |
 | lines and branches covered, partition and top | at least 90% | 99.35%/99.08%, 99.53%/99.02% | 99.36%/99.08%, 99.53%/99.02% | whole runs |
-| mutants caught, all and control, partition and top | 85%, 70% | 100%/90%, 93.3%/90% (bench of commit 6d6f21d) | 100%/95% (bench of commit cf0d612), 90%/90% at the top, survivors 5, 7, 26, 96, 109 | whole runs |
+| mutants caught, all and control, partition and top | 85%, 70% | 100%/90%, 93.3%/90% (bench of commit 6d6f21d) | 100%/95%, 96.7%/90% at the top, survivors 7, 96, 109 (bench of commit 1cf0c9e) | whole runs |
 | top: cells moved, resized, removed, added, nets rerouted | 0, 0, 43, 1,057, 6,317 | 0, 0, 43, 966, 481 | 0, 0, 43, 947, 441 | frozen check of the top's whole run |
 | closest register requests at a partition pin | at least 15 core cycles (rewriter's spare window) | | 89 core cycles (minimum reset run), 100 in the other runs with accesses | `make eco-cfg-req-spacing` |
 | placed cells, partition, top's own, block | | 46,240, 31,894, 401,814 | 45,605, 31,875, 396,715 | `flow/placed_cells.py` on the final DEFs |
@@ -62,10 +62,10 @@ Open or listed:
 - Release 1.4 keeps the revision of release 1.2 (`CONFIG[23:16]` reads 0x01), so software cannot tell releases 1.2 to 1.4 apart by that field; setting a new revision in metal was not part of these changes.
 - The partition, laid out anew in releases 1.3 and 1.4, has no spare groups; release 1.2 added them in its ECO stage, which the partition's own flow does not have. The top keeps its 62 groups.
 - The rewriter's one spare window relies on the hub's spacing of register requests at each partition pin (at least 15 core cycles; the bench saw 89 at the closest). Two `EVENT` writes closer than 12 cycles would cut the first one's handed window, and a crossbar switch on the spare's lane is not followed by it; neither can happen under the hub. The spacing monitor runs in `make eco-cfg-req-spacing` within `make signoff`, not in the sign-off's bench, which may not reach inside the design, and not in CI.
-- The bench's part of release 1.4 leaves untried writes at 2 or more cycles after the new lane's head, spacings of 10 cycles or more, entries on FAS bytes 1 to 5, two entries on one byte of a moved head and heads of frame 2 and later. The crossbar and rewriter run grew from 149 to 188 us of simulated time.
+- The bench's part of release 1.4 leaves untried writes at 2 or more cycles after the new lane's head, spacings of 10 cycles or more, entries on FAS bytes 1 to 5, two entries on one byte of a moved head and heads of frame 2 and later. The sweep of every entry over every output lane leaves the crossbar straight and the delays at 0, reaches the spare window on no lane, and exercises an entry's clear on 137 or 138 of its port's 160 pairs of entry and output lane, the flip on all 160. The crossbar and rewriter run grew from 149 to 351 us of simulated time, and the top's bench runs in the sign-off from 188 to 259 s.
 - Figures of release 1.4 worse than release 1.3's: the partition's setup slack (+47.7 against +72.3 ps), now on the input path from the register bus pins into the event table's write strobes, which the rewriter takes since this release (the strobe's flop is clocked 31.4 ps ahead of the tree's mean arrival, from which the input delay counts, and the address decode takes 181.8 ps); the flat functional setup slack (+82.3 against +85.8 ps); the capture report on `scan_clk` (no mode of the specification, report only), which misses FF hold by 19.5 ps against 19.3 ps (TNS -2,185.4 against -2,221.4 ps), on partition 3's transmit FIFO read registers and Gray pointer crossings, which test pattern generation masks. We did not trace what moved them.
 - The reference model does not capture LLM and MFAS at a confirm that misses, where the RTL and the specification do, so a missed confirm with an LLM above 239 sets `MARKER_ERROR` in the RTL and not in the model; no vector drives it.
-- Mutants: the partition's draw caught 100%/95%; its survivor 108 is the SEARCH case match of lane 0's miss count inverted, release 1.3's 107, whose form in the sign-off we did not trace. The top's draw caught 90% and 90% and left two new survivors in the rewriter's windows, 5 (port 0, `window_on_lane` of lane 10 and window 3 inverted in the clear) and 26 (port 6, `window_on_lane` of lane 10 and window 1 stuck at 0); no bench check yet catches them. Survivors 7, 96 and 109 are those of release 1.3 (7, 96, 107), with reasons in `runs/release_1_3.rst`.
+- Mutants: the partition's draw caught 100%/95%; its survivor 108 is the SEARCH case match of lane 0's miss count inverted, release 1.3's 107, whose form in the sign-off we did not trace. The top's draw in `make signoff` of commit 1cf0c9e caught 96.7% and 90%; its mutants 5 and 26 in the rewriter's windows, alive after the first sign-off of release 1.4, are caught by the sweep of every entry over every output lane. Survivors 7, 96 and 109 are those of release 1.3 (7, 96, 107), with reasons in `runs/release_1_3.rst`.
 - The router's timing reads some bank-group scan inputs at the top 10 to 13 ps better at FF than the sign-off does, so the top's ECO adds hold cells at the endpoints listed in `eco/hold_cells_top.txt`, which we took from the sign-off's report of release 1.2; the cause of the difference was not traced.
 - The top's spare distance rule (60 um) holds at the group sites; after legalization the nearest cell of a kind lies up to 64.3 um from a register, and no check measures it. The spare checks accept a spare tied to any tie cell, a functional one too.
 - The top's bound on rerouted nets (6,317) was derived from a trial that routed from M1; routed from M2 the ECO of release 1.3 rerouted 481, so the bound is loose. The bound on added cells was raised after the first round of release 1.3 (952 to 1,057) for the slew repair that the new partition's pin limits ask for (`signoff/arda_mlse_eco.toml`); release 1.4's ECO adds 1,009.
