@@ -40,7 +40,7 @@ or disables that entry (specification, sections "Change of release 1.3" and
 meet"). The partition is laid out anew in release 1.1's outline and pins, and
 the top is release 1.1's routed top with the ECO of release 1.2, run on the
 new partition's views. The figures below come from ``make signoff`` with
-``--record`` in a clean clone of commit cf0d612 (run record "Release
+``--record`` in a clean clone of commit 1cf0c9e (run record "Release
 1.4") and the runs that each names.
 
 Views
@@ -70,7 +70,9 @@ Views
 
 Release 1.1's hand-off folder stays as it is. Release 1.4's is gathered by
 ``make eco-handoff`` into a folder of its own and read back by ``make
-eco-check-handoff``: it gathered 20 files, and the manifest and every session of the read-back passed.
+eco-check-handoff``. Run by name in the clean clone of commit 1cf0c9e after
+both levels' whole sign-offs, it gathered 20 files, and the manifest
+and every session of the read-back passed.
 
 Timing
 ------
@@ -135,7 +137,9 @@ Power and supply
 One partition draws 25.57 mW on the workload, against 25.68 mW in
 release 1.3, and its static drop is 0.413% on VDD. The top draws 496.0 mW
 on the workload with a static drop of 1.276% on VDD, 1.689% for both levels.
-The idle-to-full-load ratios of release 1.4 were not measured. The grid of section "Supply" is
+With every port disabled the block's standard cells draw 1.33% of their
+workload power (chip 3.114 mW against 234.811 mW, partition 0.88%, top
+4.36%), and 1.33% with the receive and transmit resets held. The grid of section "Supply" is
 unchanged.
 
 Scan chains
@@ -870,8 +874,10 @@ Open
   every corner.
 - Release 1.4 keeps the revision of release 1.2 in ``CONFIG[23:16]``.
 - The partition of release 1.4 has no spare cells.
-- The power runs, idle ratios and hand-off folder of release 1.4 were not run.
 - Release 1.4 is not yet rebuilt from a clean clone by ``make release``.
+- ``make signoff`` of commit 1cf0c9e had not ended when these notes were
+  written. Its power runs, ratios, own checks and hand-off steps were run by
+  name in its clone after both levels' whole sign-offs.
 - The rewriter's one spare window relies on the hub's spacing of register
   requests at each partition pin (at least 15 cycles). A controller that
   replaces the hub must keep it.

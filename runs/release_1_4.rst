@@ -75,6 +75,14 @@ requests were 89 cycles apart (minimum reset run), 100 in the other runs with ac
 by hand the register map and minimum reset runs failed on the monitor's message. The model and the vectors do not
 change, and ``make eco-vector-diff`` passes with the same 10 records.
 
+The top's first whole sign-off (below) left two mutants of the new windows alive: 5, port 0's lane 10 and window 3
+inverted in the clear, and 26, port 6's lane 10 and window 1 stuck at 0. The crossbar and rewriter run therefore
+ends with a sweep (``+test=entry_sweep`` alone) that writes all eight entries of each port to the output lane of
+each of its 20 frame 1 heads in turn, seven replacing a byte by its complement and one XORing on a stacked byte,
+and judges every group of every lane (``tests/README.rst``, section "Every entry on every output lane"). Each
+mutant, applied by hand to its port's rewriter, failed it in Verilator and in four states, and without them it
+passes. The run grows from 188 to 351 us of simulated time.
+
 Layout
 ------
 
@@ -121,18 +129,13 @@ flop is clocked at 189.1 ps, 31.4 ps earlier, and the port buffer and four gates
 Sign-off
 --------
 
-We ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` in a clean clone of commit cf0d612, with an empty
-build folder. It rebuilt release 1.1's levels to their 26 hashes, wrote the vectors anew (10 records differ, as
-before), laid out the partition and the top's ECO, proved both and ran the partition's whole sign-off. The final
-DEF, GDS and timing views of both levels equal those of the working build byte for byte.
-
-The top's whole run was killed by the kernel's out-of-memory handler 19 minutes in (the sign-off's own process held
-25 GB), while a power run of the idle bench ran on the working build beside it, which stopped ``make signoff``.
-We reran the top's whole run by name in the same clone (``make signoff-top-eco``). It took 2 h 28 min, against 91
-minutes for release 1.3 at the same thread count (its bench runs are longer and the project's own checks ran beside
-it from 03:47), and ended ``SIGNOFF PASS arda_mlse_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults,
-record``. It ended after the session's ``make signoff`` had stopped, so the power runs, targets, power ratios and
-hand-off folder of release 1.4 were not run. The other own checks were run by name in the clone beside it.
+We ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` in a clean clone of commit 1cf0c9e, which holds
+the sweep, with an empty build folder and, until both whole runs had ended, no other run on the machine. It rebuilt release 1.1's levels to their
+26 hashes, wrote the vectors anew (10 records differ, as before), laid out the partition and the top's ECO, proved
+both and ran each level's whole sign-off, with no step failing. Its later steps, the power runs on the idle bench
+and the project's own checks, run one after another: at 12:05, when this record was written, its idle runs of both levels had passed, its partition run with held resets was running,
+and the top's held run and the own checks had not started, so ``make signoff`` had no verdict yet. We ran the own checks and the power
+runs with held resets by name in the same clone beside it; they read the same layouts and whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -141,30 +144,37 @@ hand-off folder of release 1.4 were not run. The other own checks were run by na
      - start and end (UTC, 2026-12-27)
      - time
      - verdict
-   * - release 1.1's levels, synthesis to GDS, and their hashes
-     - 00:15 to 00:28
-     - 13 min
-     - 26 of 26 files as released
-   * - vector difference, partition layout, abstract and layout check, top's ECO, both proofs
-     - 00:28 to 00:37
-     - 9 min
-     - passed, abstract equal to release 1.1's, equivalent at both levels
+   * - release 1.1's levels, synthesis to GDS, their hashes, the vector difference, the partition's layout,
+       abstract and layout check, the top's ECO and both proofs
+     - 07:15 to 07:38
+     - 23 min
+     - 26 of 26 files as released, abstract equal to release 1.1's, equivalent at both levels
    * - partition, whole run with ``--record``
-     - 00:37 to 01:31
-     - 54 min at ``-j 10``, with CI's run beside it
+     - 07:38 to 08:43
+     - 65 min at ``-j 10``
      - ``SIGNOFF PASS arda_port_eco: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
        faults, record``
    * - top, whole run with ``--record``
-     - 01:31 to 01:50
-     -
-     - killed (out of memory)
-   * - top, whole run with ``--record``, by name
-     - 02:09 to 04:37
-     - 2 h 28 min at ``-j 10``
-     - ``SIGNOFF PASS arda_mlse_eco: 29 passed``
+     - 08:43 to 11:19
+     - 2 h 36 min at ``-j 10``
+     - ``SIGNOFF PASS arda_mlse_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record``
+   * - ``make signoff``'s power runs on the idle bench, both levels, then those with held resets
+     - from 11:20
+     - partition idle 1,159 s, top idle 885 s at ``-j 8``; then the held runs
+     - idle runs PASS (partition 0.2246 mW, top 370 mW with each partition counted at its workload 25.57 mW),
+       held runs not ended at 12:05
+   * - by name in the clone beside them: targets, clock reports, flat timing, capture report, scan, four-state
+       check, request spacing, hand-off folder and read-back
+     - 11:38 to 11:53
+     - 14 min
+     - each passed
+   * - by name in the clone beside them, in folders of their own: power runs with held resets, both levels
+     - 11:39 to 12:00
+     - partition 1,228 s, top 885 s, side by side at ``-j 8``
+     - each PASS
 
 The lock is not applicable in the clone, since no locked limits lie beside it. The record check is not applicable
-with ``--record``, which wrote the partition's figures to ``runs/signoff.csv``.
+with ``--record``, which wrote both levels' figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -186,36 +196,36 @@ with ``--record``, which wrote the partition's figures to ``runs/signoff.csv``.
      - +4,087.8, +8.9
      - 1.276%, 496.0 mW
      - 99.53%, 99.02%
-     - 90%, 90%
+     - 96.7%, 90%
 
-The project's own checks on these layouts, run in the clone:
+The project's own checks, by name in the same clone:
 
-- ``make eco-port-equivalence``: EQUIVALENT (placed netlist against the patched RTL). ``make eco-proof-top``:
+- ``make eco-port-equivalence`` (within ``make signoff``): EQUIVALENT (placed netlist against the patched RTL). ``make eco-proof-top``:
   EQUIVALENT against release 1.1's top with the revision's bit 0 held.
-- ``make eco-port-check``: pass, start utilization 52.56%, chains of 6,590 and 6,591 flops. ``make
+- ``make eco-port-check`` (within ``make signoff``): pass, start utilization 52.56%, chains of 6,590 and 6,591 flops. ``make
   eco-port-abstract``: equal to release 1.1's.
-- ``make eco-flat-timing``: functional SS setup +82.3 ps, FF hold +12.9 ps; shift SS setup +4,411.9 ps, FF hold
-  +12.9 ps; every corner PASS.
-- ``make eco-clock-report``: ``core_clk`` 516.6 to 563.1 ps to 101,689 sinks, skew 46.5 ps; ``rx_clk`` at most
-  175.2 ps, ``tx_clk`` at most 166.3 ps. The comparison with release 1.1's report passed with -2,096 sinks, -262
-  in each partition region (190 new registers, 452 removed), and its test failed all 11 faulty inputs.
-- ``make eco-capture-report`` (report only): FF hold -19.5 ps, TNS -2,185.4 ps, at
-  ``u_port3/u_tx_fifo.tx_data[52]`` and the transmit FIFO's synchronizers, against -19.3 ps in release 1.3.
-- ``make eco-scan``: every chain of both levels passes; partition chains of 6,590 and 6,591 flops, a full load in
-  7,073 shift cycles.
+- ``make eco-flat-timing``: functional SS setup +82.3 ps, FF hold +12.9 ps; shift SS setup +4,411.9 ps, FF hold +12.9 ps; every corner PASS.
+- ``make eco-clock-report``: ``core_clk`` 516.6 to 563.1 ps to 101,689 sinks, skew 46.5 ps; ``rx_clk`` at most 175.2 ps, ``tx_clk`` at most 166.3 ps. The comparison with release 1.1's report passed with -2,096 sinks, -262 in each partition region (190 new registers, 452 removed).
+- ``make eco-capture-report`` (report only): FF hold -19.5 ps, TNS -2,185.4 ps, on partition 3's transmit FIFO read registers and synchronizers as before.
+- ``make eco-scan``: every chain of both levels passes; partition chains of 6,590 and 6,591 flops.
 - ``make eco-xprop``: four-state reset pass.
 - ``make eco-cfg-req-spacing``: all twelve runs pass, closest requests 89 core cycles.
-- ``make eco-targets``: not run, since it reads the top's whole run.
-- ``make eco-handoff eco-check-handoff``: not run for release 1.4.
-- ``make eco-power-ratio``, ``make eco-power-ratio-held``: not run, since they read the top's whole run. The idle
-  power runs on the working build, whose layouts equal the clone's, gave 0.2246 mW for a partition (0.88% of its
-  25.57 mW on the workload, against 0.97% in release 1.3) and 165.44 mW for the top, 164.12 mW of it the banks.
-  The runs with held resets were stopped to give the top's whole run the memory.
+- ``make eco-targets``: pass; SLVT 4.96% of the block (partition 5.36%, top's own cells 0.36%), partition 52.56%, channels 11.96 um, IR 0.413% + 1.276% = 1.689%.
+- ``make eco-power-ratio`` on ``make signoff``'s idle runs: 1.33% (chip 3.114 mW idle against 234.811 mW; partition 0.88%, top 4.36%), against 1.41% in release 1.3.
+  The held-reset ratio, by ``flow/power_ratio.py`` on the held runs in their own folders with the options of ``make
+  eco-power-ratio-held``: 1.33% (chip 3.113 mW against 234.811 mW; partition 0.88%, top 4.35%), against 1.40%.
+- ``make eco-handoff eco-check-handoff``: 20 files, manifest and every session PASS.
+
+An earlier run of the same target, in a clean clone of commit cf0d612 before the sweep, gave the same layouts and
+the same partition figures. Its top run was killed by the kernel's out-of-memory handler while a power run ran
+beside it on the working build. The top's whole run, rerun by name in that clone, passed (29 passed) with the
+figures above but mutants 90% and 90%, and the steps after it were not run.
 
 Mutants
 -------
 
 The partition's draw caught 30 of 30 (one other proved equivalent) and 19 of 20 control mutants. The survivor,
 108, is the SEARCH case match of lane 0's miss count inverted (``lane_align.sv`` line 173), the mutation that
-release 1.3's record lists as 107 and whose form in the sign-off we did not trace. The top's draw caught 90% and 90%, with
-survivors 5 and 26 in the new windows (no bench check catches them yet) and 7, 96 and 109 as in release 1.3.
+release 1.3's record lists as 107 and whose form in the sign-off we did not trace. The top's draw caught 29 of 30
+and 18 of 20 control mutants. Mutants 5 and 26 in the new windows, alive after the earlier run, were caught by
+the crossbar and rewriter run. Survivors 7, 96 and 109 are those of release 1.3 (7, 96, 107).

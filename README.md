@@ -8,7 +8,7 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 
 ## Status
 
-**Release 1.4 mends a fault of the partition's rewriter: an `EVENT` write that moved or disabled an entry after the tag of the head that it matched let the next tag on the entry's new lane reload the entry's only window, so the old head's LLM or MFAS byte left unrewritten.** Each entry now keeps one window and hands it to one spare window at a write, so the old head finishes with the entry as it stood at its tag and the new lane's heads take the written entry by the boundary of the interface specification (section "Where requests meet"). The change is a third set of patches in `eco/` (`rtl_1_4.patch`, `tb_1_4.patch`), applied after those of releases 1.2 and 1.3 to a copy of the frozen sources. The partition is laid out anew from that copy by its own flow, in release 1.1's outline and pins, and its abstract equals release 1.1's byte for byte, so the top stays release 1.1's routed top with the ECO of release 1.2, run on the new partition's views (`runs/release_1_4.rst`). `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit cf0d612 rebuilt every level, held release 1.1's to their hashes, proved both levels and ended `SIGNOFF PASS arda_port_eco: 26 passed` in both modes. Its top run was killed for memory while a power run ran beside it; the top's whole run, rerun by name in the same clone, ended `SIGNOFF PASS arda_mlse_eco: 29 passed` in both modes (setup +75.1 ps SS, hold +40.5 ps SS and +8.9 ps FF, shift +4,087.8 ps, IR 1.276%, 496.0 mW, frozen 0 moved, 0 resized, 43 removed, 947 added, 441 nets rerouted, mutants 90% and 90%). The project's own checks run by name in the clone passed: the partition's equivalence proof and layout check, the top's proof against release 1.1, the flat timing in both modes at SS, TT and FF, the per-region clock report beside release 1.1's, scan shift through every chain, the four-state reset check and the register request spacing. The targets, power ratios and hand-off folder read the top's whole run and were not run. The bench's new part moves or disables an entry on the LLM or MFAS byte of one lane's head with `cfg_ack` at every cycle from 2 cycles after that head's tag to one cycle after the new lane's head, 1 to 9 cycles later, and fails on all 79 trials on the RTL without the change (`tests/README.rst`, section "Checks of release 1.4"). Release 1.4 is not yet rebuilt by `make release`.
+**Release 1.4 mends a fault of the partition's rewriter: an `EVENT` write that moved or disabled an entry after the tag of the head that it matched let the next tag on the entry's new lane reload the entry's only window, so the old head's LLM or MFAS byte left unrewritten.** Each entry now keeps one window and hands it to one spare window at a write, so the old head finishes with the entry as it stood at its tag and the new lane's heads take the written entry by the boundary of the interface specification (section "Where requests meet"). The change is a third set of patches in `eco/` (`rtl_1_4.patch`, `tb_1_4.patch`), applied after those of releases 1.2 and 1.3 to a copy of the frozen sources. The partition is laid out anew from that copy by its own flow, in release 1.1's outline and pins, and its abstract equals release 1.1's byte for byte, so the top stays release 1.1's routed top with the ECO of release 1.2, run on the new partition's views (`runs/release_1_4.rst`). `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` in a clean clone of commit 1cf0c9e, started at 07:15 UTC on 2026-12-27 with nothing else running until both whole runs had ended, rebuilt every level, held release 1.1's to their hashes, proved both levels and ended `SIGNOFF PASS arda_port_eco: 26 passed` (08:43) and `SIGNOFF PASS arda_mlse_eco: 29 passed` (11:19) in both modes (top setup +75.1 ps SS, hold +40.5 ps SS and +8.9 ps FF, shift +4,087.8 ps, IR 1.276%, 496.0 mW, frozen 0 moved, 0 resized, 43 removed, 947 added, 441 nets rerouted, mutants 96.7% and 90%). Its power runs on the idle bench and the own checks after them had not ended when this was written (`make signoff` has no verdict yet). The project's own checks were therefore run by name in the same clone beside it, and passed: the partition's equivalence proof and layout check and the top's proof against release 1.1 (within `make signoff`), flat timing in both modes at SS, TT and FF, the per-region clock report beside release 1.1's, scan shift through every chain, the four-state reset check, the register request spacing, the targets (SLVT 4.96% of the block), the idle ratios without and with held resets (1.33%, 1.33%; the held runs in folders of their own) and the hand-off folder with its read-back (20 files). The bench's part of entries moved after a tag moves or disables an entry on the LLM or MFAS byte of one lane's head with `cfg_ack` at every cycle from 2 cycles after that head's tag to one cycle after the new lane's head, 1 to 9 cycles later, and fails on all 79 trials on the RTL without the change. Its sweep writes every entry of every port to every output lane and fails on mutants 5 and 26, which the top's draw left alive before it (`tests/README.rst`, section "Checks of release 1.4"). Release 1.4 is not yet rebuilt by `make release`.
 
 | release 1.4 against release 1.3 | limit or bound | release 1.3 | release 1.4 | run |
 |---|---|---|---|---|
@@ -20,8 +20,8 @@ The design is one top level, `arda_mlse`, with eight copies of one hardened part
 | flat timing, shift, SS setup and FF hold | slack at least 0 | +4,407.7, +12.9 ps | +4,411.9, +12.9 ps | `make eco-flat-timing` |
 | core_clk insertion and skew, every flop and macro, SS with derate | 590 ps, 100 ps | 512.1 to 563.1 ps, 51.0 ps | 516.6 to 563.1 ps, 46.5 ps, 101,689 sinks | `make eco-clock-report` |
 | rx_clk, tx_clk insertion | 350 ps | at most 183.8, 168.9 ps | at most 175.2, 166.3 ps | `make eco-clock-report` |
-| idle standard-cell power, all ports disabled, with and without held resets | at most 15% of full load | 1.41%, 1.40% | not run (partition idle share 0.88%, idle run on the working build) | `make eco-power-ratio`, `make eco-power-ratio-held` |
-| SLVT share of cells | at most 28% | 6.45% | not run | `make eco-targets` |
+| idle standard-cell power, all ports disabled, with and without held resets | at most 15% of full load | 1.41%, 1.40% | 1.33%, 1.33% | `make eco-power-ratio` by name, the held ratio by `flow/power_ratio.py` on held runs in folders of their own |
+| SLVT share of cells | at most 28% | 6.45% | 4.96% | `make eco-targets` |
 | partition outline and starting utilization | 2:1, 52% | 176.58 x 88.29 um, 52.90% | 176.58 x 88.29 um, 52.56% | `make eco-port-check`, `make eco-targets` |
 | top channels | at most 12 um | 11.96 um | 11.96 um | `make eco-targets` |
 | static IR drop, VDD, partition, top and both | 1.0%, 2.0%, 3% | 0.447%, 1.275%, 1.723% | 0.413%, 1.276%, 1.689% | whole runs, `make eco-targets` |
@@ -48,7 +48,7 @@ The aims of release 1.1, against release 1.0:
 ## Closed and open
 
 Closed:
-- Release 1.4 on the layouts of commit cf0d612: the rewriter's entry and spare windows in the patch set (`eco/rtl_1_4.patch`) and the bench's part of entries moved or disabled after a tag with the register request monitor (`eco/tb_1_4.patch`), seen failing on the RTL without the change; the boundary of `EVENT` writes that move or disable an entry and the spacing of register requests in the interface specification (sections "Where requests meet" and "Register bus"); the partition laid out anew by its own flow with release 1.1's abstract kept, its equivalence proof and layout check; the top's ECO of release 1.2 on the new partition's views with its proof against release 1.1; `make signoff` with `--record` from a clean clone with both levels' whole sign-offs (PASS, the top's rerun by name), flat timing, the clock report beside release 1.1's with the changed registers counted, scan shift, the four-state check and the request spacing (`runs/release_1_4.rst`).
+- Release 1.4 on the layouts of commit 1cf0c9e: the rewriter's entry and spare windows in the patch set (`eco/rtl_1_4.patch`) and the bench's parts of entries moved or disabled after a tag and of every entry on every output lane, with the register request monitor (`eco/tb_1_4.patch`), seen failing on the RTL without the change and on the top's mutants 5 and 26; the boundary of `EVENT` writes that move or disable an entry and the spacing of register requests in the interface specification (sections "Where requests meet" and "Register bus"); the partition laid out anew by its own flow with release 1.1's abstract kept, its equivalence proof and layout check; the top's ECO of release 1.2 on the new partition's views with its proof against release 1.1; `make signoff` with `--record` from a clean clone with both levels' whole sign-offs (PASS), and in the same clone, by name, the idle ratios, the targets, flat timing, the clock report beside release 1.1's with the changed registers counted, scan shift, the four-state check, the request spacing and the hand-off folder with its read-back (`runs/release_1_4.rst`).
 - Release 1.3 on the layouts of commit 2546e15, signed off at both levels by whole runs with `--record` on the working build (`runs/release_1_3.rst`); its partition is replaced by release 1.4's.
 - Releases 1.0, 1.1 and 1.2, each signed off from a clean clone by `make release` under the release bars (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`); release 1.1's layouts rebuilt to their hashes on every `make signoff` (`make release-1-1-check`).
 - Specification (`doc/spec.rst`), interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`), with pin tables generated from the layouts.
@@ -57,8 +57,8 @@ Closed:
 - The project's own checks: scan shift through every chain of both levels, the four-state reset check, the floorplan and SLVT shares, the per-region clock report, flat timing across both levels in both modes, the idle-to-full-load power ratio with and without held resets, the hand-off folder and its read-back.
 
 Open or listed:
-- The top's whole run of release 1.4 ended after `make signoff` had stopped, so the power runs, targets, SLVT share, idle ratios and hand-off folder of release 1.4, which follow it in `make signoff`, were not run. The top's run took 2 h 28 min at `-j 10` against 91 minutes in release 1.3, mostly for the longer bench in its gate-level and mutant checks.
-- Release 1.4 is not yet rebuilt by `make release` under the release bars; its figures come from `make signoff` with `--record` in a clean clone of commit cf0d612 and the steps run by name after it.
+- `make signoff` of commit 1cf0c9e had not ended when this README was written: after both levels' whole runs (PASS) its power runs on the idle bench were running, and its own checks, targets, ratios and hand-off steps had not started. The same steps run by name in its clone stand in for them here, the held-reset power runs in folders of their own.
+- Release 1.4 is not yet rebuilt by `make release` under the release bars; its figures come from `make signoff` with `--record` in a clean clone of commit 1cf0c9e.
 - Release 1.4 keeps the revision of release 1.2 (`CONFIG[23:16]` reads 0x01), so software cannot tell releases 1.2 to 1.4 apart by that field; setting a new revision in metal was not part of these changes.
 - The partition, laid out anew in releases 1.3 and 1.4, has no spare groups; release 1.2 added them in its ECO stage, which the partition's own flow does not have. The top keeps its 62 groups.
 - The rewriter's one spare window relies on the hub's spacing of register requests at each partition pin (at least 15 core cycles; the bench saw 89 at the closest). Two `EVENT` writes closer than 12 cycles would cut the first one's handed window, and a crossbar switch on the spare's lane is not followed by it; neither can happen under the hub. The spacing monitor runs in `make eco-cfg-req-spacing` within `make signoff`, not in the sign-off's bench, which may not reach inside the design, and not in CI.
@@ -77,7 +77,7 @@ Open or listed:
 - Figures on bank paths and the banks' power rest on the bank's typical-only view and are estimates.
 - Release 1.2's ECO of the partition (`flow/eco/port_eco.tcl`, `eco/port_changes.txt`, `eco/spares_port.txt`, `tools/eco_port_equivalence.yaml`) is no longer part of the build; it runs at commit e94c823.
 
-Figures of release 1.4 come from `make signoff` with `--record` in a clean clone of commit cf0d612 and the runs that each row names; those of release 1.3 from its whole runs with `--record` on the layouts of commit 2546e15, those of release 1.2 from its release runs of commit a901bd9, and those of release 1.1 from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged.
+Figures of release 1.4 come from `make signoff` with `--record` in a clean clone of commit 1cf0c9e and the runs that each row names (the README's text is of a later commit, which changes no input of the build); those of release 1.3 from its whole runs with `--record` on the layouts of commit 2546e15, those of release 1.2 from its release runs of commit a901bd9, and those of release 1.1 from the layouts of commit 794b9c1, which release 1.1 (commit b6164bc) rebuilds unchanged.
 
 ## Use
 
