@@ -73,7 +73,8 @@ signoff-power-held:
 # Release 1.4 keeps release 1.1's routed top, which was signed off in its own release, and lays out a new partition.
 # Release 1.1's levels are rebuilt where a key changed and held to their committed hashes. Then the patched copy's
 # partition runs through its own flow and must keep release 1.1's abstract, the top's ECO of release 1.2 takes its
-# views, each level of release 1.4 is signed off whole, and the power runs and the project's own checks follow.
+# views, each level of release 1.4 is signed off whole, and then the four power runs and the project's own checks on
+# the layouts run side by side, each in a folder of its own; the idle ratios and the hand-off come last.
 # Release 1.1's clock report is written first, since the new one is compared with it and the rebuild does not make
 # it. signoff-port and signoff-top stay for rebuilding release 1.1 from its own commit.
 signoff:
@@ -87,13 +88,8 @@ signoff:
 	$(MAKE) eco-port-equivalence eco-proof-top
 	$(MAKE) signoff-port-eco
 	$(MAKE) signoff-top-eco
-	$(MAKE) eco-power-idle
-	$(MAKE) eco-power-held
-	$(MAKE) top-clock-report
-	$(MAKE) eco-clock-report
-	$(MAKE) eco-flat-timing
-	$(MAKE) eco-capture-report
-	$(MAKE) eco-checks
+	$(MAKE) -j 5 --output-sync=target eco-power-idle eco-power-held eco-checks-layout
+	$(MAKE) eco-power-ratio eco-power-ratio-held
 	$(MAKE) eco-handoff eco-check-handoff
 
 # A release is the same rebuild from a clean checkout, each level's whole run under the release bars. These

@@ -11,6 +11,7 @@ ECO_PORT_REPORT := $(BUILD)/signoff/arda_port_eco/report.json
 ECO_TOP_REPORT := $(BUILD)/signoff/arda_mlse_eco/report.json
 
 .PHONY: eco-function-top eco-function-port signoff-port-eco signoff-top-eco eco-power-idle eco-power-held \
+	eco-power-port-idle eco-power-top-idle eco-power-port-held eco-power-top-held eco-checks-layout \
 	eco-clock-report eco-clock-compare eco-clock-compare-test eco-flat-timing eco-capture-report eco-checks eco-scan \
 	eco-xprop eco-cfg-req-spacing eco-targets eco-power-ratio eco-power-ratio-held eco-handoff eco-check-handoff
 
@@ -34,15 +35,23 @@ signoff-top-eco: eco-port eco-top
 # IDLE POWER
 # Each ECO'd level on the idle run, with the settings of release 1.1's power runs. The top's run takes the
 # partition's power from the partition's whole sign-off, so it follows that.
-eco-power-idle:
+# Each run has a folder of its own and reads only the whole runs' results, so the four can run side by side.
+eco-power-idle: eco-power-port-idle eco-power-top-idle
+eco-power-held: eco-power-port-held eco-power-top-held
+
+eco-power-port-idle:
 	signoff run signoff/arda_port_eco.toml --only power $(IDLE_POWER) -j $(ECO_THREADS) \
 		--out $(BUILD)/signoff/eco_port_power_idle
+
+eco-power-top-idle:
 	signoff run signoff/arda_mlse_eco.toml --only power $(IDLE_POWER) -j $(ECO_THREADS) \
 		--out $(BUILD)/signoff/eco_top_power_idle
 
-eco-power-held:
+eco-power-port-held:
 	signoff run signoff/arda_port_eco.toml --only power $(HELD_POWER) -j $(ECO_THREADS) \
 		--out $(BUILD)/signoff/eco_port_power_held
+
+eco-power-top-held:
 	signoff run signoff/arda_mlse_eco.toml --only power $(HELD_POWER) -j $(ECO_THREADS) \
 		--out $(BUILD)/signoff/eco_top_power_held
 
@@ -267,7 +276,15 @@ eco-capture-report:
 		grep -E '^(flat|MISSING|FAIL|REPORTED)' $(ECO_FLAT)/capture_$(corner).log;) exit $$status
 
 # OWN CHECKS
-eco-checks: eco-scan eco-xprop eco-cfg-req-spacing eco-targets eco-power-ratio eco-power-ratio-held
+eco-checks: eco-checks-layout eco-power-ratio eco-power-ratio-held
+
+# The own checks that read no power run: the reports, then the checks on the layouts and the patched RTL.
+eco-checks-layout:
+	$(MAKE) --no-print-directory top-clock-report
+	$(MAKE) --no-print-directory eco-clock-report
+	$(MAKE) --no-print-directory eco-flat-timing
+	$(MAKE) --no-print-directory eco-capture-report
+	$(MAKE) --no-print-directory eco-scan eco-xprop eco-cfg-req-spacing eco-targets
 
 eco-scan: check-scan-port-eco check-scan-top-eco
 
