@@ -129,13 +129,12 @@ flop is clocked at 189.1 ps, 31.4 ps earlier, and the port buffer and four gates
 Sign-off
 --------
 
-We ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` in a clean clone of commit 1cf0c9e, which holds
-the sweep, with an empty build folder and, until both whole runs had ended, no other run on the machine. It rebuilt release 1.1's levels to their
-26 hashes, wrote the vectors anew (10 records differ, as before), laid out the partition and the top's ECO, proved
-both and ran each level's whole sign-off, with no step failing. Its later steps, the power runs on the idle bench
-and the project's own checks, run one after another: at 12:05, when this record was written, its idle runs of both levels had passed, its partition run with held resets was running,
-and the top's held run and the own checks had not started, so ``make signoff`` had no verdict yet. We ran the own checks and the power
-runs with held resets by name in the same clone beside it; they read the same layouts and whole runs.
+We ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` in a clean clone of commit 762a1aa, which holds
+the sweep and runs the steps after the whole runs side by side, with an empty build folder and no other run on
+the machine. It ran from 13:27 to 16:42 UTC on 2026-12-27 and ended with exit status 0: it rebuilt release 1.1's
+levels to their 26 hashes, wrote the vectors anew (10 records differ, as before), laid out the partition and the
+top's ECO, proved both, ran each level's whole sign-off, then the four power runs and the project's own checks on
+the layouts side by side, and last the idle ratios and the hand-off folder, with no step failing.
 
 .. list-table::
    :header-rows: 1
@@ -146,35 +145,33 @@ runs with held resets by name in the same clone beside it; they read the same la
      - verdict
    * - release 1.1's levels, synthesis to GDS, their hashes, the vector difference, the partition's layout,
        abstract and layout check, the top's ECO and both proofs
-     - 07:15 to 07:38
-     - 23 min
+     - 13:27 to 13:46
+     - 19 min
      - 26 of 26 files as released, abstract equal to release 1.1's, equivalent at both levels
    * - partition, whole run with ``--record``
-     - 07:38 to 08:43
-     - 65 min at ``-j 10``
+     - 13:46 to 14:39
+     - 53 min at ``-j 10``
      - ``SIGNOFF PASS arda_port_eco: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
        faults, record``
    * - top, whole run with ``--record``
-     - 08:43 to 11:19
-     - 2 h 36 min at ``-j 10``
+     - 14:39 to 16:27
+     - 1 h 48 min at ``-j 10``
      - ``SIGNOFF PASS arda_mlse_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record``
-   * - ``make signoff``'s power runs on the idle bench, both levels, then those with held resets
-     - from 11:20
-     - partition idle 1,159 s, top idle 885 s at ``-j 8``; then the held runs
-     - idle runs PASS (partition 0.2246 mW, top 370 mW with each partition counted at its workload 25.57 mW),
-       held runs not ended at 12:05
-   * - by name in the clone beside them: targets, clock reports, flat timing, capture report, scan, four-state
-       check, request spacing, hand-off folder and read-back
-     - 11:38 to 11:53
-     - 14 min
-     - each passed
-   * - by name in the clone beside them, in folders of their own: power runs with held resets, both levels
-     - 11:39 to 12:00
-     - partition 1,228 s, top 885 s, side by side at ``-j 8``
+   * - side by side: power runs on the idle bench without and with held resets, both levels, at ``-j 8``
+       each; the clock reports, flat timing, capture report, scan, four-state check, request spacing and targets
+     - 16:27 to 16:41
+     - 14 min (power runs: top 595 s and 609 s, partition 809 s and 820 s)
+     - each PASS; partition 0.22459 mW idle, 0.22444 mW held; top 370 mW idle and held, with each partition
+       counted at its workload 25.57 mW
+   * - idle ratios, hand-off folder and read-back
+     - 16:41 to 16:42
+     - 2 min
      - each PASS
 
 The lock is not applicable in the clone, since no locked limits lie beside it. The record check is not applicable
-with ``--record``, which wrote both levels' figures to ``runs/signoff.csv``.
+with ``--record``, which wrote both levels' figures to ``runs/signoff.csv``; they equal the committed ones, and
+every entry of both whole runs' reports equals that of ``make signoff`` of commit 1cf0c9e apart from the run
+times and the GDS files' checksums.
 
 .. list-table::
    :header-rows: 1
@@ -198,28 +195,34 @@ with ``--record``, which wrote both levels' figures to ``runs/signoff.csv``.
      - 99.53%, 99.02%
      - 96.7%, 90%
 
-The project's own checks, by name in the same clone:
+The project's own checks, within the same ``make signoff``:
 
-- ``make eco-port-equivalence`` (within ``make signoff``): EQUIVALENT (placed netlist against the patched RTL). ``make eco-proof-top``:
+- ``make eco-port-equivalence``: EQUIVALENT (placed netlist against the patched RTL). ``make eco-proof-top``:
   EQUIVALENT against release 1.1's top with the revision's bit 0 held.
-- ``make eco-port-check`` (within ``make signoff``): pass, start utilization 52.56%, chains of 6,590 and 6,591 flops. ``make
+- ``make eco-port-check``: pass, start utilization 52.56%, chains of 6,590 and 6,591 flops. ``make
   eco-port-abstract``: equal to release 1.1's.
 - ``make eco-flat-timing``: functional SS setup +82.3 ps, FF hold +12.9 ps; shift SS setup +4,411.9 ps, FF hold +12.9 ps; every corner PASS.
-- ``make eco-clock-report``: ``core_clk`` 516.6 to 563.1 ps to 101,689 sinks, skew 46.5 ps; ``rx_clk`` at most 175.2 ps, ``tx_clk`` at most 166.3 ps. The comparison with release 1.1's report passed with -2,096 sinks, -262 in each partition region (190 new registers, 452 removed).
+- ``make top-clock-report``: release 1.1's report, ``core_clk`` 511.7 to 563.6 ps to 103,785 sinks, skew 51.9 ps. ``make eco-clock-report``: ``core_clk`` 516.6 to 563.1 ps to 101,689 sinks, skew 46.5 ps; ``rx_clk`` at most 175.2 ps, ``tx_clk`` at most 166.3 ps. The comparison with release 1.1's report passed with -2,096 sinks, -262 in each partition region (190 new registers, 452 removed).
 - ``make eco-capture-report`` (report only): FF hold -19.5 ps, TNS -2,185.4 ps, on partition 3's transmit FIFO read registers and synchronizers as before.
 - ``make eco-scan``: every chain of both levels passes; partition chains of 6,590 and 6,591 flops.
 - ``make eco-xprop``: four-state reset pass.
 - ``make eco-cfg-req-spacing``: all twelve runs pass, closest requests 89 core cycles.
 - ``make eco-targets``: pass; SLVT 4.96% of the block (partition 5.36%, top's own cells 0.36%), partition 52.56%, channels 11.96 um, IR 0.413% + 1.276% = 1.689%.
-- ``make eco-power-ratio`` on ``make signoff``'s idle runs: 1.33% (chip 3.114 mW idle against 234.811 mW; partition 0.88%, top 4.36%), against 1.41% in release 1.3.
-  The held-reset ratio, by ``flow/power_ratio.py`` on the held runs in their own folders with the options of ``make
-  eco-power-ratio-held``: 1.33% (chip 3.113 mW against 234.811 mW; partition 0.88%, top 4.35%), against 1.40%.
+- ``make eco-power-ratio``: 1.33% (chip 3.114 mW idle against 234.811 mW; partition 0.88%, top 4.36%), against 1.41% in release 1.3.
+  ``make eco-power-ratio-held``: 1.33% (chip 3.113 mW against 234.811 mW; partition 0.88%, top 4.35%), against 1.40%.
 - ``make eco-handoff eco-check-handoff``: 20 files, manifest and every session PASS.
 
-An earlier run of the same target, in a clean clone of commit cf0d612 before the sweep, gave the same layouts and
-the same partition figures. Its top run was killed by the kernel's out-of-memory handler while a power run ran
-beside it on the working build. The top's whole run, rerun by name in that clone, passed (29 passed) with the
-figures above but mutants 90% and 90%, and the steps after it were not run.
+``flow/placed_cells.py`` on the run's final DEFs, by hand after it: 45,605 placed cells in the partition, 31,875
+in the top's own logic, 396,715 in the block.
+
+Earlier runs of the same target. In a clean clone of commit 1cf0c9e, the same sources with the steps after the
+whole runs one after another, ``make signoff`` passed both whole runs with the figures above (partition 07:38 to
+08:43, top 08:43 to 11:19) and both idle power runs, and was stopped at about 12:02 during the partition's held-reset
+power run, so it gave no verdict; its own checks, run by name in its clone, passed with the figures
+above. In a clean clone of commit cf0d612, before the sweep, it gave the same layouts and the same partition
+figures; its top run was killed by the kernel's out-of-memory handler while a power run ran beside it on the
+working build. The top's whole run, rerun by name in that clone, passed (29 passed) with the figures above but
+mutants 90% and 90%, and the steps after it were not run.
 
 Mutants
 -------

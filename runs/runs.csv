@@ -77,3 +77,5 @@ arda_port,release_1_4_port_signoff_cf0d612,sign-off,47.7,0,13.4,,0,8402
 arda_mlse,release_1_4_top_signoff_cf0d612,sign-off,75.1,0,8.9,,0,4477
 arda_port,release_1_4_port_signoff_1cf0c9e,sign-off,47.7,0,13.4,,0,8402
 arda_mlse,release_1_4_top_signoff_1cf0c9e,sign-off,75.1,0,8.9,,0,4477
+arda_port,release_1_4_port_signoff_762a1aa,sign-off,47.7,0,13.4,,0,8402
+arda_mlse,release_1_4_top_signoff_762a1aa,sign-off,75.1,0,8.9,,0,4477
