@@ -40,7 +40,7 @@ or disables that entry (specification, sections "Change of release 1.3" and
 meet"). The partition is laid out anew in release 1.1's outline and pins, and
 the top is release 1.1's routed top with the ECO of release 1.2, run on the
 new partition's views. The figures below come from ``make signoff`` with
-``--record`` in a clean clone of commit 1cf0c9e (run record "Release
+``--record`` in a clean clone of commit 762a1aa (run record "Release
 1.4") and the runs that each names.
 
 Views
@@ -70,9 +70,8 @@ Views
 
 Release 1.1's hand-off folder stays as it is. Release 1.4's is gathered by
 ``make eco-handoff`` into a folder of its own and read back by ``make
-eco-check-handoff``. Run by name in the clean clone of commit 1cf0c9e after
-both levels' whole sign-offs, it gathered 20 files, and the manifest
-and every session of the read-back passed.
+eco-check-handoff``. In ``make signoff`` of commit 762a1aa it gathered 20
+files, and the manifest and every session of the read-back passed.
 
 Timing
 ------
@@ -875,9 +874,6 @@ Open
 - Release 1.4 keeps the revision of release 1.2 in ``CONFIG[23:16]``.
 - The partition of release 1.4 has no spare cells.
 - Release 1.4 is not yet rebuilt from a clean clone by ``make release``.
-- ``make signoff`` of commit 1cf0c9e had not ended when these notes were
-  written. Its power runs, ratios, own checks and hand-off steps were run by
-  name in its clone after both levels' whole sign-offs.
 - The rewriter's one spare window relies on the hub's spacing of register
   requests at each partition pin (at least 15 cycles). A controller that
   replaces the hub must keep it.

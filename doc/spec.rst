@@ -133,7 +133,7 @@ the released layouts of commit a901bd9, counted the same way. The sign-off's
 synthesized counts of release 1.2 come from its release runs, those of
 release 1.3 from the whole runs on the layouts of commit 2546e15, and the
 partition's of release 1.4 from its whole run of ``make signoff`` in a clean
-clone of commit 1cf0c9e. The top's synthesized count of release 1.4 is
+clone of commit 762a1aa. The top's synthesized count of release 1.4 is
 11,074, as in release 1.3.
 
 The event table is sized by ``EVENT_ENTRIES`` (8 to 32) after the first
